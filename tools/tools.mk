@@ -37,3 +37,11 @@ endef
 
 # Commands that CI checks for before it starts
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# GATE-LEVEL SIMULATION
+# Four-state and untimed, so a netlist starts from X with the kit's cell models
+GATE_SIM_OPTIONS = -nospecify --seed 1 --threads $(THREADS) --build-threads $(THREADS)
+GATE_SIM_SECONDS := 900
+
+# Runs the file list $(1) with the top module $(2), its output into $(3); a run that times out fails
+gate_sim = timeout $(GATE_SIM_SECONDS) $(SIM) $(GATE_SIM_OPTIONS) -f $(1) --top $(2) > $(3) 2>&1 || (tail -20 $(3); exit 1)
