@@ -9,6 +9,7 @@ include flow/ptk_lane/config.mk
 
 THREADS := 4
 PYTHON := python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # KIT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -148,30 +149,47 @@ place-lane: build/lane/6_place.def build/lane/reports/timing.rpt
 # Two stages after placement, outside the CI steps until the routed lane is signed off
 STAGE_TCL_7_cts := cts
 STAGE_TCL_8_grt := global_route
+STAGE_TCL_9_route := route
 
 # $(1) block, $(2) build folder, $(3) macros
 define route_flow
 $(2)/7_cts.def: STAGE_IN = $(2)/6_place.def
 $(2)/8_grt.def: STAGE_IN = $(2)/7_cts.def
+$(2)/9_route.def: STAGE_IN = $(2)/8_grt.def
 $(2)/7_cts.def: $(2)/6_place.def flow/lib/cts.tcl flow/$(1)/clock.tcl
-$(2)/8_grt.def: $(2)/7_cts.def flow/lib/global_route.tcl
-$(2)/7_cts.def $(2)/8_grt.def: $(FLOW_COMMON) flow/lib/supplies.tcl flow/$(1)/setup.tcl \
+$(2)/8_grt.def: $(2)/7_cts.def flow/lib/global_route.tcl flow/lib/route_layers.tcl
+$(2)/9_route.def: $(2)/8_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl
+$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def: $(FLOW_COMMON) flow/lib/supplies.tcl flow/$(1)/setup.tcl \
   $(wildcard constraints/$(1).*) build/grade/$(1).sdc
 $(2)/7_cts.def $(2)/8_grt.def: THREADS := 4
-$(2)/7_cts.def $(2)/8_grt.def: BLOCK_ENV = FLOW_BLOCK=$(1) \
+$(2)/9_route.def: THREADS := 8
+$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def: BLOCK_ENV = FLOW_BLOCK=$(1) \
   MACRO_LEFS="$(call macro_lefs,$(3))" SLOW_LIBS="$(SLOW_CELL_LIB) $(call macro_libs,$(3),slow_1p08V_125C)" \
   FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(3),fast_1p32V_m55C)"
 endef
 
 $(eval $(call route_flow,ptk_lane,build/lane,$(LANE_MACROS)))
 
-.PHONY: cts-lane grt-lane
+.PHONY: cts-lane grt-lane route-lane gds-lane
 cts-lane: build/lane/7_cts.def
 grt-lane: build/lane/8_grt.def
+route-lane: build/lane/9_route.def
+gds-lane: build/lane/ptk_lane.gds
+
+# GDS
+# Each cell's layout from the kit replaces its LEF view in the routed DEF
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+build/lane/ptk_lane.gds: build/lane/9_route.def scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --def $< --top ptk_lane --out $@ --map $(LAYER_MAP) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS)),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(call macro_gds,$(LANE_MACROS)),--gds $(gds))
 
 # TOP
 # The top's own scripts in flow/ptk_top read the lane's timing views, each corner written
-# in a session of its own from the lane's placed DEF.
+# in a session of its own from the lane's routed DEF.
 TOP_BUILD := build/top/pnr
 LANE_VIEWS := build/top/lane_views
 TOP_ENV = THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) TOP_NETLIST=build/synth/ptk_top/ptk_top.v \
@@ -179,22 +197,54 @@ TOP_ENV = THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) TOP
 
 lane-views: $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib)
 
-$(LANE_VIEWS)/ptk_lane_%.lib: build/lane/6_place.def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
+$(LANE_VIEWS)/ptk_lane_%.lib: build/lane/9_route.def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
 	@mkdir -p $(LANE_VIEWS)
 	$(TOP_ENV) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_VIEWS) LANE_DEF=$< \
 	  LANE_SDC=constraints/ptk_lane.func.sdc $(PNR) flow/ptk_top/lane_views.tcl > $(LANE_VIEWS)/$*.log 2>&1 \
 	  || (tail -30 $(LANE_VIEWS)/$*.log; exit 1)
 
-$(TOP_BUILD)/1_floorplan.odb: build/synth/ptk_top/ptk_top.v $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib) $(wildcard flow/ptk_top/*.tcl) \
+$(TOP_BUILD)/1_floorplan.odb: build/synth/ptk_top/ptk_top.v $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib) \
+    flow/ptk_top/setup.tcl flow/ptk_top/session.tcl flow/ptk_top/floorplan.tcl flow/ptk_top/pdn.tcl flow/lib/util.tcl flow/lib/tracks.tcl flow/lib/rc.tcl \
+    flow/lib/supplies.tcl scripts/place_pins.tcl scripts/scan_swap.tcl scripts/scan_map.tcl \
     $(wildcard constraints/ptk_top.*) build/grade/ptk_top.sdc
 	@mkdir -p $(TOP_BUILD)
 	$(TOP_ENV) $(PNR) flow/ptk_top/floorplan.tcl > $(TOP_BUILD)/1_floorplan.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/1_floorplan.log; exit 1)
 
-$(TOP_BUILD)/2_place.def: $(TOP_BUILD)/1_floorplan.odb flow/ptk_top/place.tcl
+$(TOP_BUILD)/2_place.def: $(TOP_BUILD)/1_floorplan.odb flow/ptk_top/place.tcl flow/ptk_top/report.tcl scripts/scan_stitch.tcl
 	$(TOP_ENV) $(PNR) flow/ptk_top/place.tcl > $(TOP_BUILD)/2_place.log 2>&1 || (tail -30 $(TOP_BUILD)/2_place.log; exit 1)
 
 place-top: $(TOP_BUILD)/2_place.def
+
+# The clock tree and the routing stages are the lane's, on the top's DEF with the lane's views
+TOP_BLOCK_ENV = FLOW_BLOCK=ptk_top MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/ptk_lane.lef" \
+  SLOW_LIBS="$(SLOW_CELL_LIB) $(call macro_libs,$(TOP_MACROS),slow_1p08V_125C) $(LANE_VIEWS)/ptk_lane_slow.lib" \
+  FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(TOP_MACROS),fast_1p32V_m55C) $(LANE_VIEWS)/ptk_lane_fast.lib"
+TOP_STAGE_DEPS = $(FLOW_COMMON) flow/lib/supplies.tcl flow/ptk_top/setup.tcl $(wildcard constraints/ptk_top.*) build/grade/ptk_top.sdc
+
+$(TOP_BUILD)/3_cts.def: $(TOP_BUILD)/2_place.def flow/lib/cts.tcl flow/ptk_top/clock.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/4_grt.def: $(TOP_BUILD)/3_cts.def flow/lib/global_route.tcl flow/lib/route_layers.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/5_route.def: $(TOP_BUILD)/4_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/3_cts.def: STAGE = cts
+$(TOP_BUILD)/4_grt.def: STAGE = global_route
+$(TOP_BUILD)/5_route.def: STAGE = route
+$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def: THREADS := 4
+$(TOP_BUILD)/5_route.def: THREADS := 8
+$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def $(TOP_BUILD)/5_route.def:
+	$(PNR_ENV) $(TOP_BLOCK_ENV) FLOW_IN=$< FLOW_OUT=$@ \
+	  $(PNR) flow/lib/$(STAGE).tcl > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
+	@tail -3 $(basename $@).log
+
+build/top/ptk_top.gds: $(TOP_BUILD)/5_route.def build/lane/ptk_lane.gds scripts/def2gds.py
+	$(PYTHON_EXE) scripts/def2gds.py --def $< --top ptk_top --out $@ --map $(LAYER_MAP) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/ptk_lane.lef,--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS) $(call macro_gds,$(TOP_MACROS)) build/lane/ptk_lane.gds,--gds $(gds))
+
+.PHONY: cts-top grt-top route-top gds-top
+cts-top: $(TOP_BUILD)/3_cts.def
+grt-top: $(TOP_BUILD)/4_grt.def
+route-top: $(TOP_BUILD)/5_route.def
+gds-top: build/top/ptk_top.gds
 
 clean-lane:
 	rm -rf build/lane
@@ -303,6 +353,60 @@ check-settings-reset-test:
 	@tail -1 build/s5/settings_reset_bad.txt
 	$(SETTINGS_RESET_CHECK) --netlist tests/cases/settings_reset_good.v > build/s5/settings_reset_good.txt
 	@tail -1 build/s5/settings_reset_good.txt
+
+# GATE-LEVEL CHECKS
+# The netlists run in the simulator with the kit's cell and memory models: a shift through all
+# twelve scan chains, and every control output known once the resets have held for their
+# minimum length from an unknown start. The top's netlist is the placed one until the top is routed.
+GATE_BUILD := build/gate
+LANE_NETLIST_SIM ?= build/lane/9_route.v
+TOP_NETLIST_SIM ?= $(TOP_BUILD)/2_place.v
+LANE_CHAINS ?= build/lane/5_stitch.chains
+TOP_CHAINS ?= $(TOP_BUILD)/2_place.chains
+GATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(LANE_MACROS) $(TOP_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --lane-chains $(LANE_CHAINS) --top-chains $(TOP_CHAINS) \
+  $(foreach model,$(GATE_MODELS),--model $(model))
+RESET_X = $(PYTHON) scripts/reset_x.py $(foreach model,$(GATE_MODELS),--model $(model))
+SCAN_BAD := $(GATE_BUILD)/scan_bad
+RESET_BAD := $(GATE_BUILD)/reset_bad
+
+.PHONY: scan-shift scan-shift-test reset-x reset-x-test
+
+scan-shift: $(LANE_NETLIST_SIM) $(TOP_NETLIST_SIM) $(LANE_CHAINS) $(TOP_CHAINS)
+	$(SCAN_SHIFT) prepare --lane-netlist $(LANE_NETLIST_SIM) --top-netlist $(TOP_NETLIST_SIM) --out $(GATE_BUILD)/scan
+	$(call gate_sim,$(GATE_BUILD)/scan/files.f,ptk_scan_tb,$(GATE_BUILD)/scan/sim.log)
+	$(SCAN_SHIFT) check --out $(GATE_BUILD)/scan
+
+# The check must fail on a lane chain with one flop taken out and a top chain with two flops swapped
+scan-shift-test: $(LANE_NETLIST_SIM) $(TOP_NETLIST_SIM) $(LANE_CHAINS) $(TOP_CHAINS)
+	$(SCAN_SHIFT) break --case tests/cases/scan_shift_bad.txt --lane-netlist $(LANE_NETLIST_SIM) \
+	  --top-netlist $(TOP_NETLIST_SIM) --out $(SCAN_BAD)
+	$(SCAN_SHIFT) prepare --lane-netlist $(SCAN_BAD)/ptk_lane.v --top-netlist $(SCAN_BAD)/ptk_top.v --out $(SCAN_BAD)
+	$(call gate_sim,$(SCAN_BAD)/files.f,ptk_scan_tb,$(SCAN_BAD)/sim.log)
+	! $(SCAN_SHIFT) check --out $(SCAN_BAD) > $(SCAN_BAD)/check.txt
+	grep -q "^ *1  core_clk .*FAIL.*length differs" $(SCAN_BAD)/check.txt
+	grep -q "top scan_in\[8\]: flop 10 is" $(SCAN_BAD)/check.txt
+	@tail -8 $(SCAN_BAD)/check.txt
+
+reset-x: $(LANE_NETLIST_SIM) $(TOP_NETLIST_SIM)
+	$(RESET_X) files --lane-netlist $(LANE_NETLIST_SIM) --top-netlist $(TOP_NETLIST_SIM) --out $(GATE_BUILD)/reset_netlist
+	$(call gate_sim,$(GATE_BUILD)/reset_netlist/files.f,ptk_reset_x_tb,$(GATE_BUILD)/reset_netlist/sim.log)
+	$(RESET_X) check --log $(GATE_BUILD)/reset_netlist/sim.log --label netlist
+	$(RESET_X) files --design designs/ptk_top.json --out $(GATE_BUILD)/reset_rtl
+	$(call gate_sim,$(GATE_BUILD)/reset_rtl/files.f,ptk_reset_x_tb,$(GATE_BUILD)/reset_rtl/sim.log)
+	$(RESET_X) check --log $(GATE_BUILD)/reset_rtl/sim.log --label RTL
+
+# The check must fail on a top netlist whose m_axis_tvalid register has lost its reset
+reset-x-test: $(LANE_NETLIST_SIM) $(TOP_NETLIST_SIM)
+	$(RESET_X) break --case tests/cases/reset_x_bad.txt --lane-netlist $(LANE_NETLIST_SIM) \
+	  --top-netlist $(TOP_NETLIST_SIM) --out $(RESET_BAD)
+	$(RESET_X) files --lane-netlist $(LANE_NETLIST_SIM) --top-netlist $(RESET_BAD)/ptk_top.v --out $(RESET_BAD)
+	$(call gate_sim,$(RESET_BAD)/files.f,ptk_reset_x_tb,$(RESET_BAD)/sim.log)
+	! $(RESET_X) check --log $(RESET_BAD)/sim.log --label "bad netlist" > $(RESET_BAD)/check.txt
+	grep -q "CHECK m_axis_tvalid unknown .*FAIL" $(RESET_BAD)/check.txt
+	@tail -1 $(RESET_BAD)/check.txt
 
 # PICTURES
 pictures: build/lane/pictures/ptk_lane_placed.png $(if $(wildcard $(TOP_BUILD)/2_place.def),build/top/pictures/ptk_top_placed.png)

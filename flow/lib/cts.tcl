@@ -20,12 +20,16 @@ foreach gate [insts_of_master sg13g2_slgcp_1] {
 clock_tree_synthesis {*}$clock_tree_options
 
 # Walks the clock network from the clock ports through buffers, inverters and clock gates.
-# Returns {net leaf} pairs, where a leaf net reaches a register or memory clock pin.
+# Returns {net leaf} pairs, where a leaf net reaches a register or memory clock pin. A net
+# into a hardened block's clock pin is no leaf, since the block's own tree lies behind it.
+if {![info exists hardened_blocks]} {
+  set hardened_blocks {}
+}
 proc clock_nets {} {
   set block [ord::get_db_block]
   set found {}
   set pending {}
-  foreach port $::clock_ports {
+  foreach port $::clock_port_names {
     lappend pending [[$block findBTerm $port] getNet]
   }
   while {[llength $pending]} {
@@ -36,6 +40,9 @@ proc clock_nets {} {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {$master in $::hardened_blocks} {
+        continue
+      }
       if {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
         foreach output [$inst getITerms] {
           if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
@@ -85,8 +92,11 @@ puts "clock nets: $rule_nets above the leaves with rule $clock_rule on $clock_la
 # so that shift paths get hold repair as well.
 set ::clock_tree_built 1
 read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+foreach port $scan_controls {
+  unset_case_analysis [get_ports $port]
+  set_false_path -from [get_ports $port]
+}
+block_hold_uncertainty $block_hold_uncertainty
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -104,22 +114,11 @@ check_placement
 estimate_parasitics -placement
 
 # REPORTS
-# Insertion delay and clock-pin slew over the lane's flops, one line per corner. The memories
-# are left out of the spread and listed on their own.
-set sinks {}
-set memory_pins {}
-foreach pin [all_registers -clock_pins] {
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {[[$inst getMaster] isBlock]} {
-    lappend memory_pins $pin
-  } else {
-    lappend sinks $pin
-  }
-}
-
+# Insertion delay and clock-pin slew over each clock's flops, one line per corner. Memories
+# and hardened blocks are left out of the spread and listed on their own.
 proc pin_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
   return [expr {($early + $late) / 2.0}]
 }
 
@@ -140,17 +139,29 @@ proc cell_area {} {
 }
 
 set summary [open $reports/clock.txt w]
-foreach corner {slow fast} {
-  set arrivals [lsort -real [lmap pin $sinks {pin_arrival $pin $corner}]]
-  set slews [lsort -real [lmap pin $sinks {pin_slew $pin $corner}]]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts $summary [format "%s insertion over %d flops: min %.3f mean %.3f max %.3f ns, spread %.3f ns" \
-    $corner [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
-    [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-  puts $summary [format "%s clock-pin slew: max %.3f ns, median %.3f ns" \
-    $corner [lindex $slews end] [lindex $slews [expr {[llength $slews] / 2}]]]
-  foreach pin $memory_pins {
-    puts $summary [format "%s memory clock %s: %.3f ns" $corner [get_full_name $pin] [pin_arrival $pin $corner]]
+foreach clock $clock_port_names {
+  set sinks {}
+  set block_pins {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend block_pins $pin
+    } else {
+      lappend sinks $pin
+    }
+  }
+  foreach corner {slow fast} {
+    set arrivals [lsort -real [lmap pin $sinks {pin_arrival $pin $corner}]]
+    set slews [lsort -real [lmap pin $sinks {pin_slew $pin $corner}]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $summary [format "%s %s insertion over %d flops: min %.3f mean %.3f max %.3f ns, spread %.3f ns" \
+      $clock $corner [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
+      [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    puts $summary [format "%s %s clock-pin slew: max %.3f ns, median %.3f ns" \
+      $clock $corner [lindex $slews end] [lindex $slews [expr {[llength $slews] / 2}]]]
+    foreach pin $block_pins {
+      puts $summary [format "%s %s block clock %s: %.3f ns" $clock $corner [get_full_name $pin] [pin_arrival $pin $corner]]
+    }
   }
 }
 set clock_buffers 0

@@ -8,16 +8,14 @@ file mkdir $reports
 source flow/$design_name/clock.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+foreach port $scan_controls {
+  unset_case_analysis [get_ports $port]
+  set_false_path -from [get_ports $port]
+}
+block_hold_uncertainty $block_hold_uncertainty
 
 # LAYER ADJUSTMENTS
-# Detailed routing time grows with crowding on the lower layers. Metal1 carries the cell pins
-# and the rails of every row, so it is cut as much as Metal2.
-set_global_routing_layer_adjustment Metal1 0.65
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source flow/lib/route_layers.tcl
 
 # ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -verbose

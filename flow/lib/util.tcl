@@ -53,6 +53,19 @@ proc macro_area {} {
   return $area
 }
 
+# Hold uncertainty at the clock pins of memories and hardened blocks
+proc block_hold_uncertainty {uncertainty} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  set_clock_uncertainty -hold $uncertainty $pins
+  puts "hold uncertainty $uncertainty ns at [llength $pins] block clock pins"
+}
+
 # OUTPUT
 proc write_stage {} {
   write_def $::env(FLOW_OUT)

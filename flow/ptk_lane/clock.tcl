@@ -18,8 +18,11 @@ set gate_buffer sg13g2_buf_4
 set gate_feed_buffer sg13g2_buf_2
 
 # HOLD
-# Hold into the memories needs 0.1 ns of margin on this kit
+# Detailed routing took up to 0.09 ns of hold from the memories' data pins against the global
+# route's estimate. Paths into blocks' clock pins are therefore repaired against 0.15 ns of
+# hold uncertainty (the specification's 0.05 and 0.1 for routing), the rest against 0.05.
 set hold_margin 0.1
+set block_hold_uncertainty 0.15
 
 # LIMITS
 set clock_insertion_limit 2.0

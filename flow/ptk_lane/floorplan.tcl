@@ -66,3 +66,7 @@ set gap_x1 [expr {$core_x1 - $macro_width}]
 place_pin_group north $gap_x0 $gap_x1 $pins_north $pin_layers_vertical $pin_pitch_tracks
 place_pin_group south $core_x0 [expr {$core_x1 - $macro_width - $macro_halo}] $pins_south \
   $pin_layers_vertical $pin_pitch_tracks
+
+# PORT BUFFERS
+# Every port that switches drives or is driven through a cell of its own
+buffer_ports -inputs -outputs

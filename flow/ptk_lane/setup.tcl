@@ -2,7 +2,7 @@
 set design ptk_lane
 set sdc_func constraints/ptk_lane.func.sdc
 set sdc_shift constraints/ptk_lane.shift.sdc
-set clock_ports {core_clk}
+set clock_port_names {core_clk}
 
 # FLOORPLAN
 set target_utilization 0.52
@@ -56,8 +56,16 @@ set macro_connects {{Metal4 Metal5} {Metal5 TopMetal1}}
 # SCAN
 set scan_chains {{core_clk scan_in[0] scan_out[0]} {core_clk scan_in[1] scan_out[1]}}
 set scan_enable scan_en
+# Left free behind the tree, so that the chains' shift paths get hold repair. Their own paths
+# are not timed in the flow: sign-off holds them constant in each mode.
+set scan_controls {scan_en test_mode}
 set sync_first_stage {*.stage1*}
 
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+
+# ROUTE
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

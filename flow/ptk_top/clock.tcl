@@ -1,33 +1,32 @@
-source flow/ptk_top/setup.tcl
-
-read_db $build/2_place.odb
-read_sdc $sdc_func
-source flow/lib/rc.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# CLOCK RULE
+# Every clock net above the leaves, on Metal4 and Metal5 at twice width and spacing. At the
+# top that includes the nets into the lanes' clock pins.
+set clock_rule clock_double
+set clock_rule_width {Metal4:Metal5 *2}
+set clock_rule_spacing {Metal4:Metal5 *2}
+set hardened_blocks {ptk_lane}
 
 # TREES
-# core_clk enters at the north centre, runs along the north strip to each lane's clock pin
-# in the gap of its north edge, and down the centre channel to the south strip. Leaves hold
-# at most eight sinks for the kit's fanout limit, and the trunk's budget is 2.3 ns. Every
-# net above the leaves takes the tree's non-default rule, on Metal4 and Metal5.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 160 -max_slew 0.2 -max_skew 0.3 -apply_ndr full
+# core_clk enters at the north centre and reaches the lanes' clock pins in the gaps of their
+# north edges. The builder counts each lane's own latency from its timing view, so the top's
+# flops come out near the lanes' flops. Leaves hold at most eight sinks for the kit's fanout
+# limit, and the slew aim of 0.25 ns gives about 0.2 ns at the clock pins.
+set clock_tree_options {
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_sink_slew 0.25
+  -max_skew 0.15 -apply_ndr none
+}
+set gate_buffer sg13g2_buf_4
+set gate_feed_buffer sg13g2_buf_2
 
-# TIMING BEHIND THE TREE
-# Port budgets now count from the mean arrival of the built tree
-set ::clock_tree_built 1
-read_sdc $sdc_func
-estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-check_placement
+# HOLD
+# Detailed routing took up to 0.09 ns of hold from the memories' data pins against the global
+# route's estimate. Paths into blocks' clock pins are therefore repaired against 0.15 ns of
+# hold uncertainty (the specification's 0.05 and 0.1 for routing), the rest against 0.05.
+set hold_margin 0.1
+set block_hold_uncertainty 0.15
 
-# RESULTS
-write_db $build/3_clock.odb
-write_def $build/3_clock.def
-set reports $build/reports_clock
-file mkdir $reports
-source flow/ptk_top/report.tcl
-report_clock_latency > $reports/latency.rpt
+# LIMITS
+set clock_insertion_limit 2.3
+set clock_skew_limit 0.25
+set clock_pin_slew 0.2

@@ -1,4 +1,4 @@
-source flow/ptk_top/setup.tcl
+source flow/ptk_top/session.tcl
 
 read_verilog $::env(TOP_NETLIST)
 link_design $design

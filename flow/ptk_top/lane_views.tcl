@@ -1,4 +1,4 @@
-# LANE VIEWS FROM THE PLACED LANE
+# LANE VIEWS FROM THE ROUTED LANE
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(LANE_VIEW_CORNER)
@@ -22,23 +22,24 @@ read_def $::env(LANE_DEF)
 set source [open $::env(LANE_SDC)]
 set text [read $source]
 close $source
-set filtered [file join $out ptk_lane.views.sdc]
+set filtered [file join $out ptk_lane_$corner.views.sdc]
 set sink [open $filtered w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell} $line]} { puts $sink $line }
 }
 close $sink
+set ::clock_tree_built 1
 read_sdc $filtered
+set_propagated_clock [all_clocks]
 
 # The top derates the lane's arcs with its own grade, so the views carry none
 unset_timing_derate
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ptk_lane_$corner -cell_name ptk_lane $out/ptk_lane_$corner.lib
 
-# The lane routes Metal1 to Metal5 everywhere once it is routed, so those layers are
-# blocked whole; TopMetal1 holds only the supply pins.
+# The lane routes Metal1 to Metal5 everywhere, so those layers are blocked whole, and
+# TopMetal1 holds only the supply pins.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/ptk_lane.lef
 }

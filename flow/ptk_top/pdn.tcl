@@ -4,8 +4,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRIPS
 # Rails feed TopMetal1 directly. The Metal5 straps of the strips run midway between two
-# rails and stay under 1.4 um wide: any nearer a rail, the rail's via stack to TopMetal1
-# is refused and its row is left unfed.
+# rails. At 1.4 um they came 0.18 um from the Metal5 pads of the rails' via stacks to
+# TopMetal1, under the 0.24 um that wide Metal5 needs, so they are 1.2 um wide.
 define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid top -layer $rail_layer -width $rail_width -followpins
 set midway [expr {$row_height / 2.0 - $strip_strap_width / 2.0}]

@@ -1,4 +1,4 @@
-source flow/ptk_top/setup.tcl
+source flow/ptk_top/session.tcl
 
 read_db $build/1_floorplan.odb
 read_sdc $sdc_func

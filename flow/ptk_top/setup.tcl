@@ -2,7 +2,7 @@
 set design ptk_top
 set sdc_func constraints/ptk_top.func.sdc
 set sdc_shift constraints/ptk_top.shift.sdc
-set clock_ports {core_clk smp_clk ring_clk}
+set clock_port_names {core_clk smp_clk ring_clk}
 
 # FLOORPLAN
 set site_width 0.48
@@ -46,10 +46,10 @@ set core_straps {
   TopMetal1 4.0 75.6
   TopMetal2 6.0 40.0
 }
-set strip_strap_width 1.4         ;# Metal5, midway between two rails
+set strip_strap_width 1.2         ;# Metal5, midway between two rails
 set strip_strap_pitch 75.6
 set macro_straps {
-  Metal5 1.4 37.8
+  Metal5 1.2 37.8
 }
 set core_connects {{Metal1 TopMetal1} {Metal5 TopMetal1} {TopMetal1 TopMetal2}}
 set macro_connects {{Metal4 Metal5} {Metal5 TopMetal1}}
@@ -63,42 +63,16 @@ set scan_chains {
   {ring_clk scan_in[11] scan_out[11]}
 }
 set scan_enable scan_en
+# Left free behind the tree, so that the chains' shift paths get hold repair. Their own paths
+# are not timed in the flow: sign-off holds them constant in each mode.
+set scan_controls {scan_en test_mode}
 set sync_first_stage {*_sync.stage1* *_reset.stage1* *_reset_copy.stage1*}
 
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
 
-# SESSION
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-foreach {name value} [list \
-    PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2 \
-    TECH_LEF $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-    CELL_LEF $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-    TOP_BUILD build/top/pnr \
-    LANE_VIEWS build/top/lane_views \
-    TOP_NETLIST build/synth/ptk_top/ptk_top.v \
-    THREADS 4] {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $value
-  }
-}
-set build $::env(TOP_BUILD)
-set lane_views $::env(LANE_VIEWS)
-file mkdir $build
-set_thread_count $::env(THREADS)
-source flow/lib/util.tcl
-
-# LIBRARIES
-# The lane is a hardened block: its abstract and timing views stand beside the memories'
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-read_lef $kit/sg13g2_sram/lef/$macro_master.lef
-read_lef $lane_views/ptk_lane.lef
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib
-read_liberty -corner slow $lane_views/ptk_lane_slow.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib
-read_liberty -corner fast $lane_views/ptk_lane_fast.lib
+# ROUTE
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
