@@ -150,30 +150,34 @@ place-lane: build/lane/6_place.def build/lane/reports/timing.rpt
 STAGE_TCL_7_cts := cts
 STAGE_TCL_8_grt := global_route
 STAGE_TCL_9_route := route
+STAGE_TCL_10_eco := eco
 
 # $(1) block, $(2) build folder, $(3) macros
 define route_flow
 $(2)/7_cts.def: STAGE_IN = $(2)/6_place.def
 $(2)/8_grt.def: STAGE_IN = $(2)/7_cts.def
 $(2)/9_route.def: STAGE_IN = $(2)/8_grt.def
+$(2)/10_eco.def: STAGE_IN = $(2)/9_route.def
 $(2)/7_cts.def: $(2)/6_place.def flow/lib/cts.tcl flow/$(1)/clock.tcl
 $(2)/8_grt.def: $(2)/7_cts.def flow/lib/global_route.tcl flow/lib/route_layers.tcl
 $(2)/9_route.def: $(2)/8_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl
-$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def: $(FLOW_COMMON) flow/lib/supplies.tcl flow/$(1)/setup.tcl \
+$(2)/10_eco.def: $(2)/9_route.def flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/route_report.tcl
+$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def: $(FLOW_COMMON) flow/lib/supplies.tcl flow/$(1)/setup.tcl \
   $(wildcard constraints/$(1).*) build/grade/$(1).sdc
 $(2)/7_cts.def $(2)/8_grt.def: THREADS := 4
-$(2)/9_route.def: THREADS := 8
-$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def: BLOCK_ENV = FLOW_BLOCK=$(1) \
+$(2)/9_route.def $(2)/10_eco.def: THREADS := 8
+$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def: BLOCK_ENV = FLOW_BLOCK=$(1) \
   MACRO_LEFS="$(call macro_lefs,$(3))" SLOW_LIBS="$(SLOW_CELL_LIB) $(call macro_libs,$(3),slow_1p08V_125C)" \
   FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(3),fast_1p32V_m55C)"
 endef
 
 $(eval $(call route_flow,ptk_lane,build/lane,$(LANE_MACROS)))
 
-.PHONY: cts-lane grt-lane route-lane gds-lane
+.PHONY: cts-lane grt-lane route-lane eco-lane gds-lane
 cts-lane: build/lane/7_cts.def
 grt-lane: build/lane/8_grt.def
 route-lane: build/lane/9_route.def
+eco-lane: build/lane/10_eco.def
 gds-lane: build/lane/ptk_lane.gds
 
 # GDS
@@ -182,7 +186,7 @@ LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-build/lane/ptk_lane.gds: build/lane/9_route.def scripts/def2gds.py
+build/lane/ptk_lane.gds: build/lane/10_eco.def scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $< --top ptk_lane --out $@ --map $(LAYER_MAP) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS)),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS) $(call macro_gds,$(LANE_MACROS)),--gds $(gds))
@@ -197,7 +201,7 @@ TOP_ENV = THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) TOP
 
 lane-views: $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib)
 
-$(LANE_VIEWS)/ptk_lane_%.lib: build/lane/9_route.def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
+$(LANE_VIEWS)/ptk_lane_%.lib: build/lane/10_eco.def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
 	@mkdir -p $(LANE_VIEWS)
 	$(TOP_ENV) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_VIEWS) LANE_DEF=$< \
 	  LANE_SDC=constraints/ptk_lane.func.sdc $(PNR) flow/ptk_top/lane_views.tcl > $(LANE_VIEWS)/$*.log 2>&1 \
@@ -225,25 +229,28 @@ TOP_STAGE_DEPS = $(FLOW_COMMON) flow/lib/supplies.tcl flow/ptk_top/setup.tcl $(w
 $(TOP_BUILD)/3_cts.def: $(TOP_BUILD)/2_place.def flow/lib/cts.tcl flow/ptk_top/clock.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/4_grt.def: $(TOP_BUILD)/3_cts.def flow/lib/global_route.tcl flow/lib/route_layers.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/4_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/6_eco.def: $(TOP_BUILD)/5_route.def flow/lib/eco.tcl flow/ptk_top/eco.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/3_cts.def: STAGE = cts
 $(TOP_BUILD)/4_grt.def: STAGE = global_route
 $(TOP_BUILD)/5_route.def: STAGE = route
+$(TOP_BUILD)/6_eco.def: STAGE = eco
 $(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def: THREADS := 4
-$(TOP_BUILD)/5_route.def: THREADS := 8
-$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def $(TOP_BUILD)/5_route.def:
+$(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_eco.def: THREADS := 8
+$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_eco.def:
 	$(PNR_ENV) $(TOP_BLOCK_ENV) FLOW_IN=$< FLOW_OUT=$@ \
 	  $(PNR) flow/lib/$(STAGE).tcl > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
 	@tail -3 $(basename $@).log
 
-build/top/ptk_top.gds: $(TOP_BUILD)/5_route.def build/lane/ptk_lane.gds scripts/def2gds.py
+build/top/ptk_top.gds: $(TOP_BUILD)/6_eco.def build/lane/ptk_lane.gds scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $< --top ptk_top --out $@ --map $(LAYER_MAP) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/ptk_lane.lef,--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS) $(call macro_gds,$(TOP_MACROS)) build/lane/ptk_lane.gds,--gds $(gds))
 
-.PHONY: cts-top grt-top route-top gds-top
+.PHONY: cts-top grt-top route-top eco-top gds-top
 cts-top: $(TOP_BUILD)/3_cts.def
 grt-top: $(TOP_BUILD)/4_grt.def
 route-top: $(TOP_BUILD)/5_route.def
+eco-top: $(TOP_BUILD)/6_eco.def
 gds-top: build/top/ptk_top.gds
 
 clean-lane:
@@ -438,3 +445,99 @@ early: build/lane/6_place.def build/synth/ptk_top/ptk_top.v
 signoff: place-lane place-top
 	signoff run signoff/ptk_lane.toml
 	signoff run signoff/ptk_top.toml
+
+# OWN REPORTS
+# Flat timing over both levels, the floorplan and the clock nets' layers. They read the sign-off
+# runs' layouts and parasitics, so they run after make signoff and stay out of CI_STEPS. Their
+# inputs are no prerequisites, because a missing input must fail the report, not start a build.
+.PHONY: flat-timing flat-timing-test flat-standin floorplan-report floorplan-report-test clock-nets clock-nets-test
+REPORTS := build/reports
+LANE_SIGNOFF := build/signoff/ptk_lane
+TOP_SIGNOFF := build/signoff/ptk_top
+LANE_ROUTED_DEF ?= build/lane/9_route.def
+TOP_ROUTED_DEF ?= $(TOP_BUILD)/5_route.def
+
+# FLAT_TOP=standin takes the top's netlist and estimated parasitics from TOP_ROUTED_DEF,
+# until the top's sign-off run exists
+FLAT_TOP ?= signoff
+ifeq ($(FLAT_TOP),standin)
+FLAT_TOP_NETLIST ?= $(REPORTS)/standin/top.v
+FLAT_TOP_SPEF_SLOW ?= $(REPORTS)/standin/top_slow.spef
+FLAT_TOP_SPEF_FAST ?= $(REPORTS)/standin/top_fast.spef
+FLAT_INPUTS := flat-standin
+else
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF_SLOW ?= $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_FAST ?= $(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+endif
+FLAT_LANE_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
+FLAT_LANE_SPEF_SLOW ?= $(LANE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+FLAT_LANE_SPEF_FAST ?= $(LANE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+FLAT_SESSION ?= $(PNR)
+FLAT_LIMITS := --insertion 5.1 --skew 0.7 --lane-spread 0.3 --trunk-mismatch 0.1 --top-offset 0.25
+FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --sta "$(FLAT_SESSION)" --source "$(FLAT_TOP) top" \
+  --top-netlist $(FLAT_TOP_NETLIST) --top-spef slow=$(FLAT_TOP_SPEF_SLOW) --top-spef fast=$(FLAT_TOP_SPEF_FAST) \
+  --lane-netlist $(FLAT_LANE_NETLIST) --lane-spef slow=$(FLAT_LANE_SPEF_SLOW) --lane-spef fast=$(FLAT_LANE_SPEF_FAST) \
+  $(foreach lib,$(SLOW_CELL_LIB) $(call macro_libs,$(LANE_MACROS) $(TOP_MACROS),slow_1p08V_125C),--liberty slow=$(lib)) \
+  $(foreach lib,$(FAST_CELL_LIB) $(call macro_libs,$(LANE_MACROS) $(TOP_MACROS),fast_1p32V_m55C),--liberty fast=$(lib)) \
+  --sdc func=constraints/ptk_top.func.sdc --sdc shift=constraints/ptk_top.shift.sdc
+
+flat-timing: $(FLAT_INPUTS)
+	$(FLAT_TIMING) $(FLAT_LIMITS) --jobs 2 --out $(REPORTS)/flat
+
+# OpenROAD writes the stand-in, because the layout tool's SPEF of the same estimate leaves out
+# about 400 of the top's nets
+flat-standin:
+	@mkdir -p $(REPORTS)/standin
+	$(PNR_ENV) $(TOP_BLOCK_ENV) STANDIN_DEF=$(TOP_ROUTED_DEF) STANDIN_DIR=$(REPORTS)/standin \
+	  openroad -no_init -exit scripts/flat_standin_spef.tcl > $(REPORTS)/standin/standin.log 2>&1 \
+	  || (tail -30 $(REPORTS)/standin/standin.log; exit 1)
+
+# The check must fail on an empty lane SPEF, one that holds no net, and a skew limit
+# below the measured skew
+flat-timing-test: $(FLAT_INPUTS)
+	@mkdir -p $(REPORTS)/flat_bad
+	! $(FLAT_TIMING) $(FLAT_LIMITS) --lane-spef slow=tests/cases/flat_empty.spef \
+	  --out $(REPORTS)/flat_bad/missing > $(REPORTS)/flat_bad/missing.txt
+	grep -q "FAIL input missing, empty or unreadable: lane SPEF tests/cases/flat_empty.spef" $(REPORTS)/flat_bad/missing.txt
+	! $(FLAT_TIMING) $(FLAT_LIMITS) --lane-spef slow=tests/cases/flat_no_nets.spef --sessions func:slow \
+	  --out $(REPORTS)/flat_bad/no_nets > $(REPORTS)/flat_bad/no_nets.txt
+	grep -q "FAIL session func slow: FAIL parasitics: .* drivers with loads have none" $(REPORTS)/flat_bad/no_nets.txt
+	! $(FLAT_TIMING) $(FLAT_LIMITS) --skew 0.05 --judge-only --out $(REPORTS)/flat > $(REPORTS)/flat_bad/skew.txt
+	grep -q "FAIL skew core_clk func slow" $(REPORTS)/flat_bad/skew.txt
+	@grep -h "^FAIL" $(REPORTS)/flat_bad/*.txt | cut -c1-160
+
+FLOORPLAN_REPORT = $(PYTHON) scripts/floorplan_report.py --lane-settings flow/ptk_lane/setup.tcl \
+  --top-settings flow/ptk_top/setup.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS)),--lef $(lef))
+
+floorplan-report:
+	$(FLOORPLAN_REPORT) --lane-def $(LANE_ROUTED_DEF) --top-def $(TOP_ROUTED_DEF) --clocks $(REPORTS)/flat/clocks.json \
+	  --out $(REPORTS)/floorplan.txt
+
+# The check must fail on a top whose third channel is 60 um wide
+floorplan-report-test:
+	@mkdir -p $(REPORTS)
+	! $(FLOORPLAN_REPORT) --lane-def tests/cases/floorplan_report_lane.def --top-def tests/cases/floorplan_report_wide.def \
+	  --out $(REPORTS)/floorplan_bad.txt > /dev/null
+	grep -q "FAIL channel u_lane2 u_lane3: 60.00 um" $(REPORTS)/floorplan_bad.txt
+	grep -q "PASS channel u_lane1 u_lane2: 40.00 um" $(REPORTS)/floorplan_bad.txt
+	@grep "channel" $(REPORTS)/floorplan_bad.txt
+
+CLOCK_NETS = $(PYTHON) scripts/clock_nets.py --lef $(TECH_LEF) --lef $(CELL_LEF) \
+  $(foreach lef,$(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS)),--lef $(lef))
+
+clock-nets:
+	status=0; \
+	$(CLOCK_NETS) --def $(LANE_ROUTED_DEF) --level ptk_lane --out $(REPORTS)/clock_nets_ptk_lane.txt || status=1; \
+	$(CLOCK_NETS) --def $(TOP_ROUTED_DEF) --level ptk_top --lef $(LANE_VIEWS)/ptk_lane.lef --block ptk_lane \
+	  --out $(REPORTS)/clock_nets_ptk_top.txt || status=1; \
+	exit $$status
+
+# The check must fail on a tree net on Metal2 and a trunk at the default width, and pass a net
+# on Metal4 and Metal5 at the double width
+clock-nets-test:
+	! $(CLOCK_NETS) --def tests/cases/clock_nets_bad.def --level test --out $(REPORTS)/clock_nets_bad.txt > /dev/null
+	grep -q "^EXCEPTION  clk_branch .*Metal2 wire" $(REPORTS)/clock_nets_bad.txt
+	grep -q "^EXCEPTION  clk_trunk .*default rule" $(REPORTS)/clock_nets_bad.txt
+	grep -q "^OK  *clk_root " $(REPORTS)/clock_nets_bad.txt
+	@tail -1 $(REPORTS)/clock_nets_bad.txt

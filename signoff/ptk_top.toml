@@ -19,13 +19,20 @@ sdc = ["constraints/ptk_top.shift.sdc"]
 # LAYOUT
 [files]
 synth = "build/synth/ptk_top/ptk_top.v"
-def = "build/top/pnr/2_place.def"
+def = "build/top/pnr/6_eco.def"
+gds = "build/top/ptk_top.gds"
+
+# The kit's extra rules take over an hour on a die of this size; a release run leaves
+# them out as well
+[decks]
+extra_rules = false
 
 # HARDENED LANE
-# Views of the placed lane; the routed lane's views replace them at the next step
+# Views of the routed lane, each corner's Liberty written in a session of its own
 [[macro]]
 name = "ptk_lane"
 lef = "build/top/lane_views/ptk_lane.lef"
+gds = "build/lane/ptk_lane.gds"
 lib = { slow = "build/top/lane_views/ptk_lane_slow.lib", typical = "build/top/lane_views/ptk_lane_typ.lib", fast = "build/top/lane_views/ptk_lane_fast.lib" }
 
 # SCAN

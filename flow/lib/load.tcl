@@ -23,6 +23,7 @@ foreach lib $::env(FAST_LIBS) {
 # DESIGN
 if {[string match *.def $::env(FLOW_IN)]} {
   read_def $::env(FLOW_IN)
+  keep_port_buffers
 } else {
   read_verilog $::env(FLOW_IN)
   link_design $design

@@ -53,6 +53,24 @@ proc macro_area {} {
   return $area
 }
 
+# The buffers that buffer_ports put on the signal ports are kept through every later repair,
+# which could otherwise fold one into the logic behind it and leave the port unbuffered
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        set_dont_touch [$inst getName]
+        incr kept
+      }
+    }
+  }
+  puts "port buffers kept: $kept"
+}
+
 # Hold uncertainty at the clock pins of memories and hardened blocks
 proc block_hold_uncertainty {uncertainty} {
   set pins {}

@@ -70,3 +70,4 @@ place_pin_group south $core_x0 [expr {$core_x1 - $macro_width - $macro_halo}] $p
 # PORT BUFFERS
 # Every port that switches drives or is driven through a cell of its own
 buffer_ports -inputs -outputs
+keep_port_buffers

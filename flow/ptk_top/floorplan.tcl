@@ -79,6 +79,7 @@ foreach x $settings_x {
 # PORT BUFFERS
 # Every port that switches drives or is driven through a cell of its own
 buffer_ports -inputs -outputs
+keep_port_buffers
 
 # PINS
 # Both groups at the middle of their edge; the sample pins between the settings macros
