@@ -1275,11 +1275,14 @@ module ptk_tb;
     foreach (peer_registers[k])
       peer_registers[k] = 32'h0;
     // a falling edge before the first clock edge resets every start state
+    // the design's own assertions start once the resets have reached every register
+    $assertoff(0, dut);
     #1.0;
     core_rst_n = 1'b0;
     smp_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(RESET_MIN_NS + 100.0);
+    $asserton(0, dut);
     checks_on = 1'b1;
     core_reset_effects();
     smp_reset_effects();

@@ -47,19 +47,6 @@ module ptk_dealer
 
   logic [3:0] command_take;
 
-`ifndef SYNTHESIS
-  // The core reset takes hold here on the third clk edge after it asserts, and until then
-  // these registers and sync_rst_n keep their power-up values. The credit check therefore
-  // waits for the first edge with sync_rst_n low.
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (sync_rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic               fetch_valid;
     logic               fetch_issued;  // settings read granted, data not yet back
@@ -201,11 +188,9 @@ module ptk_dealer
       end
     end
 
-`ifndef SYNTHESIS
     // The lane grants no credit before the last one's window has closed.
-    assert property (@(posedge clk) disable iff (sync_rst_n !== 1'b1 || !reset_seen)
+    assert property (@(posedge clk) disable iff (sync_rst_n !== 1'b1)
                      credit_pulse |-> (credit_left == '0));
-`endif
 
     assign in_valid[c] = sent;
   end
