@@ -236,7 +236,10 @@ the revised plan.
        word or a wrong address. The settings memory is not reset, so the damage stayed.
      - serious
      - The settings macros' pin registers and all logic that feeds them take a reset whose
-       assertion is synchronized to ``core_clk`` as well as its release.
+       assertion is synchronized to ``core_clk`` as well as its release. It is the output of
+       the core reset synchronizer taken through two more flops, so the reset port itself
+       reaches only reset synchronizers.
      - settings-reset structural check in CI (``make check-settings-reset``, 36 of 36 at
-       46ec3f2), ``test=resets``, ``test=reset_sweep``
+       46ec3f2), ``test=resets``, ``test=reset_sweep``, the sign-off crossings check's reset
+       item
      - passing

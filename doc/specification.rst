@@ -371,14 +371,17 @@ the lane's tree is free of the port-register window of sign-off.
 The settings macros' pin registers, and all logic that feeds them, take a core reset whose
 assertion is synchronized to ``core_clk`` as well as its release. An asynchronous assertion
 could change the address or data in front of a macro that is still enabled for a write in
-the same cycle, and so corrupt a word of the other bank. For the dealer, the settings
-port, the bank control, the register file and the FIFO read sides, the core reset
-therefore passes two plain flops before its reset synchronizer, and those units take hold
-two ``core_clk`` edges after ``core_rst_n`` falls. The lanes and the merger feed no
-settings pin, so they take the core reset at once through a reset synchronizer of their
-own, and ``m_axis_tvalid`` falls as the reset asserts. The SRAM enable and write registers of
-the lanes also take the reset synchronously, so ``A_MEN`` and ``A_WEN`` never move near a
-clock edge.
+the same cycle, and so corrupt a word of the other bank. The core reset first passes its
+reset synchronizer, which the lanes and the merger take directly. They feed no settings
+pin, so ``m_axis_tvalid`` falls as the reset asserts. For the dealer, the settings port,
+the bank control, the register file and the FIFO read sides, the synchronizer's output then
+passes two plain flops. Those units take hold two ``core_clk`` edges after ``core_rst_n``
+falls and leave reset four edges after it rises. The dealer, the settings port and the
+register file's access logic use this reset synchronously, the others as the clear of their
+flops. The reset of the ring handshake's core side is retimed in the same way behind its
+own synchronizer. No reset port reaches a flop's clear other than through a reset
+synchronizer. The SRAM enable and write registers of the lanes also take the reset
+synchronously, so ``A_MEN`` and ``A_WEN`` never move near a clock edge.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -119,7 +119,9 @@ module ptk_settings
       ring_write_tag <= ring_issue && ring_write;
       dealer_tag[0] <= read_grant;
       ring_read_tag[0] <= ring_issue && !ring_write;
-      ring_half_tag[0] <= ring_address[0];
+      if (ring_issue) begin
+        ring_half_tag[0] <= ring_address[0];
+      end
       for (int s = 1; s < 3; s++) begin
         dealer_tag[s] <= dealer_tag[s-1];
         ring_read_tag[s] <= ring_read_tag[s-1];

@@ -13,9 +13,7 @@ module ptk_top
 
   // RESULT STREAM
   input  logic        core_clk,
-  /* verilator lint_off SYNCASYNCNET */
-  input  logic        core_rst_n,       // also sampled as data by the reset copies
-  /* verilator lint_on SYNCASYNCNET */
+  input  logic        core_rst_n,
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
   output logic        m_axis_tlast,
@@ -45,17 +43,16 @@ module ptk_top
   logic smp_reset_n;
   logic smp_core_reset_n;
   logic smp_input_reset_n;
-  logic core_reset_copy;
   /* verilator lint_off SYNCASYNCNET */
-  logic core_sync_reset_n;              // synchronous reset of the settings port
+  logic core_output_reset_n;            // also retimed for the settings side
+  logic core_sync_reset_n;              // asserted and released on core_clk edges
   /* verilator lint_on SYNCASYNCNET */
-  logic core_reset_n;
-  logic core_output_reset_n;
+  logic core_reset_retimed;
   logic core_smp_reset_n;
   logic fifo_read_reset_n;
-  logic link_reset_copy;
-  logic link_sync_reset_n;
   logic link_reset_n;
+  logic link_reset_retimed;
+  logic link_sync_reset_n;
   logic ring_reset_n;
 
   // Sample FIFOs
@@ -159,27 +156,6 @@ module ptk_top
   assign smp_input_reset_n = smp_reset_n && smp_core_reset_n;
 
   // CORE DOMAIN RESETS
-  // The core reset is first taken through two plain flops, so it asserts as well as
-  // releases on a core_clk edge. That copy resets the settings port synchronously, and it
-  // also feeds the core reset synchronizer, so no register that feeds the macro pins
-  // changes between edges when the reset asserts. The cost is two core cycles before the
-  // reset takes hold, with core_clk running.
-  ptk_sync #(.WIDTH(1)) u_core_reset_copy (
-    .clk   (core_clk),
-    .rst_n (1'b1),
-    .d     (core_rst_n),
-    .q     (core_reset_copy)
-  );
-
-  assign core_sync_reset_n = test_mode ? core_rst_n : core_reset_copy;
-
-  ptk_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_sync_reset_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_n)
-  );
-
   // The lanes and the merger take the core reset at once, so the result stream drops
   // m_axis_tvalid as the reset asserts. Neither feeds the settings macro pins.
   ptk_reset_sync u_core_output_reset (
@@ -188,6 +164,19 @@ module ptk_top
     .test_mode (test_mode),
     .rst_out_n (core_output_reset_n)
   );
+
+  // The units in front of the settings macros take that reset two plain flops later, so it
+  // asserts as well as releases on a core_clk edge and no register feeding a macro pin
+  // changes between edges. The dealer, the settings port and the register file's access
+  // logic take it as a synchronous reset.
+  ptk_sync #(.WIDTH(1)) u_core_sync_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_output_reset_n),
+    .q     (core_reset_retimed)
+  );
+
+  assign core_sync_reset_n = test_mode ? core_output_reset_n : core_reset_retimed;
 
   // A sample reset flushes the FIFO read sides at once, together with the write pointers,
   // so the read side never sees a pointer jump that is not Gray-coded.
@@ -198,25 +187,26 @@ module ptk_top
     .rst_out_n (core_smp_reset_n)
   );
 
-  assign fifo_read_reset_n = core_reset_n && core_smp_reset_n;
+  assign fifo_read_reset_n = core_sync_reset_n && core_smp_reset_n;
 
   // The ring handshake's core side is reset only when both the core and the ring are in
-  // reset, so it still answers a ring access while the core alone is in reset.
-  ptk_sync #(.WIDTH(1)) u_link_reset_copy (
-    .clk   (core_clk),
-    .rst_n (1'b1),
-    .d     (core_rst_n || ring_rst_n),
-    .q     (link_reset_copy)
-  );
-
-  assign link_sync_reset_n = test_mode ? (core_rst_n || ring_rst_n) : link_reset_copy;
-
+  // reset, so it still answers a ring access while the core alone is in reset. It feeds the
+  // register file's access logic, so its reset is retimed in the same way.
   ptk_reset_sync u_link_reset (
     .clk       (core_clk),
-    .rst_in_n  (link_sync_reset_n),
+    .rst_in_n  (core_rst_n || ring_rst_n),
     .test_mode (test_mode),
     .rst_out_n (link_reset_n)
   );
+
+  ptk_sync #(.WIDTH(1)) u_link_sync_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (link_reset_n),
+    .q     (link_reset_retimed)
+  );
+
+  assign link_sync_reset_n = test_mode ? link_reset_n : link_reset_retimed;
 
   // RING DOMAIN RESET
   ptk_reset_sync u_ring_reset (
@@ -316,7 +306,7 @@ module ptk_top
 
   ptk_sram_512x32 u_set0 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (core_sync_reset_n),
     .enable     (sram_enable[0]),
     .write      (sram_write),
     .address    (sram_address),
@@ -326,7 +316,7 @@ module ptk_top
 
   ptk_sram_512x32 u_set1 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (core_sync_reset_n),
     .enable     (sram_enable[1]),
     .write      (sram_write),
     .address    (sram_address),
@@ -337,7 +327,7 @@ module ptk_top
   // BANK CONTROL
   ptk_bank_control u_bank_control (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (core_sync_reset_n),
     .swap_command       (swap_command),
     .swap_request       (swap_request),
     .swap_acknowledge   (swap_acknowledge),
@@ -471,7 +461,7 @@ module ptk_top
   // REGISTERS
   ptk_registers u_registers (
     .clk                  (core_clk),
-    .rst_n                (core_reset_n),
+    .rst_n                (core_sync_reset_n),
     .sync_rst_n           (core_sync_reset_n),
     .access_valid         (access_valid),
     .access_write         (ring_request_write),
@@ -511,8 +501,8 @@ module ptk_top
   // RING
   ptk_ring_handshake u_ring_handshake (
     .clk              (core_clk),
-    .rst_n            (link_reset_n),
-    .core_running     (core_reset_n),
+    .rst_n            (link_sync_reset_n),
+    .core_running     (core_sync_reset_n),
     .request          (ring_request),
     .acknowledge      (ring_acknowledge),
     .response_data    (ring_response_data),
