@@ -3,7 +3,7 @@ include flow/ptk_lane/config.mk
 -include flow/ptk_top/config.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci check-tools mutants model-check schedule-check schedule grade synth-lane synth-top floorplan-lane place-lane place-top lane-views \
+.PHONY: all ci placed-pictures check-tools mutants model-check schedule-check schedule grade synth-lane synth-top floorplan-lane place-lane place-top lane-views \
         bench early flow-checks flow-checks-test check-floorplan check-floorplan-test pictures signoff equiv-lane-synth equiv-lane-place \
         versions clean-lane check-settings-reset check-settings-reset-test
 
@@ -276,6 +276,8 @@ equiv-lane-place: build/lane/6_place.v
 	$(call equiv_run,$(LANE_EQUIV)/place)
 
 build/lane/6_place.v: build/lane/reports/timing.rpt
+build/lane/10_eco.v: build/lane/10_eco.def
+$(TOP_BUILD)/6_eco.v: $(TOP_BUILD)/6_eco.def
 
 # MODEL AND SCHEDULE
 model-check:
@@ -291,7 +293,7 @@ schedule-check:
 	diff -u doc/schedule_report.txt build/schedule/schedule_report.txt
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench mutants model-check schedule-check place-lane flow-checks flow-checks-test \
+CI_STEPS := bench coverage mutants model-check schedule-check place-lane flow-checks flow-checks-test \
   check-floorplan check-floorplan-test equiv-lane-place early check-settings-reset check-settings-reset-test
 
 ci:
@@ -364,10 +366,10 @@ check-settings-reset-test:
 # GATE-LEVEL CHECKS
 # The netlists run in the simulator with the kit's cell and memory models: a shift through all
 # twelve scan chains, and every control output known once the resets have held for their
-# minimum length from an unknown start. The top's netlist is the placed one until the top is routed.
+# minimum length from an unknown start. Both netlists are those of the ECO stage.
 GATE_BUILD := build/gate
-LANE_NETLIST_SIM ?= build/lane/9_route.v
-TOP_NETLIST_SIM ?= $(TOP_BUILD)/2_place.v
+LANE_NETLIST_SIM ?= build/lane/10_eco.v
+TOP_NETLIST_SIM ?= $(TOP_BUILD)/6_eco.v
 LANE_CHAINS ?= build/lane/5_stitch.chains
 TOP_CHAINS ?= $(TOP_BUILD)/2_place.chains
 GATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -416,7 +418,17 @@ reset-x-test: $(LANE_NETLIST_SIM) $(TOP_NETLIST_SIM)
 	@tail -1 $(RESET_BAD)/check.txt
 
 # PICTURES
-pictures: build/lane/pictures/ptk_lane_placed.png $(if $(wildcard $(TOP_BUILD)/2_place.def),build/top/pictures/ptk_top_placed.png)
+# The routed levels are drawn from their GDS with the kit's layer colours
+pictures: build/pictures/ptk_lane_routed.png build/pictures/ptk_top_routed.png
+
+build/pictures/ptk_lane_routed.png: build/lane/ptk_lane.gds scripts/gds_picture.py
+build/pictures/ptk_top_routed.png: build/top/ptk_top.gds scripts/gds_picture.py
+build/pictures/%_routed.png:
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/gds_picture.py --gds $< --layers $(PLATFORM_DIR)/sg13g2.lyp \
+	  --out $@ --width 1200
+
+placed-pictures: build/lane/pictures/ptk_lane_placed.png $(if $(wildcard $(TOP_BUILD)/2_place.def),build/top/pictures/ptk_top_placed.png)
 
 build/top/pictures/ptk_top_placed.png: $(TOP_BUILD)/2_place.def flow/ptk_top/picture_cells.py
 	@mkdir -p $(@D)
@@ -437,25 +449,38 @@ mutants:
 	signoff run signoff/ptk_lane.toml --only mutants --out build/signoff/mutants_lane
 	signoff run signoff/ptk_top.toml --only mutants --out build/signoff/mutants_top
 
+# Both levels run even when the first fails, and the target fails if either does
+.PHONY: coverage
+coverage:
+	signoff run signoff/ptk_lane.toml --only coverage --out build/signoff/coverage_lane; lane=$$?; \
+	signoff run signoff/ptk_top.toml --only coverage --out build/signoff/coverage_top && exit $$lane
+
 early: build/lane/6_place.def build/synth/ptk_top/ptk_top.v
 	signoff run signoff/ptk_lane.toml --early build/lane/6_place.def
 	signoff run signoff/ptk_top.toml --early $(if $(wildcard $(TOP_BUILD)/2_place.def),$(TOP_BUILD)/2_place.def,build/synth/ptk_top/ptk_top.v)
 
-# Rebuilds both levels as far as the flow goes today (placement), then runs the whole sign-off
-signoff: place-lane place-top
-	signoff run signoff/ptk_lane.toml
-	signoff run signoff/ptk_top.toml
+# Rebuilds both levels to GDS, runs the whole sign-off of each and then the project's own
+# checks. Every one of them runs, and the target fails if any failed.
+OWN_CHECKS := scan-shift reset-x
+
+signoff: gds-lane lane-views gds-top
+	status=0; \
+	signoff run signoff/ptk_lane.toml || status=1; \
+	signoff run signoff/ptk_top.toml || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # OWN REPORTS
 # Flat timing over both levels, the floorplan and the clock nets' layers. They read the sign-off
 # runs' layouts and parasitics, so they run after make signoff and stay out of CI_STEPS. Their
 # inputs are no prerequisites, because a missing input must fail the report, not start a build.
 .PHONY: flat-timing flat-timing-test flat-standin floorplan-report floorplan-report-test clock-nets clock-nets-test
+OWN_CHECKS += flat-timing floorplan-report clock-nets
 REPORTS := build/reports
 LANE_SIGNOFF := build/signoff/ptk_lane
 TOP_SIGNOFF := build/signoff/ptk_top
-LANE_ROUTED_DEF ?= build/lane/9_route.def
-TOP_ROUTED_DEF ?= $(TOP_BUILD)/5_route.def
+LANE_ROUTED_DEF ?= build/lane/10_eco.def
+TOP_ROUTED_DEF ?= $(TOP_BUILD)/6_eco.def
 
 # FLAT_TOP=standin takes the top's netlist and estimated parasitics from TOP_ROUTED_DEF,
 # until the top's sign-off run exists
@@ -493,19 +518,19 @@ flat-standin:
 	  openroad -no_init -exit scripts/flat_standin_spef.tcl > $(REPORTS)/standin/standin.log 2>&1 \
 	  || (tail -30 $(REPORTS)/standin/standin.log; exit 1)
 
-# The check must fail on an empty lane SPEF, one that holds no net, and a skew limit
+# The check must fail on an empty lane SPEF, one that holds a single net, and a skew limit
 # below the measured skew
 flat-timing-test: $(FLAT_INPUTS)
 	@mkdir -p $(REPORTS)/flat_bad
 	! $(FLAT_TIMING) $(FLAT_LIMITS) --lane-spef slow=tests/cases/flat_empty.spef \
 	  --out $(REPORTS)/flat_bad/missing > $(REPORTS)/flat_bad/missing.txt
 	grep -q "FAIL input missing, empty or unreadable: lane SPEF tests/cases/flat_empty.spef" $(REPORTS)/flat_bad/missing.txt
-	! $(FLAT_TIMING) $(FLAT_LIMITS) --lane-spef slow=tests/cases/flat_no_nets.spef --sessions func:slow \
-	  --out $(REPORTS)/flat_bad/no_nets > $(REPORTS)/flat_bad/no_nets.txt
-	grep -q "FAIL session func slow: FAIL parasitics: .* drivers with loads have none" $(REPORTS)/flat_bad/no_nets.txt
+	! $(FLAT_TIMING) $(FLAT_LIMITS) --lane-spef slow=tests/cases/flat_one_net.spef --sessions func:slow \
+	  --out $(REPORTS)/flat_bad/one_net > $(REPORTS)/flat_bad/one_net.txt
+	grep -q "FAIL session func slow: FAIL parasitics: .* drivers with loads have none" $(REPORTS)/flat_bad/one_net.txt
 	! $(FLAT_TIMING) $(FLAT_LIMITS) --skew 0.05 --judge-only --out $(REPORTS)/flat > $(REPORTS)/flat_bad/skew.txt
 	grep -q "FAIL skew core_clk func slow" $(REPORTS)/flat_bad/skew.txt
-	@grep -h "^FAIL" $(REPORTS)/flat_bad/*.txt | cut -c1-160
+	@grep -h "FAIL input\|FAIL session\|FAIL skew core_clk func slow" $(REPORTS)/flat_bad/*.txt | cut -c1-160
 
 FLOORPLAN_REPORT = $(PYTHON) scripts/floorplan_report.py --lane-settings flow/ptk_lane/setup.tcl \
   --top-settings flow/ptk_top/setup.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS)),--lef $(lef))

@@ -1,6 +1,7 @@
 """Streams a routed DEF to GDS, with each cell's own layout in place of its LEF view."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -19,7 +20,7 @@ def main():
     # DEF WITH ITS LEF VIEWS
     config = db.LEFDEFReaderConfiguration()
     config.map_file = args.map
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.produce_cell_outlines = False
     options = db.LoadLayoutOptions()

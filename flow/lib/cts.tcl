@@ -19,6 +19,34 @@ foreach gate [insts_of_master sg13g2_slgcp_1] {
 
 clock_tree_synthesis {*}$clock_tree_options
 
+# EARLIER MEMORY CLOCKS
+# A memory listed in advance_memories takes its clock from the tree a few buffers nearer the
+# root, through a buffer of its own beside its clock pin. Its read path then gains that time,
+# and its address and write data, which have time to spare, lose it.
+if {![info exists advance_memories]} {
+  set advance_memories {}
+}
+foreach {pattern levels} $advance_memories {
+  foreach inst [insts_of_master *] {
+    if {![string match $pattern [$inst getName]]} continue
+    set clock_pin [$inst findITerm A_CLK]
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [[$net getFirstOutput] getInst]
+      set net [[$driver findITerm A] getNet]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    set box [$inst getBBox]
+    set pin_xy [$clock_pin getAvgXY]
+    set x [microns [lindex $pin_xy 1]]
+    set y [expr {[microns [$box yMax]] + 2.0}]
+    insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins [$inst getName]/A_CLK] \
+      -location [list $x $y] -buffer_name memory_clock -net_name memory_clock
+    puts "[$inst getName]: clock taken $levels buffers nearer the root, from [$net getName]"
+  }
+}
+
 # Walks the clock network from the clock ports through buffers, inverters and clock gates.
 # Returns {net leaf} pairs, where a leaf net reaches a register or memory clock pin. A net
 # into a hardened block's clock pin is no leaf, since the block's own tree lies behind it.

@@ -69,5 +69,8 @@ place_pin_group south $core_x0 [expr {$core_x1 - $macro_width - $macro_halo}] $p
 
 # PORT BUFFERS
 # Every port that switches drives or is driven through a cell of its own
-buffer_ports -inputs -outputs
+# An output's buffer drives the pin and the load outside, which the smallest buffer took
+# past the slew limit, so outputs get a stronger one
+buffer_ports -inputs -buffer_cell sg13g2_buf_2
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
 keep_port_buffers

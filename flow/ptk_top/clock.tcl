@@ -19,6 +19,13 @@ set clock_tree_options {
 set gate_buffer sg13g2_buf_4
 set gate_feed_buffer sg13g2_buf_2
 
+# SETTINGS MEMORIES
+# Their read path is the tightest at the top: behind a tree of 14 levels, the derates on the
+# branches that the memory and its read registers do not share took 0.3 ns more than at the
+# global route. Each memory therefore takes its clock four buffers nearer the root.
+set advance_memories {u_set*.u_macro 4}
+set memory_clock_buffer sg13g2_buf_8
+
 # HOLD
 # Detailed routing took up to 0.09 ns of hold from the memories' data pins against the global
 # route's estimate. Paths into blocks' clock pins are therefore repaired against 0.15 ns of

@@ -66,13 +66,17 @@ set scan_enable scan_en
 # Left free behind the tree, so that the chains' shift paths get hold repair. Their own paths
 # are not timed in the flow: sign-off holds them constant in each mode.
 set scan_controls {scan_en test_mode}
-set sync_first_stage {*_sync.stage1* *_reset.stage1* *_reset_copy.stage1*}
+set sync_first_stage {*_sync.stage1* *_reset.stage1*}
 
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
 
 # ROUTE
+# Every signal from the south strip's centre to the lanes passes the band between the settings
+# memories and the lanes, which block Metal1 to Metal5. With the lane's adjustments the global
+# route left 19 edges there with more wires than tracks; with these it leaves none.
+set route_adjustments {Metal1 0.6 Metal2 0.45 Metal3 0.2 Metal4-Metal5 0.05}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
