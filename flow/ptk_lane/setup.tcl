@@ -16,7 +16,7 @@ set core_margin 10.0
 set outline_aspect 5.0
 set outline_lanes 4
 set outline_extra_width 160.0     ;# three 40 um channels and the top's two 20 um core margins
-set outline_extra_height 370.0    ;# south strip 250, north strip 80 and the top's two core margins
+set outline_extra_height 420.0    ;# south strip 300, north strip 80 and the top's two core margins
 set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set macro_gap 100.0               ;# between u_cov0 and u_cov1, for the north pins
 set macro_halo 15.0

@@ -12,7 +12,9 @@ set lanes {u_lane0 u_lane1 u_lane2 u_lane3}   ;# west to east
 set lane_orient R0
 set lane_halo 2.0
 set channel 40.0                  ;# between neighbouring lanes, wires only
-set south_strip 250.0
+# Every bus between the south strip's centre and the lanes passes the band over the settings
+# memories' pin edge. At 250 um that band was 58 um tall and the global route overflowed in it.
+set south_strip 300.0
 set north_strip 80.0
 set core_margin 20.0
 set target_utilization 0.82       ;# cells and blocks over the core, lanes included
