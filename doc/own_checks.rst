@@ -1,0 +1,329 @@
+Own checks across the levels
+============================
+
+Varese-PTK is signed off one level at a time: the lane ``ptk_lane`` on its own, and the top
+``ptk_top`` with the four lanes ``u_lane0`` to ``u_lane3`` as blocks timed by their Liberty
+views. Three reports of our own look at what that leaves out: the whole block timed flat,
+the floorplan with the clock figures, and the layers and widths of the clock trees. They read
+the routed layouts and the sign-off runs' outputs, so ``make signoff`` runs them after its own
+checks, and they are not CI steps. Each prints a PASS or FAIL line for every item and ends with
+a count. A missing or empty input, an unparsed line, a failed session or a time-out is a FAIL,
+and any FAIL makes the target exit non-zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - result
+   * - ``make flat-timing``
+     - ``scripts/flat_timing.py`` with ``scripts/flat_timing.tcl``
+     - ``build/reports/flat/flat_timing.txt``, ``clocks.json`` and one folder of reports a session
+   * - ``make floorplan-report``
+     - ``scripts/floorplan_report.py``
+     - ``build/reports/floorplan.txt``
+   * - ``make clock-nets``
+     - ``scripts/clock_nets.py``
+     - ``build/reports/clock_nets_ptk_lane.txt`` and ``clock_nets_ptk_top.txt``
+
+``scripts/layout_files.py`` holds the LEF and DEF reading that the two Python reports share.
+
+Flat timing
+-----------
+
+The top's netlist is linked with the lane's netlist, so every lane is timed cell by cell. The
+top's SPEF is read first, and the lane's SPEF is read once below each lane instance
+(``read_spef -path``). The timer joins the two parts of a net at the lane port, so a net that
+crosses the boundary carries the wire of both levels. Every driver that has loads must then
+have parasitics, or the session fails.
+
+Each corner and mode is timed in a session of its own, two sessions at a time. The sessions
+run in the layout tool (``FLAT_SESSION``, about 10 seconds each), and
+``FLAT_SESSION="sta -no_init -exit"`` runs them in OpenSTA instead, at about two and a half
+minutes each. On the layouts of 444bb13 (the top from before its ECO stage) the two agreed
+within 1.3 ps on every clock arrival and within 2.1 ps on every WNS, and their TNS differed by
+less than 0.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - default
+   * - top netlist and SPEF
+     - ``build/signoff/ptk_top/layout/final.v``, ``parasitics/slow_1p08V_125C.spef`` and
+       ``fast_1p32V_m40C.spef``
+   * - lane netlist and SPEF
+     - the same files under ``build/signoff/ptk_lane``
+   * - Liberty, slow corner
+     - ``sg13g2_stdcell_slow_1p08V_125C`` and both memories at ``slow_1p08V_125C``
+   * - Liberty, fast corner
+     - ``sg13g2_stdcell_fast_1p32V_m40C`` and both memories at ``fast_1p32V_m55C``
+   * - constraints
+     - the top's functional and shift SDC, with the grade fragment they source
+
+Each path can be given on the make command line (``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF_SLOW``
+and so on). Until the top has a sign-off run, ``FLAT_TOP=standin`` writes the top's netlist
+and SPEF from its routed DEF (``TOP_ROUTED_DEF``), with every net estimated from placement.
+OpenROAD writes this stand-in, because the layout tool's SPEF of the same estimate left out
+435 of the top's nets.
+
+The SDC is read as after the clock tree, so its port budgets count from the mean clock
+arrival, and every clock is propagated. The lane's own SDC is not read. Its only exceptions
+are on ``lane_rst_n``, which in the flat netlist is driven by the top's reset synchronizer and
+is timed in full.
+
+Each session writes the setup and hold reports, the 50 worst endpoints of each, and the
+worst paths through any lane port (``crossing_setup.rpt``, ``crossing_hold.rpt``). The
+summary gives setup and hold WNS and TNS, the worst path into or out of each lane at each
+side, and the clock figures below.
+
+Clock figures
+~~~~~~~~~~~~~
+
+An arrival is the late arrival of the rising edge at a clock pin, with the grade's derates,
+measured from the clock edge at the port. The sinks of a clock are the clock pins of every
+edge-triggered register and memory it reaches. Clock gates are not sinks. The summary lists
+each clock over its flops and over its flops and memories together, and the limits hold the
+flops.
+
+A lane's clock pin is timed at the first cell on its ``core_clk`` port net inside the lane
+(``clkbuf_0_core_clk``). A lane's latency is the mean arrival at its flops less the arrival
+at its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - measured over
+   * - insertion
+     - 5.1 ns at most
+     - the latest flop of each clock
+   * - skew
+     - 0.7 ns at most
+     - all flops of each clock, lanes included
+   * - lane spread
+     - 0.3 ns at most
+     - the flops of each lane
+   * - trunk mismatch
+     - 0.1 ns at most
+     - the four lane clock pins
+   * - top flops
+     - within 0.25 ns
+     - each top flop on ``core_clk``, against the mean of the four lanes' pin arrival plus
+       latency
+
+Setup and hold must also be met in every session. The limits are set once, in
+``FLAT_LIMITS`` in the Makefile.
+
+Floorplan report
+----------------
+
+The report reads the routed lane DEF (``LANE_ROUTED_DEF``, ``build/lane/10_eco.def``) and
+the routed top DEF (``TOP_ROUTED_DEF``, ``build/top/pnr/6_eco.def``), the layouts that the
+sign-off runs read. The clock-net report reads the same two.
+
+- Utilization of each level is the area of its standard cells and memories over the rows'
+  bounding box. Fill and decap cells are left out, and the top counts its lanes, as the
+  floorplan check does. The targets and tolerances are the levels' own settings: 52% within
+  4 points for the lane, 82% within 4 points for the top. The share of the top's strips used
+  by its own cells is listed beside it.
+- Each lane's outline is its placement in the top with the lane die's size.
+- A channel is the plain gap between the outlines of two neighbouring lanes, and must be at
+  most the ``channel`` setting of the top (40 um).
+- The clock insertion and skew of each domain are taken from the flat timing's
+  ``clocks.json``, for the functional mode at both corners. The report fails without them.
+
+Clock-net layers and widths
+---------------------------
+
+A net is a clock net above the leaf level when it carries a clock and drives at least one
+buffer, inverter or clock gate. The script traces each clock port through the ``A`` input of
+buffers and inverters and the ``CLK`` input of clock gates. At the top, a lane's clock pin
+counts as such a load. A net marked ``USE CLOCK`` that the trace does not reach is checked
+as well and listed with depth ``?``. A net that drives only register and memory clock pins is
+a leaf and is not listed.
+
+Each such net must be routed on Metal4 and Metal5 with a non-default rule of twice the
+minimum width and twice the minimum spacing. The minimums come from the technology LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - minimum width
+     - minimum spacing
+     - required
+   * - Metal4
+     - 0.20 um
+     - 0.21 um
+     - 0.40 um wide, 0.42 um apart
+   * - Metal5
+     - 0.20 um
+     - 0.21 um
+     - 0.40 um wide, 0.42 um apart
+
+Pin access is the one allowance. A wire, patch or via on Metal1 to Metal3, and a tapered
+Metal4 or Metal5 wire below the double width, passes only when it lies wholly within half a
+gcell of a pin shape of the same net. With the 7.2 um gcells of both levels that is 3.6 um,
+so a stub stays inside one gcell around its pin. Everything else is an exception: any other
+lower-layer wire or via, any wire on TopMetal1 or TopMetal2, a net on the default rule, a
+rule narrower than the table, and a net with no routing. No exception is allowed.
+
+Each listed net has one line: OK or EXCEPTION, its depth from the clock port, its pin count,
+its rule, its length on each layer at the double width, any narrow length, the pin-access
+length on each layer with the number of stubs, and the number of exceptions with the first ten.
+
+Tests
+-----
+
+Each check has a target that runs it on a bad input and expects the failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - expected
+   * - ``make flat-timing-test``
+     - an empty lane SPEF (``tests/cases/flat_empty.spef``)
+     - FAIL before any session starts
+   * -
+     - a lane SPEF that holds one net (``tests/cases/flat_one_net.spef``)
+     - the session fails on drivers without parasitics
+   * -
+     - the last results judged against a skew limit of 0.05 ns
+     - FAIL skew on ``core_clk``
+   * - ``make floorplan-report-test``
+     - a top whose third channel is 60 um (``tests/cases/floorplan_report_wide.def``)
+     - FAIL on that channel, PASS on the 40 um ones
+   * - ``make clock-nets-test``
+     - a small layout with a tree net on Metal2 and a trunk on the default rule
+       (``tests/cases/clock_nets_bad.def``)
+     - both nets are exceptions, and the root net on Metal4 and Metal5 passes
+
+The third flat-timing case judges the results of the last ``make flat-timing``, so that run
+must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin``.
+
+Latest figures
+--------------
+
+The runs below were made on the layouts of e2aa70c: the lane's sign-off run as exported at
+04:25 on 23 December (``build/signoff/ptk_lane``, from the lane's ECO DEF of 04:21) and the
+top's ECO DEF of 04:24. The top has no sign-off run yet, so it is the stand-in with estimated
+parasitics (``make flat-timing FLAT_TOP=standin``). The top's figures will change once its
+extracted parasitics exist.
+
+.. list-table:: Flat timing (ns)
+   :header-rows: 1
+
+   * - session
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+   * - func slow
+     - -0.614
+     - -14.517
+     - -0.221
+     - -1.997
+   * - func fast
+     - 3.056
+     - 0
+     - -0.370
+     - -44.892
+   * - shift slow
+     - -6.483
+     - -64,171.8
+     - -0.221
+     - -1.998
+   * - shift fast
+     - 1.970
+     - 0
+     - -0.370
+     - -35.655
+
+.. list-table:: Clock figures of the functional mode, flops (ns)
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+     - limit
+   * - core_clk insertion
+     - 4.828
+     - 2.342
+     - 5.1
+   * - core_clk skew (with memories)
+     - 1.335 (1.666)
+     - 0.764 (0.905)
+     - 0.7
+   * - smp_clk insertion, skew
+     - 2.596, 0.396
+     - 1.226, 0.198
+     - 5.1, 0.7
+   * - ring_clk insertion, skew
+     - 1.711, 0.071
+     - 0.886, 0.040
+     - 5.1, 0.7
+   * - lane spread (with memories)
+     - 0.294 (0.481)
+     - 0.130 (0.195)
+     - 0.3
+   * - lane latency
+     - 1.51 to 1.56
+     - 0.60 to 0.62
+     -
+   * - trunk mismatch
+     - 0.262 (2.151 to 2.413)
+     - 0.204 (1.050 to 1.255)
+     - 0.1
+   * - top flops outside 0.25 ns
+     - 2,175 of 2,811, worst +1.031
+     - 1,046 of 2,811, worst +0.603
+     - none
+
+.. list-table:: Floorplan and clock nets
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+   * - lane utilization
+     - 55.83% (42,345 cells, 632,669 um2, memories 450,307 um2)
+     - 52% within 4 points
+   * - top utilization, lanes included
+     - 79.44%
+     - 82% within 4 points
+   * - lane outline
+     - 1,842.72 x 1,088.64 um
+     -
+   * - channels u_lane0 to u_lane3
+     - 39.84, 39.84 and 40.32 um
+     - 40 um
+   * - lane clock nets above the leaf level
+     - 448, 129 with exceptions
+     - no exception
+   * - top clock nets above the leaf level
+     - 568, 224 with exceptions
+     - no exception
+
+What these show:
+
+- In shift mode the reset ports reach every lane flop directly, and the top's crossing
+  constraints bound that path to 8.333 ns. Through the lanes' reset trees it takes up to
+  14.5 ns at the slow corner, which gives the shift-mode setup figures. These paths run
+  through the lanes, which the top's own sign-off times only by their views.
+- The top's clock tree is not balanced to the lanes. The lane clock pins lie 0.26 ns apart at
+  the slow corner, and the top's flops arrive up to 1.03 ns after the mean of the lanes'
+  flops.
+- Each lane's three memories are clocked 0.1 to 0.2 ns before its earliest flop, which takes
+  the lane's spread from 0.294 to 0.481 ns when they are counted.
+- The channel between ``u_lane2`` and ``u_lane3`` is 40.32 um, since the lanes stand on the
+  0.48 um site grid and the three channels share 120 um.
+- Most clock-net exceptions are Metal2 and Metal3 wires beyond the pin-access reach: 187 in
+  the lane (median 5.3 um, longest 49 um) and 560 at the top (median 6.6 um, longest
+  405 um). Of the listed nets, 94 in the lane and 93 at the top have no Metal4 or Metal5
+  wire at all. The nets from the clock ports begin with tapered Metal5 wires at the minimum
+  width, 138 um long in the lane and 225 um (``core_clk``) and 85 um (``ring_clk``) at the
+  top.
