@@ -82,3 +82,9 @@ scheme = "reset"
 from = ["lane_rst_n"]
 modes = ["func"]
 reason = "the top's synchronized core reset, released again through the lane's own two-flop synchronizer"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ptk_fixed_to_float"
+text = ["exponent >= 10'sd128"]
+reason = "the widest value converted, a noise mantissa of 2047 at exponent 31, gives an exponent of at most 106, so no input saturates the conversion"

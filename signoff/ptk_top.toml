@@ -71,3 +71,14 @@ scheme = "reset"
 from = ["core_rst_n", "smp_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset asserts at once or on the next edge and is released through a synchronizer in every domain it reaches"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ptk_fixed_to_float"
+text = ["exponent >= 10'sd128"]
+reason = "the widest value converted, a noise mantissa of 2047 at exponent 31, gives an exponent of at most 106, so no input saturates the conversion"
+
+[[coverage.exclude]]
+module = "ptk_ring_handshake"
+text = ["default: state <= IDLE"]
+reason = "the state register takes only its three named codes from reset on, and no input leads to the fourth"

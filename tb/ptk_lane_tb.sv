@@ -15,6 +15,7 @@ module ptk_lane_tb;
   // CLOCK AND RESET
   logic core_clk = 1'b0;
   logic lane_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   initial begin
     real period;
@@ -43,7 +44,7 @@ module ptk_lane_tb;
     .core_clk             (core_clk),
     .lane_rst_n           (lane_rst_n),
     .scan_en              (1'b0),
-    .test_mode            (1'b0),
+    .test_mode            (test_mode),
     .scan_in              (2'b00),
     .scan_out             (scan_out),
     .in_valid             (in_valid),
@@ -227,7 +228,7 @@ module ptk_lane_tb;
     e.chirp_count = 8'(chirp);
     e.chirp_start = bin == 0;
     e.last = bin == 255;
-    e.bank = 1'b1;
+    e.bank = 1'(bin + chirp);
     e.settings = settings[bin];
     return e;
   endfunction
@@ -256,14 +257,21 @@ module ptk_lane_tb;
       @(posedge core_clk);
   endtask
 
+  // The reset is asserted and released 1 ns after a clock edge, so the count of edges from the
+  // release to lane_ready does not depend on where the call falls.
+  int ready_cycles = 0;
+
   task automatic reset_lane();
+    @(posedge core_clk);
+    #1.0;
     lane_rst_n = 1'b0;
-    #(300.0);
+    repeat (36) @(posedge core_clk);
+    #1.0;
     lane_rst_n = 1'b1;
     for (int b = 0; b < 256; b++)
       model_row0[b] = '0;
     credit_due.delete();
-    for (int k = 0; k < 4000 && lane_ready !== 1'b1; k++)
+    for (ready_cycles = 0; ready_cycles < 4000 && lane_ready !== 1'b1; ready_cycles++)
       @(posedge core_clk);
     if (lane_ready !== 1'b1)
       fail("lane_ready did not rise");
@@ -288,6 +296,7 @@ module ptk_lane_tb;
   initial begin
     longint start;
     longint full_latency;
+    int     func_ready_cycles;
     void'($value$plusargs("seed=%d", seed));
     rng_state ^= 32'(seed) * 32'h9E37_79B9;
     cfg.init_clutter_var = 24'h520000;
@@ -384,6 +393,17 @@ module ptk_lane_tb;
     wait_idle(200 * 120);
     $display("NOTE %0d commands completed", commands_done);
 
+    // REPEATED BINS
+    // The second entry of a bin waits in the FIFO for the first one's write-back, with the
+    // entry of another bin close behind. The bank tag alternates from entry to entry, and
+    // each result must keep its own.
+    for (int k = 0; k < 12; k++) begin
+      send(make_entry(100 + k % 3, 20 + 2 * k));
+      send(make_entry(100 + k % 3, 21 + 2 * k));
+      send(make_entry(110 + k, 20 + k));
+    end
+    wait_idle(200 * 36);
+
     // CORNER SETTINGS
     // Changed only while the lane is idle. Fresh bins initialize under each setting.
     cfg.cap_clutter = 24'h7FFFFF;
@@ -404,6 +424,23 @@ module ptk_lane_tb;
     cfg.init_rate_var = 24'h380000;
     cfg.cap_clutter = 24'h600000;
     cfg.cap_phase = 24'h400000;
+    cfg.cap_rate = 24'h3C0000;
+
+    // Zero initial clutter and rate variances clear their rows and columns at the first
+    // write-back, and rate noise exponents of 48 and above give no rate noise at all.
+    for (int b = 224; b < 240; b++)
+      settings[b][47:42] = 6'(40 + b % 16);
+    cfg.init_clutter_var = '0;
+    cfg.init_rate_var = '0;
+    corner_stream(224, 16, 4);
+    cfg.init_clutter_var = 24'h520000;
+    cfg.init_rate_var = 24'h380000;
+
+    // clutter and rate caps below the initial variances
+    cfg.cap_clutter = 24'h500000;
+    cfg.cap_rate = 24'h370000;
+    corner_stream(240, 8, 3);
+    cfg.cap_clutter = 24'h600000;
     cfg.cap_rate = 24'h3C0000;
 
     // ERROR FLAG
@@ -434,6 +471,23 @@ module ptk_lane_tb;
     repeat (20) @(posedge core_clk);
     if (lane_error !== 1'b1)
       fail("lane_error not set by an entry without a credit");
+
+    // TEST MODE
+    // The lane's reset synchronizer is bypassed, so lane_ready follows the release exactly
+    // two cycles sooner, and updates run as before.
+    func_ready_cycles = ready_cycles;
+    test_mode = 1'b1;
+    reset_lane();
+    error_expected = 1'b0;
+    $display("NOTE lane_ready %0d cycles after the release, %0d in test mode", func_ready_cycles,
+             ready_cycles);
+    if (ready_cycles != func_ready_cycles - 2)
+      fail($sformatf("lane_ready %0d cycles after the release in test mode, %0d outside it",
+                     ready_cycles, func_ready_cycles));
+    if (lane_error !== 1'b0)
+      fail("lane_error not cleared by reset in test mode");
+    corner_stream(0, 8, 3);
+    test_mode = 1'b0;
 
     $display("RESULT lane: %0d errors", errors);
     if (errors == 0)

@@ -264,6 +264,8 @@ module ptk_tb;
   int  count_gated = 0;
   int  count_capped = 0;
   int  count_fault = 0;
+  int  count_disp_high = 0;   // displacement saturated
+  int  count_disp_low = 0;
   int  count_bank [2] = '{0, 0};
   int  accepted = 0;
   int  count_errors = 0;
@@ -371,7 +373,7 @@ module ptk_tb;
         fail("s_axis_tready high while a reset is asserted");
       if (s_axis_tvalid && s_axis_tready === 1'b1 && core_cycle > 0) begin
         if ($realtime - core_release_time < SWEEP_CYCLES * core_period)
-          fail("sample accepted old_bank the lanes could finish their initialization sweep");
+          fail("sample accepted before the lanes could finish their initialization sweep");
         accept_sample(sample_t'{s_axis_tuser[9:8], s_axis_tuser[7:0], s_axis_tdata[15:0],
                                 s_axis_tdata[31:16], s_axis_tlast}, $realtime);
       end
@@ -556,6 +558,10 @@ module ptk_tb;
                      $signed(e.s.q), why));
     else
       bank_observed(e.chirp_index, bank);
+    if (matched) begin
+      count_disp_high += word[39:16] == 24'h7FFFFF;
+      count_disp_low += word[39:16] == 24'h800000;
+    end
 
     if (emptied)
       void'(pending_empty[channel][e.s.bin].pop_front());
@@ -581,7 +587,7 @@ module ptk_tb;
         fail("m_axis_tvalid high while core_rst_n is asserted");
       if (held && core_rst_n) begin
         if (m_axis_tvalid !== 1'b1)
-          fail("m_axis_tvalid fell old_bank the result was taken");
+          fail("m_axis_tvalid fell before the result was taken");
         else if (m_axis_tdata !== held_data || m_axis_tlast !== held_last)
           fail($sformatf("m_axis data changed while stalled: %h to %h", held_data, m_axis_tdata));
       end
@@ -1053,7 +1059,7 @@ module ptk_tb;
     if (swaps.size() > 0 && swaps[$].a_hi == NEVER) begin
       swaps[$].a_hi = last_tlast_index;
       if (swaps[$].a_lo == NEVER || swaps[$].a_lo > swaps[$].a_hi)
-        fail("STATUS shows a swap applied old_bank any tlast could apply it");
+        fail("STATUS shows a swap applied before any tlast could apply it");
     end
   endtask
 

@@ -255,10 +255,25 @@
     end
   endtask
 
+  // Time from a core reset's release to s_axis_tready. The reset is placed on the same phase
+  // of both clocks each time, so two calls in a row differ only by the design's own delays.
+  task automatic core_reset_to_ready(output real delay);
+    real released;
+    @(posedge smp_clk);
+    #1.0;
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_MIN_NS);
+    released = $realtime;
+    wait_ready();
+    delay = $realtime - released;
+    scale_for_checking();
+  endtask
+
   // 5 MINIMUM-LENGTH RESETS AND RESET EDGES ACROSS THE CROSSINGS
   task automatic run_reset_sweep();
     logic [31:0] value;
     logic [7:0]  status;
+    real         func_delay;
+    real         test_delay;
     tones_random(1000.0, 20000.0);
     bring_up();
     program_tones(0, 8, 16'h0000, 16'h0000);
@@ -331,6 +346,47 @@
                        value));
     end
 
+    // The same for settings accesses, which wait in the core for the macro port. A reset in
+    // that wait ends them with the error bit. A write that completed must have landed, and one
+    // cut off may or may not have.
+    for (int step = 0; step < 12; step++) begin
+      logic [15:0] address;
+      logic [31:0] data;
+      logic [31:0] previous;
+      bit          write;
+      bit          done;
+      write = step % 2 == 0;
+      address = settings_address(1'b1, 8'(60 + step / 2), 1'b0);
+      data = 32'h0600_0000 | step;
+      reg_get(address, previous);
+      fork
+        begin
+          response_t answers [$];
+          ring_call('{access_t'{write ? CMD_WRITE : CMD_READ, address, data}}, answers);
+          done = !answers[0].lost && !answers[0].status[ST_ERROR];
+          if (done && answers[0].status[ST_BUSY])
+            fail($sformatf("settings write to %h refused as busy", address));
+          if (done && !write && answers[0].data !== previous)
+            fail($sformatf("settings read of %h gave %h, holds %h", address, answers[0].data,
+                           previous));
+        end
+        begin
+          int frames;
+          frames = ring_frames_started;
+          wait (ring_frames_started > frames);
+          #(9 * RING_PERIOD + step * core_period + 1.0);
+          pulse_resets(1'b1, 1'b0, 1'b0, RESET_MIN_NS);
+        end
+      join
+      wait_ready();
+      reg_get(address, value);
+      if (write && done && value !== data)
+        fail($sformatf("settings write of %h to %h completed, reads %h", data, address, value));
+      if (value !== previous && value !== data)
+        fail($sformatf("settings %h reads %h after a core reset during its access", address,
+                       value));
+    end
+
     // an access that reaches the core during reset ends with the error bit and changes nothing
     assert_resets(1'b1, 1'b0, 1'b0);
     ring_cycles(2);
@@ -346,6 +402,29 @@
     scale_for_checking();
     send_chirp(400, 0, 4);
     drain();
+
+    // Test mode bypasses the top's synchronizer of the lanes' reset and each lane's own, four
+    // core cycles from core_rst_n to the sweep, so s_axis_tready rises one or two sample cycles
+    // sooner. Every reset then acts at once, and traffic runs as before.
+    core_reset_to_ready(func_delay);
+    test_mode = 1'b1;
+    core_reset_to_ready(test_delay);
+    note($sformatf("s_axis_tready %0.1f ns after the core reset's release, %0.1f ns in test mode",
+                   func_delay, test_delay));
+    if (func_delay - test_delay < SMP_PERIOD - 1.0 ||
+        func_delay - test_delay > 2.0 * SMP_PERIOD + 1.0)
+      fail($sformatf("s_axis_tready %0.1f ns after the release in test mode, %0.1f ns outside it",
+                     test_delay, func_delay));
+    send_chirp(401, 0, 8);
+    drain();
+    pulse_resets(1'b0, 1'b1, 1'b1, RESET_MIN_NS);
+    wait_ready();
+    send_chirp(402, 0, 8);
+    drain();
+    reg_get(REG_SCALE, value);
+    if (value !== reg_scale)
+      fail($sformatf("SCALE %h after sample and ring resets in test mode", value));
+    test_mode = 1'b0;
   endtask
 
   // 6 BANK SWAPS
@@ -441,9 +520,50 @@
     drain();
     settings_check(~active_bank(), 0);
     settings_check(active_bank(), 0);
+
+    // Two samples of one bin end the chirp on every channel, and the next chirp follows at
+    // once. Each lane then holds an old-bank update, an old-bank sample of the same bin that
+    // waits for its write-back, and a new-bank sample close behind.
+    for (int round = 0; round < 2; round++) begin
+      request_swap();
+      #(SWAP_BOUND_NS);
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 2; k++) begin
+          wait_queue(1);
+          queue_sample(tone_sample(c, 4, traffic_chirp, c == 3 && k == 1));
+        end
+      traffic_chirp++;
+      for (int c = 0; c < 4; c++) begin
+        wait_queue(1);
+        queue_sample(tone_sample(c, 5, traffic_chirp));
+      end
+      wait_queue(0);
+      wait_bank_free();
+      drain();
+    end
     if (count_bank[0] == 0 || count_bank[1] == 0 || count_gated == 0)
       fail("the banks were not both exercised");
   endtask
+
+  // phase ramps, one rising and one falling on every channel
+  localparam real RAMP_AMPLITUDE = 20000.0;
+  localparam real RAMP_STEP = 0.02;
+  localparam real RAMP_TOP = 0.45;
+
+  real ramp_phase [4][2];
+  real ramp_rate [4][2];
+
+  function automatic sample_t ramp_sample(input int channel, input int side, input bit last);
+    real     angle;
+    sample_t s;
+    angle = 6.283185307179586 * ramp_phase[channel][side];
+    s.channel = 2'(channel);
+    s.bin = 8'(29 + side);
+    s.i = clip16(RAMP_AMPLITUDE * $cos(angle) + 10.0 * random_source::normal());
+    s.q = clip16(RAMP_AMPLITUDE * $sin(angle) + 10.0 * random_source::normal());
+    s.last = last;
+    return s;
+  endfunction
 
   // 7 GATING, COVARIANCE CAP AND FULL-SCALE TONES
   task automatic run_gating();
@@ -475,6 +595,16 @@
         word[47:32] = 16'h0000;
       words.push_back(word);
     end
+    // bins 21 to 28 with rate noise exponents from 44 to 51, 29 and 30 for the ramps, and
+    // 31 to 34 for low caps
+    for (int b = 21; b < 35; b++) begin
+      bin_list.push_back(b);
+      if (b == 29 || b == 30)
+        words.push_back({16'h0000, 6'd4, 5'd4, 5'd0, 5'd0, 11'd100, 16'($rtoi(RAMP_AMPLITUDE))});
+      else
+        words.push_back({16'h0000, 6'(b < 29 ? 23 + b : 8), 5'd4, 5'd2, 5'd0, 11'd400,
+                         16'($rtoi(tone_amplitude[b]))});
+    end
     program_banks(bin_list, words, words);
 
     for (int chirp = 0; chirp < 30; chirp++)
@@ -497,7 +627,54 @@
     if (count_capped < 4)
       fail($sformatf("only %0d capped results", count_capped));
     if (count_init < 21 * 4 + count_capped)
-      fail("capped bin_list were not all re-initialized");
+      fail("capped bins were not all re-initialized");
+
+    // Zero initial clutter and rate variances clear their rows and columns at the first
+    // write-back, and rate noise exponents of 48 and above give no rate noise.
+    reg_set(REG_INIT_CLUTTER, 32'h0);
+    reg_set(REG_INIT_RATE, 32'h0);
+    for (int chirp = 30; chirp < 34; chirp++)
+      send_chirp(chirp, 21, 8);
+    drain();
+    reg_set(REG_INIT_CLUTTER, 32'h0052_0000);
+    reg_set(REG_INIT_RATE, 32'h0038_0000);
+    reg_set(REG_CAP_PHASE, 32'h0040_0000);
+
+    // Clutter and rate caps below the initial variances hold those terms at their caps
+    reg_set(REG_CAP_CLUTTER, 32'h0050_0000);
+    reg_set(REG_CAP_RATE, 32'h0037_0000);
+    for (int chirp = 34; chirp < 37; chirp++)
+      send_chirp(chirp, 31, 4);
+    drain();
+    reg_set(REG_CAP_CLUTTER, 32'h0060_0000);
+    reg_set(REG_CAP_RATE, 32'h003C_0000);
+
+    // SATURATED DISPLACEMENT
+    // Bins 29 and 30 of every channel follow phase ramps of both signs. The rate climbs by
+    // 0.02 turn a chirp to 0.45, so the phase passes 64 turns after about 155 chirps, and
+    // from there on the displacement saturates at a DISP_SCALE of 0xFFFF.
+    for (int c = 0; c < 4; c++)
+      for (int side = 0; side < 2; side++) begin
+        ramp_phase[c][side] = real'(rnd() % 1000) / 1000.0;
+        ramp_rate[c][side] = 0.0;
+      end
+    for (int chirp = 0; chirp < 170; chirp++)
+      for (int c = 0; c < 4; c++)
+        for (int side = 0; side < 2; side++) begin
+          wait_queue(1);
+          queue_sample(ramp_sample(c, side, c == 3 && side == 1));
+          ramp_rate[c][side] += side ? -RAMP_STEP : RAMP_STEP;
+          if (ramp_rate[c][side] > RAMP_TOP)
+            ramp_rate[c][side] = RAMP_TOP;
+          if (ramp_rate[c][side] < -RAMP_TOP)
+            ramp_rate[c][side] = -RAMP_TOP;
+          ramp_phase[c][side] += ramp_rate[c][side];
+        end
+    wait_queue(0);
+    drain();
+    note($sformatf("%0d displacements saturated high and %0d low", count_disp_high, count_disp_low));
+    if (count_disp_high == 0 || count_disp_low == 0)
+      fail("the displacement never saturated on one side");
   endtask
 
   // 8 RING ACCESSES, RING RESETS AND EMPTY_BIN

@@ -1,0 +1,222 @@
+Verification
+============
+
+Varese-PTK is verified in simulation by two self-checking testbenches. The top-level bench
+(``ptk_tb``) drives the sample link, the result stream and the register ring of
+``ptk_top``, and plays a second ring node downstream of the block. The lane bench
+(``ptk_lane_tb``) plays the dealer and the merger at the ports of one ``ptk_lane``, so
+credits, the input FIFO and commands in flight are driven directly. Both benches predict
+every result bit for bit with the SystemVerilog package of the reference model (see
+"Reference model and tracking study"), and both check the port rules of "Varese-PTK
+interface" in every cycle.
+
+The sign-off command builds the benches in Verilator and runs the top bench once for each
+of its eight runs and the lane bench once. A run passes when it ends with ``BENCH PASS``.
+A watchdog ends a run that hangs.
+
+Checking
+--------
+
+- The bench keeps the model state of every channel and bin. A result must equal the model's
+  word for its sample, including bin, chirp count, bank, flags, displacement and velocity.
+  Results of a channel must arrive in acceptance order.
+- A bank swap is applied at an ``s_axis_tlast`` that the bench knows only within a window.
+  Inside that window both banks are accepted, and every result narrows the window. A result
+  that contradicts an earlier one fails.
+- An ``EMPTY_BIN`` command is tracked until ``STATUS`` [12] reads clear, and a sample of its
+  bin may see the bin emptied or not only while the command is open.
+- The bench keeps a copy of every register and settings word it writes and reads them back.
+- In every cycle: ``s_axis_tready`` low during a reset, ``m_axis_tvalid`` low during a core
+  reset, ``m_axis`` held while stalled, ring bytes passed one cycle later and unchanged
+  except the response bytes of frames for this node, and no sample accepted before the
+  lanes' sweep can have finished.
+- The lane bench also checks the credit windows from the dealer side, ``lane_error`` and
+  the latency of isolated, full-rate and 10 kHz traffic.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``ptk_tb +test=workload``
+     - five chirps of 256 bins on four channels, bank 1 written during the first and swapped
+       in at its end, ``FIGURE chirp_cycles``
+   * - ``ptk_tb +test=latency``
+     - 72 isolated samples at every phase against the lane's slot counter,
+       ``FIGURE latency_cycles``
+   * - ``ptk_tb +test=stalls``
+     - random ``m_axis_tready``, repeated bin tags, full FIFOs, four-sample chirps through a
+       wrap of the chirp count
+   * - ``ptk_tb +test=resets``
+     - each reset alone in mid-traffic, a core reset while a result is stalled, a ring frame
+       in the first ring cycle after each release
+   * - ``ptk_tb +test=reset_sweep``
+     - all seven reset combinations at the minimum length, reset edges stepped across the
+       crossing of a sample, core resets stepped across register and settings accesses,
+       accesses during a core reset, resets and traffic in test mode
+   * - ``ptk_tb +test=banks``
+     - the swap request in every sample cycle around a chirp boundary, sample resets in
+       mid-chirp, a silent channel, old-bank samples held back by a stall, repeated bins
+       across a swap
+   * - ``ptk_tb +test=gating``
+     - gated outliers, full-scale tones, a bin whose phase variance reaches its cap, zero
+       initial variances, rate noise exponents of 48 and above, caps below the initial
+       variances, and phase ramps that saturate the displacement on both sides
+   * - ``ptk_tb +test=ring``
+     - register reset values and widths, unmapped addresses, short and long frames,
+       frames for the downstream node, ring resets at every byte and across a request,
+       settings in both banks, ``EMPTY_BIN`` against updates of its bin and behind stalls
+   * - ``ptk_lane_tb +seed=1``
+     - latency, full rate and 10 kHz, ``EMPTY_BIN`` commands, repeated bins with changing
+       bank tags, corner settings, ``lane_error``, and the reset release in test mode
+
+At commit 13a25c2 with these benches, ``signoff run signoff/ptk_top.toml --only
+lock,design,bench`` and the same for the lane pass, with ``FIGURE chirp_cycles`` 10754 and
+``FIGURE latency_cycles`` 91 as before. The eight runs of the top bench took 8.2 s in that
+check against 7.5 s before, mostly for the phase ramps of ``test=gating``.
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` bypasses every reset synchronizer. The lane bench releases the reset on the
+same clock phase in both modes, and ``lane_ready`` must follow the release exactly two
+cycles sooner in test mode, the two stages of the lane's synchronizer. At the top the path
+from ``core_rst_n`` to the lanes' sweep loses four core cycles (the top's synchronizer and
+the lane's), so ``s_axis_tready`` must rise one or two sample cycles sooner. Traffic, a
+sample reset and a ring reset then run in test mode with every result checked.
+
+Saturated displacement
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``DISP_SCALE`` at 0xFFFF the displacement saturates once the phase passes 64 turns.
+Two bins of every channel follow phase ramps of opposite sign whose rate climbs by 0.02 turn
+a chirp to 0.45 turn. The filter tracks such a ramp and passes 64 turns after about 155
+chirps, so 170 chirps give saturated results on both sides, and the run fails if either
+side has none.
+
+Coverage
+--------
+
+Coverage is measured by the sign-off command over all runs of both benches together. The
+bar is 90% of the RTL's lines and 90% of its branches at each level. ``make coverage`` runs
+both levels with their own output folders under ``build/signoff``, and is a CI step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sources
+     - lines
+     - branches
+   * - top
+     - commit 8196ede
+     - 99.6%
+     - 98.2%
+   * - lane
+     - commit 8196ede
+     - 99.9%
+     - 98.9%
+   * - top
+     - commit 13a25c2 with the benches of this note
+     - 100.0%
+     - 100.0%
+   * - lane
+     - commit 13a25c2 with the benches of this note
+     - 100.0%
+     - 100.0%
+
+The figures come from ``signoff run signoff/ptk_top.toml --only coverage`` and
+``signoff run signoff/ptk_lane.toml --only coverage``. The points that were missed before
+were the reset synchronizers in test mode, clutter and rate variances at their caps, rate
+noise exponents of 48 and above, the saturated displacement, and a settings access cut
+off by a core reset while it waits for the macro port. Each is now reached by a run that
+checks its results.
+
+Two points cannot be reached from the ports and are excluded in the sign-off
+configurations, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - point
+     - reason
+   * - ``ptk_fixed_to_float``
+     - saturation at an exponent of 128 or more
+     - the widest value converted, a noise mantissa of 2047 at exponent 31, gives an
+       exponent of at most 106
+   * - ``ptk_ring_handshake``
+     - ``default`` of the state case
+     - the state register takes only its three named codes from reset on
+
+Mutants
+-------
+
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in
+control logic at each level. The bars are 26 of 30 and 14 of 20. The top draw is judged on
+the top bench alone, and the lane draw on both benches. Hung runs count as caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sources
+     - all modules
+     - control logic
+   * - lane
+     - commit 8196ede
+     - 28 of 30
+     - 19 of 20
+   * - top
+     - commit 8196ede
+     - 28 of 30
+     - 19 of 20
+   * - lane
+     - commit 13a25c2 with the benches of this note
+     - 28 of 30
+     - 20 of 20
+   * - top
+     - commit 13a25c2 with the benches of this note
+     - 28 of 30
+     - 19 of 20
+
+The figures come from ``signoff run signoff/ptk_lane.toml --only mutants`` and
+``signoff run signoff/ptk_top.toml --only mutants``, as ``make mutants`` runs them.
+
+One survivor could be reached from the ports. Stage 1 of the lane's reset synchronizer
+stuck at 1 releases the lane one cycle early, and the test-mode comparison above now
+catches it. The others change no port in any run that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test reaches it
+   * - lane 0: ``start`` inverted as the load condition of ``u_cordic.mode_vector``
+     - The mode register then follows the vectoring input in every cycle but the start. That
+       input is the valid bit of state row 0, captured one cycle before the start and held
+       for the whole CORDIC run, so the register holds the same mode either way.
+   * - lane 6, top 1: ``s1_addend`` or ``s1_addend_sign`` of a column without reset
+     - The register reloads on every clock edge, during the reset as well. Its output is
+       taken only by operations that the schedule starts after an issue, and by then it
+       holds a fresh value.
+   * - top 22: bit 1 of ``u_settings.last_grant`` stuck at 1
+     - It changes only which of two dealer reads in the same cycle is served first. Each
+       channel asks for one read at a time into its staging register ahead of the lane's
+       credit, so every read is still served within a few cycles, and the interface leaves
+       the order between channels free.
+   * - top 95: ``issue`` stuck at 1 as the load condition of ``context_bank``
+     - The bank tag of a copy is then loaded in every cycle of that copy's interval with
+       the tag of the entry taken last from the input FIFO. Entries are taken only at the
+       start of an interval, so within it the last entry is the copy's own update. The copy
+       comes round again only after two intervals (84 cycles), when its update has retired
+       (latency 76).
+
+Open items
+----------
+
+- The pending list still holds a row for the coverage check. That check fails on a pending
+  row under which nothing fails, so the row must be removed for ``make coverage`` to pass.
