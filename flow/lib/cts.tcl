@@ -19,6 +19,22 @@ foreach gate [insts_of_master sg13g2_slgcp_1] {
 
 clock_tree_synthesis {*}$clock_tree_options
 
+# ROOTS AT THE PORTS
+# Each tree's first buffer is moved beside its clock pin, so that the port's own wire, which
+# the router cannot give the double rule at the pin, stays a few microns long
+set core [[ord::get_db_block] getCoreArea]
+foreach port $clock_port_names {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set root [$iterm getInst]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+    $root setLocation $x $y
+    puts "clock root [$root getName] moved beside port $port"
+  }
+}
+
 # EARLIER MEMORY CLOCKS
 # A memory listed in advance_memories takes its clock from the tree a few buffers nearer the
 # root, through a buffer of its own beside its clock pin. Its read path then gains that time,
