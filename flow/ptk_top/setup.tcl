@@ -80,5 +80,7 @@ set place_seed 1
 # route left 19 edges there with more wires than tracks; with these it leaves none.
 set route_adjustments {Metal1 0.6 Metal2 0.45 Metal3 0.2 Metal4-Metal5 0.05}
 set antenna_diode sg13g2_antennanp
-set antenna_margin 10
+# The sign-off's antenna check found five nets into lane pins over the ratio (up to 265
+# against 200) that the flow's own check passed at a margin of 10%
+set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
