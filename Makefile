@@ -7,7 +7,10 @@ include flow/ptk_lane/config.mk
         bench early flow-checks flow-checks-test check-floorplan check-floorplan-test pictures signoff equiv-lane-synth equiv-lane-place \
         versions clean-lane check-settings-reset check-settings-reset-test
 
-THREADS := 4
+# Each step runs at a thread count of its own, which the command line cannot change, because
+# results repeat exactly only at a fixed count: 4 for synthesis, placement and the tree, 8
+# for routing
+override THREADS := 4
 PYTHON := python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 
@@ -164,8 +167,8 @@ $(2)/9_route.def: $(2)/8_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl fl
 $(2)/10_eco.def: $(2)/9_route.def flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/route_report.tcl
 $(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def: $(FLOW_COMMON) flow/lib/supplies.tcl flow/$(1)/setup.tcl \
   $(wildcard constraints/$(1).*) build/grade/$(1).sdc
-$(2)/7_cts.def $(2)/8_grt.def: THREADS := 4
-$(2)/9_route.def $(2)/10_eco.def: THREADS := 8
+$(2)/7_cts.def $(2)/8_grt.def: override THREADS := 4
+$(2)/9_route.def $(2)/10_eco.def: override THREADS := 8
 $(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def: BLOCK_ENV = FLOW_BLOCK=$(1) \
   MACRO_LEFS="$(call macro_lefs,$(3))" SLOW_LIBS="$(SLOW_CELL_LIB) $(call macro_libs,$(3),slow_1p08V_125C)" \
   FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(3),fast_1p32V_m55C)"
@@ -234,8 +237,8 @@ $(TOP_BUILD)/3_cts.def: STAGE = cts
 $(TOP_BUILD)/4_grt.def: STAGE = global_route
 $(TOP_BUILD)/5_route.def: STAGE = route
 $(TOP_BUILD)/6_eco.def: STAGE = eco
-$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def: THREADS := 4
-$(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_eco.def: THREADS := 8
+$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def: override THREADS := 4
+$(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_eco.def: override THREADS := 8
 $(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_eco.def:
 	$(PNR_ENV) $(TOP_BLOCK_ENV) FLOW_IN=$< FLOW_OUT=$@ \
 	  $(PNR) flow/lib/$(STAGE).tcl > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
