@@ -464,11 +464,14 @@ Top
 
 - Die about 7,000 x 1,400 um (5:1). The lanes take 4 x 1,690 + 3 x 40 = 6,880 um of the
   width. The height is 1,030 (lane) + 250 (south strip) + 80 (north strip) + 40 (edges).
-- South strip, 250 um. The sample pins sit at the centre with the input stage and CDC FIFOs,
-  flanked by ``u_set0`` and ``u_set1``, then the dealer and the four dealer buses, which run
-  east and west on Metal3 and Metal5 to each lane's south edge. A settings macro is
-  191.34 um tall with all pins on one long edge, which faces the dealer. With a pin band of
-  about 45 um, 236 um of the strip is used and the rest is halo.
+- South strip, 250 um in this estimate and 300 um as built. The sample pins sit at the
+  centre with the input stage and CDC FIFOs, flanked by ``u_set0`` and ``u_set1``, then the
+  dealer and the four dealer buses, which run east and west on Metal3 and Metal5 to each
+  lane's south edge. A settings macro is 191.34 um tall with all pins on one long edge,
+  which faces the dealer. Every bus from the centre to the lanes passes the band over that
+  pin edge, since the lanes block Metal1 to Metal5. At 250 um the band was 58 um tall and
+  the global route had more wires than tracks in it, so the strip was raised to 300 um and
+  the lane made wider to keep 5:1.
 - North strip, 80 um. The merger, output stage, ring node and registers sit at the centre,
   with the result buses from each lane's north gap and the ``core_clk`` trunk.
 - The channel between ``u_lane1`` and ``u_lane2`` carries the ring's 32-bit settings

@@ -15,6 +15,8 @@ set settings_width [microns [[$db findMaster $macro_master] getWidth]]
 set settings_height [microns [[$db findMaster $macro_master] getHeight]]
 
 set lane_count [llength $lanes]
+# The channel is taken down to the site grid, so that no channel comes out wider than planned
+set channel [snap $channel $site_width]
 set core_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $channel}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set south_height [expr {round($south_strip / $row_height) * $row_height}]
