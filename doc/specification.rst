@@ -102,6 +102,8 @@ In data-flow order:
   32 bits wide, one macro at a time.
 - Bank control. It passes a swap request to the sample domain, flips the active bank on
   the acknowledge, and sets the inactive-bank-free status once the old bank has drained.
+  It counts a result as returned one cycle after the result leaves its merger FIFO, since
+  the merger sits across the die.
 - Merger. One result FIFO per lane (``RESULT_CREDITS`` = 4 entries), a round-robin arbiter,
   the scaling of phase and rate by ``DISP_SCALE`` and ``VEL_SCALE``, and a skid buffer on
   ``m_axis``. It returns one ``out_credit`` to a lane for every entry it frees.

@@ -43,6 +43,7 @@ module ptk_merger
   logic [3:0]                 not_empty;
   logic [3:0][LANE_OUT_W-1:0] heads;
   logic [3:0]                 pop;
+  logic                       result_taken;
   logic [1:0]                 last_pick;
   logic [1:0]                 pick;
   lane_out_t                  picked;
@@ -109,8 +110,20 @@ module ptk_merger
 
   // Command completions stop here: they clear the command flag and are not sent out.
   assign command_done = (|pop) && picked.flags.command;
-  assign returned = (|pop) && !picked.flags.command;
-  assign returned_bank = picked.flags.bank;
+  assign result_taken = (|pop) && !picked.flags.command;
+
+  // RETURN REPORT
+  // The bank control sits in the south strip, across the die, so it hears of a returned
+  // result one cycle after the result leaves its FIFO.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned <= 1'b0;
+      returned_bank <= 1'b0;
+    end else begin
+      returned <= result_taken;
+      returned_bank <= picked.flags.bank;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +140,7 @@ module ptk_merger
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else if (advance) begin
-      stage0_valid <= returned;
+      stage0_valid <= result_taken;
       stage1_valid <= stage0_valid;
       stage2_valid <= stage1_valid;
     end
@@ -138,7 +151,7 @@ module ptk_merger
 
   ptk_clock_gate u_stage0_gate (
     .clk         (clk),
-    .enable      (returned),
+    .enable      (result_taken),
     .test_enable (scan_en),
     .gated_clk   (stage0_clk)
   );
