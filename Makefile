@@ -464,12 +464,14 @@ early: build/lane/6_place.def build/synth/ptk_top/ptk_top.v
 
 # Rebuilds both levels to GDS, runs the whole sign-off of each and then the project's own
 # checks. Every one of them runs, and the target fails if any failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
 OWN_CHECKS := scan-shift reset-x
+SIGNOFF_ARGS ?=
 
 signoff: gds-lane lane-views gds-top
 	status=0; \
-	signoff run signoff/ptk_lane.toml || status=1; \
-	signoff run signoff/ptk_top.toml || status=1; \
+	signoff run signoff/ptk_lane.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ptk_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
