@@ -2,9 +2,9 @@ Implementation flow
 ===================
 
 Varese-PTK is closed on IHP SG13G2 in two levels. The lane partition ``ptk_lane`` is hardened
-once and placed four times in ``ptk_top``. This note covers the lane's flow from RTL to a
-placed layout, and how the Makefile drives it. The tools behind each step and their versions
-are listed in the README of the ``tools`` folder.
+once and placed four times in ``ptk_top``. This note covers both levels' flows from RTL to
+GDS, and how the Makefile drives them. The tools behind each step and their versions are
+listed in the README of the ``tools`` folder.
 
 Running it
 ----------
@@ -22,18 +22,29 @@ Every target writes under ``build/`` and runs from the repository root.
      - ``build/lane/1_floorplan.def`` and ``2_pdn.def``
    * - ``make place-lane``
      - every stage up to ``build/lane/6_place.def``, then reports in ``build/lane/reports/``
+   * - ``make cts-lane``, ``grt-lane``, ``route-lane``, ``eco-lane``
+     - stages 7 to 10 of the lane: clock tree, global route, detailed route, ECO
+   * - ``make gds-lane``, ``make lane-views``
+     - ``build/lane/ptk_lane.gds``, and the lane's LEF and Liberty of each corner in
+       ``build/top/lane_views/``
    * - ``make place-top``
-     - the lane's timing views, then the top's own floorplan and placement scripts
+     - the lane's views, then the top's own floorplan and placement scripts
+   * - ``make cts-top``, ``grt-top``, ``route-top``, ``eco-top``, ``gds-top``
+     - stages 3 to 6 of the top with the lane's stage scripts, then ``build/top/ptk_top.gds``
    * - ``make check-floorplan``
      - the floorplan check of each placed level, which exits non-zero on any failure
    * - ``make pictures``
-     - a PNG of each placed level
+     - a PNG of each routed level, drawn from its GDS
    * - ``make equiv-lane-synth``, ``make equiv-lane-place``
      - equivalence of the lane's synthesized and placed netlists with its RTL
-   * - ``make early``, ``make bench``, ``make signoff``
-     - the sign-off command on both levels
+   * - ``make early``, ``make bench``, ``make coverage``, ``make mutants``
+     - the sign-off command's early, bench, coverage and mutant checks on both levels
+   * - ``make signoff``
+     - both levels from RTL to GDS, the whole sign-off of each, then the project's own
+       checks (``doc/own_checks.rst``, scan shift and four-state reset simulation)
 
-Layout runs use 4 threads (``THREADS`` in the Makefile), so that a run repeats exactly.
+Placement and the clock tree run at 4 threads and routing at 8 (``THREADS`` in the
+Makefile), so that a run repeats exactly.
 While the RTL is incomplete, a file list of a stand-in can be given with
 ``LANE_LIST=FILE``. Stand-ins live in ``build/`` and are never committed.
 
@@ -60,6 +71,39 @@ own settings, sizes and pin lists are in ``flow/ptk_lane/setup.tcl`` and
 The reports stage times the placed lane at the slow corner with every derate, and hold at
 the fast corner. It also writes ``6_place.v`` for the equivalence check.
 
+7. Clock tree: a buffer beside each clock gate's clock pin, the tree built with the kit's
+   fanout limit of 8 at the leaves, a slew aim of 0.25 ns and a skew bound, the first
+   buffer moved beside the clock port, a buffer behind any gate that still drives a
+   register, and the double rule on every net above the leaves. The SDC is read again with
+   the tree built, scan_en and test_mode are left free so that the shift paths get hold
+   repair, and hold (0.1 ns margin, 0.15 ns of uncertainty at memory and block clock pins)
+   and setup are repaired.
+8. Global route with layer adjustments from the block's settings, then setup and hold
+   repair on the routed estimates and an incremental route.
+9. Detailed route: antenna repair on the global routes while the rows still have room,
+   plain fill (the kit's decoupling cells break rule M1.b), detailed route, antenna check,
+   and extraction for the stage's timing report. The DEF is written ahead of the
+   extraction, which drops the router's patches.
+10. ECO: extraction, setup repair to 0.1 ns and hold repair to 0.05 ns by sizing and
+    buffers only (``flow/NAME/eco.tcl``), only new cells placed, fill again, and an
+    incremental detailed route.
+
+Stages 7 to 10 serve both levels: the top runs them on its placed DEF with the lane's LEF
+and Liberty views in place of the lane (stages 3 to 6 in ``build/top/pnr``). The GDS of each
+level is streamed from the ECO stage's DEF by ``scripts/def2gds.py`` (KLayout), which puts
+each cell's layout from the kit, and at the top the lane's GDS, in place of its LEF view.
+
+Lane views
+----------
+
+``flow/ptk_top/lane_views.tcl`` reads the lane's ECO DEF, extracts it, and writes its
+Liberty for one corner per session, from the lane's functional SDC without the
+``set_driving_cell`` lines and with no derate, since the top derates the lane's arcs with its
+own grade. With several corners loaded in one session the fast view would take the slow
+corner's clock-to-output and hide hold misses at the top. The slow session also writes the
+LEF abstract, which blocks Metal1 to Metal5 over the lane and carries each pin's antenna
+figures, so the top's antenna repair sees the lane's gates.
+
 Grade
 -----
 
@@ -84,19 +128,18 @@ three corners and checks that the grade tightens the kit's limits.
 Lane floorplan
 --------------
 
-The two covariance memories stand side by side on the north edge with a 100 um gap, so
-they set the core width at 2 x 784.48 + 100 = 1668.96 um. The core height then follows
-from 52% utilization, counting cells and memories over the core.
+The lane's area follows from 52% utilization, counting cells and memories over the core.
+The standard-cell area is taken with every flop at its scan size, plus 4% for the buffers
+and sizing that placement adds. Its shape follows from the top: four lanes in a row, three
+40 um channels, a 300 um south strip, an 80 um north strip and the top's core margins must
+give a 5:1 die, which makes the lane's width the root of a quadratic in its height. The
+width is never less than the two covariance memories side by side with their 100 um gap.
+The memories keep a halo of 15 um, and no rows stand under a memory or its halo.
 
-- The standard-cell area is taken with every flop at its scan size, plus 4% for the
-  buffers and sizing that placement adds.
-- The core edge is 11.52 um from the die (three rows, rounded to sites), which gives the die
-  1692.0 um across.
-- The memories keep a halo of 15 um, and no rows stand under a memory or its halo.
-
-For the lane RTL of de90b17 (56,098 cells after synthesis, 5,565 flops) this gives a core
-of 1668.96 x 1508.22 um and a die of 1692.00 x 1530.90 um, against the 1,030 um height of
-the first estimate.
+For the frozen RTL (31,106 cells after synthesis, 4,543 flops) this gives a core of
+1,819.68 x 1,065.96 um and a die of 1,842.72 x 1,088.64 um, and a top of 7,531.20 x
+1,515.78 um (4.97:1). The routed lane measures 55.8% (sign-off placement figure), since
+the clock tree, the hold repair and the ECO add cells after the outline is set.
 
 The out_*, clock, reset and test pins sit in the gap between u_cov0 and u_cov1. The in_*
 and cfg_* pins take the south edge west of u_state, which stands flush east. Pins
@@ -135,10 +178,9 @@ Known limits
 
 - The grid generator cannot join horizontal Metal5 straps in the core to the Metal1 rails
   below them, which run the same way (PDN-0179). Metal5 straps are therefore laid over the
-  memories only, and the core is fed from TopMetal1 to Metal1 directly.
-- Static IR drop is not yet analysed. It needs the power of a workload and comes with the
-  routed lane.
-- The clock tree (``make cts-lane``, stage 7) and global routing with a timing repair
-  (``make grt-lane``, stage 8) run on the lane but are not part of CI yet. Detailed routing,
-  extraction and the ECO round are the next step, and ``eco.tcl`` does not run yet. The run
-  record "Lane, first clock tree and global route" gives their figures.
+  memories only, and the core is fed from TopMetal1 to Metal1 directly. The lane's static
+  drop is 0.02% from its pins all the same (run record "Both levels routed and signed off").
+- The router takes short pieces of the clock nets above the leaves on Metal2 and Metal3
+  near the cells' pins, some of them longer than the clock-net report allows as pin access
+  (``doc/own_checks.rst``). Holding the nets to the clock layers in the router did not
+  change that, so the report's exceptions stand open.

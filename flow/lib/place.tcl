@@ -5,9 +5,6 @@ source flow/lib/load.tcl
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $place_density -random_seed $place_seed
 
-# PORT BUFFERS
-port_buffers_to_pins
-
 # REPAIR
 # Scan enable and test mode sit under case analysis, and their trees are built all the same
 estimate_parasitics -placement
@@ -17,7 +14,6 @@ source flow/lib/supplies.tcl
 # LEGAL PLACEMENT
 # Improvement moves cells after the repair, so slews are repaired once more behind it
 detailed_placement
-fix_port_buffers
 improve_placement -random_seed $place_seed
 estimate_parasitics -placement
 repair_design -case_ports

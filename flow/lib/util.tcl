@@ -53,8 +53,9 @@ proc macro_area {} {
   return $area
 }
 
-# The buffers that buffer_ports put on the signal ports are kept through every later repair,
-# which could otherwise fold one into the logic behind it and leave the port unbuffered
+# The buffers that buffer_ports put on the input ports are kept through every later repair,
+# which could otherwise fold one into the logic behind it and leave the port unbuffered.
+# Output buffers stay free, so that repair can size them for the wire to their pins.
 proc keep_port_buffers {} {
   set kept 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -62,42 +63,13 @@ proc keep_port_buffers {} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      if {[regexp {^input[0-9]+$} [$inst getName]]} {
         set_dont_touch [$inst getName]
         incr kept
       }
     }
   }
   puts "port buffers kept: $kept"
-}
-
-# Moves each port buffer to the core's edge beside its pin, so that the wire to the pin stays
-# short and the long wire, if any, lies behind the buffer where repair can reach it. The
-# caller legalizes them and then makes them firm, so later steps keep them there.
-proc port_buffers_to_pins {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$bterm getBPins]]} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
-      set master [$inst getMaster]
-      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-      $inst setLocation $x $y
-    }
-  }
-}
-
-proc fix_port_buffers {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-    }
-  }
 }
 
 # Hold uncertainty at the clock pins of memories and hardened blocks

@@ -18,9 +18,6 @@ stitch_chains $scan_chains $sync_first_stage $build/2_place.chains
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
-# PORT BUFFERS
-port_buffers_to_pins
-
 # REPAIR
 # Scan enable and test mode sit under case analysis, and their trees are built all the same
 estimate_parasitics -placement
@@ -30,7 +27,6 @@ source flow/lib/supplies.tcl
 # LEGAL PLACEMENT
 # Improvement moves the repair buffers apart again, so slews and setup are repaired behind it
 detailed_placement
-fix_port_buffers
 improve_placement -random_seed $place_seed
 estimate_parasitics -placement
 repair_design -case_ports
