@@ -38,8 +38,19 @@ unset_timing_derate
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ptk_lane_$corner -cell_name ptk_lane $out/ptk_lane_$corner.lib
 
-# The lane routes Metal1 to Metal5 everywhere, so those layers are blocked whole, and
-# TopMetal1 holds only the supply pins.
+# The lane routes Metal1 to Metal5 everywhere, so those layers are blocked whole. Its
+# TopMetal1 holds only the supply straps, which are its pins, so the blockage that the
+# abstract also draws on TopMetal1 is taken out: the top routes signals over the lanes there.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/ptk_lane.lef
+  set lef_file [open $out/ptk_lane.lef]
+  set lef [read $lef_file]
+  close $lef_file
+  set open_lef [regsub {\n    LAYER TopMetal1 ;\n(     RECT [^\n]*\n)+} $lef "\n"]
+  if {$open_lef eq $lef} {
+    error "lane views: no TopMetal1 blockage found in the abstract"
+  }
+  set lef_file [open $out/ptk_lane.lef w]
+  puts -nonewline $lef_file $open_lef
+  close $lef_file
 }

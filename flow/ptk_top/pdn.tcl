@@ -37,6 +37,68 @@ foreach layers $macro_connects {
 
 pdngen -failed_via_report $build/pdn_failed_vias.rpt
 
+# TOPMETAL1 OVER THE LANES
+# The top's signals cross the lanes on TopMetal1, which the lanes use only for their supply
+# straps. The top's own TopMetal1 straps are therefore cut back to the strips, a strap's
+# width clear of each lane, together with their vias inside that area.
+set clear [lindex $core_straps 1]
+set lane_boxes {}
+foreach lane [insts_of_master $lane_master] {
+  set box [$lane getBBox]
+  lappend lane_boxes [list [$box xMin] [expr {[$box yMin] - [dbu $clear]}] [$box xMax] [expr {[$box yMax] + [dbu $clear]}]]
+}
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set cut_straps 0
+foreach net_name {VDD VSS} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    set straps {}
+    set vias {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lappend vias $sbox
+      } elseif {[$sbox getTechLayer] eq $top_metal1} {
+        lappend straps $sbox
+      } elseif {[$sbox xMax] - [$sbox xMin] < [dbu [expr {2 * $clear}]]} {
+        # pads of a via stack under a strap
+        lappend vias $sbox
+      }
+    }
+    foreach sbox $straps {
+      set x0 [$sbox xMin]
+      set x1 [$sbox xMax]
+      set y0 [$sbox yMin]
+      set y1 [$sbox yMax]
+      foreach lane $lane_boxes {
+        lassign $lane lx0 ly0 lx1 ly1
+        if {$x1 <= $lx0 || $x0 >= $lx1 || $y1 <= $ly0 || $y0 >= $ly1} continue
+        # Vias of this strap inside the lane's area go with it
+        set kept {}
+        foreach via $vias {
+          set box [$via getBox]
+          if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $ly0 && [$box yMin] < $ly1} {
+            odb::dbSBox_destroy $via
+          } else {
+            lappend kept $via
+          }
+        }
+        set vias $kept
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        if {$y0 < $ly0} {
+          odb::dbSBox_create $swire $top_metal1 $x0 $y0 $x1 $ly0 $shape
+        }
+        if {$y1 > $ly1} {
+          odb::dbSBox_create $swire $top_metal1 $x0 $ly1 $x1 $y1 $shape
+        }
+        incr cut_straps
+        break
+      }
+    }
+  }
+}
+puts "pdn: $cut_straps TopMetal1 straps cut back from the lanes"
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
