@@ -39,13 +39,16 @@ pdngen -failed_via_report $build/pdn_failed_vias.rpt
 
 # TOPMETAL1 OVER THE LANES
 # The top's signals cross the lanes on TopMetal1, which the lanes use only for their supply
-# straps. The top's own TopMetal1 straps are therefore cut back to the strips, a strap's
-# width clear of each lane, together with their vias inside that area.
-set clear [lindex $core_straps 1]
+# straps. The top's own TopMetal1 straps are therefore cut back to the strips, the layer's
+# spacing clear of each lane, together with their vias over the lane. Cut a strap's width
+# clear, they lost the via stacks of the first rails beside the lanes, which left those
+# rows fed from their ends (4.5% drop at the first sign-off).
+set clear [[[ord::get_db_tech] findLayer TopMetal1] getSpacing]
 set lane_boxes {}
 foreach lane [insts_of_master $lane_master] {
   set box [$lane getBBox]
-  lappend lane_boxes [list [$box xMin] [expr {[$box yMin] - [dbu $clear]}] [$box xMax] [expr {[$box yMax] + [dbu $clear]}]]
+  lappend lane_boxes [list [$box xMin] [expr {[$box yMin] - $clear}] [$box xMax] [expr {[$box yMax] + $clear}] \
+    [$box yMin] [$box yMax]]
 }
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set cut_straps 0
@@ -59,7 +62,7 @@ foreach net_name {VDD VSS} {
         lappend vias $sbox
       } elseif {[$sbox getTechLayer] eq $top_metal1} {
         lappend straps $sbox
-      } elseif {[$sbox xMax] - [$sbox xMin] < [dbu [expr {2 * $clear}]]} {
+      } elseif {[$sbox xMax] - [$sbox xMin] < [dbu 8.0]} {
         # pads of a via stack under a strap
         lappend vias $sbox
       }
@@ -70,13 +73,13 @@ foreach net_name {VDD VSS} {
       set y0 [$sbox yMin]
       set y1 [$sbox yMax]
       foreach lane $lane_boxes {
-        lassign $lane lx0 ly0 lx1 ly1
+        lassign $lane lx0 ly0 lx1 ly1 inner0 inner1
         if {$x1 <= $lx0 || $x0 >= $lx1 || $y1 <= $ly0 || $y0 >= $ly1} continue
-        # Vias of this strap inside the lane's area go with it
+        # Vias of this strap over the lane go with it
         set kept {}
         foreach via $vias {
           set box [$via getBox]
-          if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $ly0 && [$box yMin] < $ly1} {
+          if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $inner0 && [$box yMax] <= $inner1} {
             odb::dbSBox_destroy $via
           } else {
             lappend kept $via
