@@ -30,14 +30,18 @@ set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 global_route -start_incremental
 source flow/$design_name/eco.tcl
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# The edits may have taken cells out
+foreach name $locked {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement
 global_route -end_incremental

@@ -28,34 +28,89 @@ foreach lane [insts_of_master $lane_master] {
 puts "eco: $diodes diodes beside the lanes' inputs"
 
 # CONSTANT TREES
-# Repair leaves the buffer trees alone that carry a tie cell's constant to the reset pins of
-# flops without a reset, and sign-off read 0.817 ns of slew behind a sg13g2_buf_1 of one of
-# them. Every buffer and inverter in such a tree takes at least size 4.
+# Repair builds buffer trees on the nets of tie cells and leaves them alone afterwards, and
+# sign-off read up to 0.99 ns of slew on their long branches. Every pin that such a tree
+# feeds gets a tie cell of its own beside it, and the tree's buffers and inverters go.
+set block [ord::get_db_block]
+set tie_cells {1 sg13g2_tiehi 0 sg13g2_tielo}
+set tie_pins {1 L_HI 0 L_LO}
 set pending {}
-foreach tie [concat [insts_of_master sg13g2_tiehi] [insts_of_master sg13g2_tielo]] {
-  foreach iterm [$tie getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-      lappend pending [$iterm getNet]
-    }
+foreach {value master} $tie_cells {
+  foreach tie [insts_of_master $master] {
+    lappend pending [list [[$tie findITerm [dict get $tie_pins $value]] getNet] $value 0]
   }
 }
-set resized 0
+set tree_cells {}
+set leaves {}
 while {[llength $pending]} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net value depth
   set pending [lrange $pending 1 end]
+  if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} continue
-    if {$size < 4} {
-      $inst setPlacementStatus PLACED
-      replace_cell [$inst getName] sg13g2_${kind}_4
-      incr resized
+    set kind none
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind
+    set output "NULL"
+    if {$kind ne "none"} {
+      set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
     }
-    lappend pending [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+    # A buffer that drives a port stays, and counts as a pin of the tree
+    if {$kind ne "none" && $output ne "NULL" && ![llength [$output getBTerms]]} {
+      lappend tree_cells $inst
+      lappend pending [list $output [expr {$kind eq "buf" ? $value : !$value}] [expr {$depth + 1}]]
+    } elseif {$depth > 0} {
+      lappend leaves [list $iterm $value]
+    }
   }
 }
-puts "eco: $resized buffers of constant trees resized"
+set index 0
+foreach leaf $leaves {
+  lassign $leaf iterm value
+  set inst [$iterm getInst]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $tie_cells $value]] local_tie_$index]
+  set location [$inst getLocation]
+  $tie setLocation [lindex $location 0] [lindex $location 1]
+  $tie setPlacementStatus PLACED
+  set net [odb::dbNet_create $block local_tie_net_$index]
+  $iterm disconnect
+  $iterm connect $net
+  [$tie findITerm [dict get $tie_pins $value]] connect $net
+  incr index
+}
+set tree_cells [lsort -unique $tree_cells]
+set tree_nets {}
+foreach inst $tree_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend tree_nets $net
+    }
+  }
+}
+foreach inst $tree_cells {
+  odb::dbInst_destroy $inst
+}
+foreach net [lsort -unique $tree_nets] {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      incr loads
+    } else {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach inst $drivers {
+      if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $leaves] pins behind constant trees tied locally, [llength $tree_cells] tree cells taken out"
 
 # EDITS
 # Sizes and buffers only, so the logic stays as proved. Slew and load keep 30% in hand,
