@@ -259,6 +259,24 @@ gds-top: build/top/ptk_top.gds
 clean-lane:
 	rm -rf build/lane
 
+# HAND-OFF VIEWS
+# The top's Liberty of each corner comes from a session of its own, like the lane's, and the
+# slow session also writes its LEF abstract, netlist and SPEF.
+TOP_VIEWS := build/top/views
+
+.PHONY: top-views handoff
+top-views: $(foreach corner,slow typ fast,$(TOP_VIEWS)/ptk_top_$(corner).lib)
+
+$(TOP_VIEWS)/ptk_top_%.lib: $(TOP_BUILD)/6_eco.def flow/ptk_top/top_views.tcl \
+    $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib) $(wildcard constraints/ptk_top.*)
+	@mkdir -p $(TOP_VIEWS)
+	$(TOP_ENV) VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) TOP_DEF=$< $(PNR) flow/ptk_top/top_views.tcl \
+	  > $(TOP_VIEWS)/$*.log 2>&1 || (tail -30 $(TOP_VIEWS)/$*.log; exit 1)
+
+handoff: gds-lane lane-views gds-top top-views
+	@ls -l build/lane/ptk_lane.gds build/top/ptk_top.gds $(LANE_VIEWS)/ptk_lane.lef $(LANE_VIEWS)/*.lib \
+	  $(TOP_VIEWS)/ptk_top.lef $(TOP_VIEWS)/*.lib $(TOP_VIEWS)/ptk_top.spef $(TOP_VIEWS)/ptk_top.v build/lane/10_eco.v
+
 # EQUIVALENCE
 LANE_EQUIV = build/lane/equiv
 

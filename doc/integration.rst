@@ -234,8 +234,9 @@ are cleared. The clock gates are open while ``scan_en`` is 1.
 Hand-off views
 --------------
 
-The Makefile builds these views of ``ptk_top`` and of the partition ``ptk_lane`` from their
-routed databases.
+``make handoff`` builds these views of ``ptk_top`` and of the partition ``ptk_lane`` from
+their routed databases (``build/top/views/``, ``build/top/lane_views/``, and each level's
+GDS).
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +253,8 @@ routed databases.
    * - netlist
      - Verilog, with the lanes as instances of ``ptk_lane``
    * - SPEF
-     - one per corner, maximum RC for slow, minimum RC for fast, typical RC for typical
+     - the layout tool's extraction of the routed top with nominal rules; the sign-off
+       command writes its own of each level and corner in ``build/signoff/NAME/parasitics/``
    * - SDC
      - one per mode, ``func`` and ``shift``, with the clock names equal to the port names
 
