@@ -108,9 +108,11 @@ the revised plan.
        dealer flops.
      - serious
      - South strip 250 um and north strip 80 um, die still 5:1 at about 7,000 x 1,400 um.
-     - top floorplan and placement, floorplan check in CI (orientation, keep-outs); global
-       route not run yet
-     - passing at placement
+       Routing raised the strip to 300 um: at 250 um the band over the macros' pin edge was
+       58 um and the global route had more wires than tracks in it.
+     - top floorplan, global and detailed route (run record "Top, routed"), floorplan check
+       in CI (orientation, keep-outs)
+     - passing
    * - R10
      - The locked cell limits of 36,000 and 28,000 are twice the estimates of 18,000 and
        14,000.
@@ -119,8 +121,8 @@ the revised plan.
        alone (kept registers, buffering) move the count by half. The planned size is held
        by choosing ``COLUMNS`` nearest 18,000 cells at the first synthesis and by the 52%
        utilization, which the project's own check measures.
-     - first synthesis counts: lane 31,109 against 18,000 (1.7 times), top 14,671 against
-       14,000 (runs record "Lane column count and the 5:1 outline")
+     - synthesis of the frozen RTL: lane 31,109 against 18,000 (1.7 times), top 14,646
+       against 14,000 (run record "RTL freeze")
      - failing (lane size)
    * - R11
      - The trees were aimed at 0.4 ns clock slew at the slow corner, but sign-off holds
@@ -129,8 +131,9 @@ the revised plan.
      - serious
      - Trees built to about 0.2 ns at the slow corner, with buffers behind every clock
        gate.
-     - sign-off ``clocks`` item at both levels after the tree
-     - planned
+     - sign-off ``clocks`` check at both levels: clock-pin slew 100 ps (lane) and 114 ps
+       (top) at the typical corner (whole runs of 03a4f67)
+     - passing
    * - R12
      - Each level met its own skew budget while the flat spread was 0.8 ns (lane flops 1.3
        to 2.0 ns behind the lane pin, trunk arrivals of 2.2 and 2.3 ns).
@@ -138,8 +141,9 @@ the revised plan.
      - Lane skew at most 0.3 ns around a fixed latency, trunk mismatch at most 0.1 ns at
        both corners, top flops within 0.25 ns of trunk plus lane latency.
      - flat timing script (``core_clk`` arrival spread over every flop, slow and fast
-       corners)
-     - planned
+       corners): 1.045 ns slow and 0.442 ns fast, lane spread 0.222 ns, trunk mismatch
+       0.130 ns slow and 0.079 ns fast (run of 58167ed)
+     - failing (top flops late)
    * - R13
      - With credits sized to the round trip, the lane input FIFO sat full under a
        full-rate burst, and a sample accepted at the lane waited about 6 x 32 cycles behind
@@ -162,8 +166,9 @@ the revised plan.
      - moderate
      - A reset synchronizer inside each lane, bypassed by ``test_mode``, which becomes a
        lane port.
-     - lane sign-off timing with a built tree (``clocks`` item, ``port_skew_ns``)
-     - planned
+     - lane sign-off with a built tree: ``clocks`` passes, port registers within 0.095 ns of
+       the mean arrival (whole run of 03a4f67)
+     - passing
    * - R15
      - At 5 columns the interval is 26 cycles, and update n wrote back in the cycles in
        which update n+2 read the same single-port macros. The schedule check covered only

@@ -24,31 +24,23 @@ memories and a 100 um gap (1,669 um).
 
    * - figure
      - plan
-     - measured (3 columns, c105617)
+     - measured (frozen RTL, 0be31b5)
    * - cells after synthesis
      - 18,000
-     - 30,941
-   * - cells after placement
-     -
-     - 36,686
-   * - cell area after placement
-     -
-     - 579,029 um2
+     - 31,109
    * - macro area
      - 450,307 um2
      - 450,307 um2
    * - core
      -
-     - 1,782.72 x 1,084.86 um (1,934,002 um2)
-   * - utilization
-     - 52%
-     - 53.2%
+     - 1,819.68 x 1,065.96 um (1,939,706 um2)
    * - die
      - 1,690 x 1,030 um
-     - 1,805.76 x 1,107.54 um
+     - 1,842.72 x 1,088.64 um
 
 The lane is 1.7 times the planned cell count, so its area is about 1.4 times the plan's,
-and the outline keeps its ratio by growing in both directions.
+and the outline keeps its ratio by growing in both directions. The routed lane's
+utilization and cell count are in the README, from the last whole sign-off run.
 
 Top
 ---
@@ -58,10 +50,11 @@ Width
 
 The die is as wide as the row of lanes:
 
-* core width = 4 x 1,805.76 + 3 x 40 = 7,343.04 um
-* die width = 7,343.04 + 2 x 20.16 = 7,383.36 um (plan: about 7,000 um)
+* channel = 40 um taken down to the site grid = 39.84 um
+* core width = 4 x 1,842.72 + 3 x 39.84 = 7,490.40 um
+* die width = 7,490.40 + 2 x 20.16 = 7,530.72 um (plan: about 7,000 um)
 
-The 40 um channels carry no rows, because the rows are cut half a channel on either side of
+The channels carry no rows, because the rows are cut half a channel on either side of
 each lane. The centre channel between ``u_lane1`` and ``u_lane2`` carries the ring agent's
 settings accesses and the branch of ``core_clk`` to the south strip. It also carries the 144
 static ``cfg_*`` nets, since the register file sits in the north strip and the lanes take
@@ -73,13 +66,20 @@ strip would keep it at 40 um.
 Height
 ~~~~~~
 
-* south strip = 66 rows = 249.48 um, for the settings macros (191.34 um), their 10 um halo
-  and a band of about 48 um for the dealer over their pin edge
-* lane = 1,107.54 um
+* south strip = 79 rows = 298.62 um, for the settings macros (191.34 um), their 10 um halo
+  and a band of about 97 um over their pin edge, which every bus from the strip's centre to
+  the lanes passes (250 um in the plan; at that height the band was 58 um and the global
+  route had more wires than tracks in it)
+* lane = 1,088.64 um
 * north strip = 83.16 um, the rest of the last row (plan: 80 um)
-* die height = 249.48 + 1,107.54 + 83.16 + 2 x 22.68 = 1,485.54 um
+* die height = 298.62 + 1,088.64 + 83.16 + 2 x 22.68 = 1,515.78 um
 
-The die is 7,383.36 x 1,485.54 um, an aspect ratio of 4.97.
+The die is 7,530.72 x 1,515.78 um, an aspect ratio of 4.97.
+
+The top routes signals over the lanes on TopMetal1. The lanes use that layer only for their
+supply straps, which their abstract keeps as pins, and the top's own TopMetal1 straps are cut
+back from the lanes. This takes the ``cfg_*`` buses and the ring's settings accesses out of
+the centre channel, which with Metal2 and Metal4 alone could not carry them.
 
 Utilization
 ~~~~~~~~~~~
@@ -88,29 +88,28 @@ Utilization
    :header-rows: 1
 
    * - figure
-     - value
+     - value (frozen RTL, 0be31b5)
    * - cells after synthesis
-     - 14,375 (plan 14,000), 4,819 of them flops
+     - 14,646 (plan 14,000), 4,793 of them flops
    * - cell area after synthesis
-     - 328,704 um2, without the two settings macros of 79,720 um2 each
+     - 489,997 um2 with the synthesis estimate of buffers, without the two settings macros of
+       79,720 um2 each
    * - cells after placement
-     - 26,367, with scan flops, port buffers, ties and repair
+     - 26,106, with scan flops, port buffers, ties and repair
    * - cell area after placement
-     - 511,752 um2
+     - 510,599 um2
    * - rows in the strips
-     - 2,208,756 um2
+     - 2,624,738 um2
    * - strip utilization
-     - 23.2% of the rows, 28.3% with the settings macros
-   * - core utilization, lanes included
-     - 82.2%
+     - 19.5% of the rows, 24.1% with the settings macros
 
 The strips are not sized by area. The south strip is set by the settings macros and the
-dealer's band, and the north strip by the result buses: at most two lanes' buses (2 x 81
-nets) cross any cut of it, against about 380 tracks on Metal3 and Metal5 in 80 um. About a
-quarter of the rows is used, so area gives no reason for taller strips.
+band over their pin edge, and the north strip by the result buses: at most two lanes' buses
+(2 x 81 nets) cross any cut of it, against about 380 tracks on Metal3 and Metal5 in 80 um.
+About a fifth of the rows is used, so area gives no reason for taller strips.
 
-The core utilization is set by the lanes, which cover 76% of the core. The settings macros
-add 1.5% and the top's own cells 5%, so the floorplan check holds the top to 82% within 4
+The core utilization is set by the lanes, which cover 73% of the core. The settings macros
+add 1.4% and the top's own cells 4.6%, so the floorplan check holds the top to 82% within 4
 points.
 
 Placement findings

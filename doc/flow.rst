@@ -84,9 +84,12 @@ the fast corner. It also writes ``6_place.v`` for the equivalence check.
    plain fill (the kit's decoupling cells break rule M1.b), detailed route, antenna check,
    and extraction for the stage's timing report. The DEF is written ahead of the
    extraction, which drops the router's patches.
-10. ECO: extraction, setup repair to 0.1 ns and hold repair to 0.05 ns by sizing and
-    buffers only (``flow/NAME/eco.tcl``), only new cells placed, fill again, and an
-    incremental detailed route.
+10. ECO: extraction, the block's edits (``flow/NAME/eco.tcl``), only new cells placed, fill
+    again, and an incremental detailed route. The edits size and buffer only, so the
+    logic stays as proved: slew and load with 20% in hand (30% at the top), setup to
+    0.1 ns (0.5 ns at the top, where sign-off reads long wires at maximum RC) and hold to
+    0.05 ns. At the top they also put a diode beside every signal input of the lanes and
+    give the trees that carry tie cells' constants at least size 4.
 
 Stages 7 to 10 serve both levels: the top runs them on its placed DEF with the lane's LEF
 and Liberty views in place of the lane (stages 3 to 6 in ``build/top/pnr``). The GDS of each

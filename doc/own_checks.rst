@@ -208,11 +208,8 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
-The runs below were made on the layouts of e2aa70c: the lane's sign-off run as exported at
-04:25 on 23 December (``build/signoff/ptk_lane``, from the lane's ECO DEF of 04:21) and the
-top's ECO DEF of 04:24. The top has no sign-off run yet, so it is the stand-in with estimated
-parasitics (``make flat-timing FLAT_TOP=standin``). The top's figures will change once its
-extracted parasitics exist.
+From the ``make signoff`` run on a clean checkout of 58167ed, which reads the sign-off
+command's netlists and parasitics of both levels.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1
@@ -223,25 +220,25 @@ extracted parasitics exist.
      - hold WNS
      - hold TNS
    * - func slow
-     - -0.614
-     - -14.517
-     - -0.221
-     - -1.997
+     - +0.212
+     - 0
+     - +0.328
+     - 0
    * - func fast
-     - 3.056
+     - +3.152
      - 0
-     - -0.370
-     - -44.892
+     - +0.085
+     - 0
    * - shift slow
-     - -6.483
-     - -64,171.8
-     - -0.221
-     - -1.998
-   * - shift fast
-     - 1.970
+     - -3.941
+     - -28,589.7
+     - +0.328
      - 0
-     - -0.370
-     - -35.655
+   * - shift fast
+     - +3.406
+     - 0
+     - +0.085
+     - 0
 
 .. list-table:: Clock figures of the functional mode, flops (ns)
    :header-rows: 1
@@ -251,36 +248,36 @@ extracted parasitics exist.
      - fast
      - limit
    * - core_clk insertion
-     - 4.828
-     - 2.342
+     - 3.744
+     - 1.579
      - 5.1
    * - core_clk skew (with memories)
-     - 1.335 (1.666)
-     - 0.764 (0.905)
+     - 1.045 (1.267)
+     - 0.442 (0.531)
      - 0.7
    * - smp_clk insertion, skew
-     - 2.596, 0.396
-     - 1.226, 0.198
+     - 1.536, 0.158
+     - 0.694, 0.095
      - 5.1, 0.7
    * - ring_clk insertion, skew
-     - 1.711, 0.071
-     - 0.886, 0.040
+     - 1.070, 0.062
+     - 0.519, 0.022
      - 5.1, 0.7
    * - lane spread (with memories)
-     - 0.294 (0.481)
-     - 0.130 (0.195)
+     - 0.222 (0.444)
+     - 0.110
      - 0.3
    * - lane latency
-     - 1.51 to 1.56
-     - 0.60 to 0.62
+     - 1.690 to 1.695
+     -
      -
    * - trunk mismatch
-     - 0.262 (2.151 to 2.413)
-     - 0.204 (1.050 to 1.255)
+     - 0.130 (1.105 to 1.235)
+     - 0.079 (0.478 to 0.557)
      - 0.1
-   * - top flops outside 0.25 ns
-     - 2,175 of 2,811, worst +1.031
-     - 1,046 of 2,811, worst +0.603
+   * - top flops outside 0.25 ns of trunk and lane latency
+     - 2,246 of 2,813, worst +0.886
+     - 293 of 2,813, worst +0.358
      - none
 
 .. list-table:: Floorplan and clock nets
@@ -290,40 +287,36 @@ extracted parasitics exist.
      - figure
      - limit
    * - lane utilization
-     - 55.83% (42,345 cells, 632,669 um2, memories 450,307 um2)
+     - 55.96%
      - 52% within 4 points
    * - top utilization, lanes included
-     - 79.44%
+     - 79.67%
      - 82% within 4 points
-   * - lane outline
-     - 1,842.72 x 1,088.64 um
-     -
    * - channels u_lane0 to u_lane3
-     - 39.84, 39.84 and 40.32 um
+     - 39.84 um each
      - 40 um
    * - lane clock nets above the leaf level
-     - 448, 129 with exceptions
+     - 451, 136 with exceptions
      - no exception
    * - top clock nets above the leaf level
-     - 568, 224 with exceptions
+     - 613, 257 with exceptions
      - no exception
 
 What these show:
 
-- In shift mode the reset ports reach every lane flop directly, and the top's crossing
-  constraints bound that path to 8.333 ns. Through the lanes' reset trees it takes up to
-  14.5 ns at the slow corner, which gives the shift-mode setup figures. These paths run
-  through the lanes, which the top's own sign-off times only by their views.
-- The top's clock tree is not balanced to the lanes. The lane clock pins lie 0.26 ns apart at
-  the slow corner, and the top's flops arrive up to 1.03 ns after the mean of the lanes'
-  flops.
-- Each lane's three memories are clocked 0.1 to 0.2 ns before its earliest flop, which takes
-  the lane's spread from 0.294 to 0.481 ns when they are counted.
-- The channel between ``u_lane2`` and ``u_lane3`` is 40.32 um, since the lanes stand on the
-  0.48 um site grid and the three channels share 120 um.
-- Most clock-net exceptions are Metal2 and Metal3 wires beyond the pin-access reach: 187 in
-  the lane (median 5.3 um, longest 49 um) and 560 at the top (median 6.6 um, longest
-  405 um). Of the listed nets, 94 in the lane and 93 at the top have no Metal4 or Metal5
-  wire at all. The nets from the clock ports begin with tapered Metal5 wires at the minimum
-  width, 138 um long in the lane and 225 um (``core_clk``) and 85 um (``ring_clk``) at the
-  top.
+- Setup and hold are met flat in the functional mode at both corners, with the lanes timed
+  cell by cell. The worst path through a lane port is a ``cfg_*`` register to ``u_lane3``
+  (+0.273 ns).
+- The top's flops arrive up to 0.886 ns after the trunk and lane latency at the slow corner.
+  The top's tree is built on placement estimates and counts each lane's latency from its
+  view, and routing and the derates then put the top's deeper branches later than the
+  lanes' flops. The lane clock pins lie 0.130 ns apart at the slow corner. The next step is
+  to balance the top's tree again on the routed parasitics.
+- In shift mode the reset ports reach the lanes' flops through the test-mode bypass in up to
+  12.3 ns, against the one-core-period bound that the top's shift constraints take over from
+  the crossings. The top's own sign-off times the lanes only by their views, which are
+  written in the functional mode and do not hold that path.
+- Each lane's three memories are clocked before its flops, which takes the lane's spread
+  from 0.222 to 0.444 ns when they are counted.
+- Most clock-net exceptions are Metal2 and Metal3 pieces of a few microns at the cells'
+  pins, just beyond the report's pin-access reach.

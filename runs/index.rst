@@ -32,3 +32,11 @@ The records:
 - ``top_place_merger.rst``: the merger's scaling path and the top's repair order.
 - ``lane_columns_outline.rst``: the column count and the 5:1 outline.
 - ``lane_cts_grt.rst``: the lane's first clock tree and global route.
+- ``lane_route_signoff.rst``: the lane's detailed route, ECO round and whole sign-off runs.
+- ``top_route.rst``: the top's clock tree, routing and ECO round, and its whole sign-off runs.
+- ``rtl_freeze.rst``: the last RTL changes, the frozen outlines and what they give.
+- ``signoff_excerpts.rst``: the check lines of the last whole sign-off of both levels.
+
+``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)
+and holds the main figures of the run that it compares later runs with.
+

@@ -20,3 +20,20 @@ top place on that lane (7387 x 1486 um),0.380,0.000,-0.158,0.0992,not routed,507
 lane clock tree (diameter 100; buffers ahead of the 92 gates; hold margin 0.1),0.253,0.000,0.099,0.0995,not routed,593634,8024626,2026-12-23
 lane global route (adjustments 0.65/0.65/0.5/0.15) before repair,-0.610,-32.259,0.007,84 tracks on 79 edges over adjusted capacity,not routed,593634,8024626,2026-12-23
 lane global route after setup and hold repair,0.108,0.000,0.100,68 tracks on 67 edges over adjusted capacity,not routed,613133,8024626,2026-12-23
+lane detailed route (first),0.239,0.000,0.042,84 tracks on 79 edges over adjusted capacity; none short of tracks,0,613269,6ceeb0a,2026-12-23
+lane first whole sign-off (24 of 27 checks; port buffers and gate-level runs open),0.202,0.000,0.025,none short of tracks,0,613269,6ceeb0a,2026-12-23
+top first detailed route (901 Metal5 spacing markers on the grid),-0.234,-0.507,-0.086,19 edges short of tracks,901,567933,6ceeb0a,2026-12-23
+top detailed route with 1.2 um strip straps,-0.234,-0.507,-0.086,19 edges short of tracks,0,567933,444bb13,2026-12-23
+lane ECO round (hold 0.05 and setup 0.1 in hand),0.117,0.000,0.102,none short of tracks,0,621566,13a25c2,2026-12-23
+top global route with the settings memories' clock advanced (south strip 250 um),-0.296,-1.523,0.087,71 edges short of tracks,not routed,542928,13a25c2,2026-12-23
+top ECO round with the south strip at 300 um,0.044,0.000,0.102,none short of tracks,0,555662,e2aa70c,2026-12-23
+lane fifth whole sign-off (27 of 28 checks; record open),0.152,0.000,0.110,none short of tracks,0,632669,e2aa70c,2026-12-23
+top first whole sign-off (antenna 5 nets; slew 33 pins; setup -0.014),-0.014,-0.014,0.102,none short of tracks,0,558979,7f58137,2026-12-23
+top global route with port buffers fixed at their pins,-10.645,-43.681,-0.319,4378 edges over adjusted capacity; tightest 136%,not routed,565260,dc8cfcc,2026-12-23
+top global route with TopMetal1 blocked over the lanes,-4.194,-45.261,-0.696,4003 edges over adjusted capacity; tightest 136%,not routed,576636,b6c8e6d,2026-12-23
+top ECO round with TopMetal1 open over the lanes,0.368,0.000,0.102,723 edges over adjusted capacity; none short of tracks,0,552345,03a4f67,2026-12-23
+lane whole sign-off from a clean checkout (SIGNOFF PASS),0.235,0.000,0.105,none short of tracks,0,635082,03a4f67,2026-12-23
+top whole sign-off from a clean checkout (antenna 3 nets; slew 9 pins; setup -0.005; VSS drop 4.49%),-0.005,-0.005,0.111,none short of tracks,0,563863,03a4f67,2026-12-23
+lane whole sign-off from a clean checkout (SIGNOFF PASS),0.235,0.000,0.105,none short of tracks,0,635082,58167ed,2026-12-23
+top whole sign-off from a clean checkout (SIGNOFF PASS),0.247,0.000,0.116,none short of tracks,0,591017,58167ed,2026-12-23
+flat timing of the whole block (func slow setup; fast hold; core_clk spread 1.045 ns slow),0.212,0.000,0.085,,,,58167ed,2026-12-23

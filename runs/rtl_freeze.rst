@@ -1,0 +1,75 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 0be31b5. Every later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, and is made as an ECO (a patch and a script on
+the frozen database) once the layouts are handed over.
+
+Last changes
+------------
+
+Each of the last RTL changes answered a report of the routed layouts or of the sign-off
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - a7e7ebc
+     - the dealer's temporary guard removed again; the bench holds the design's assertions
+       off until the first reset has reached every register
+     - gate-level runs of the lane's first sign-off stopped on the dealer's credit assertion
+       at the first edge, and the design check refused the guard as a tool switch
+   * - 7c7d752
+     - every reset port enters a reset synchronizer first; the settings side takes the
+       synchronized core reset two flops later; the ring's half tag is qualified by the
+       access it belongs to
+     - the top's crossings check: reset/core_rst_n (405 registers) and
+       qualified/u_ring_node.request_address
+   * - 0be31b5
+     - the merger registers its return report to the bank control
+     - the top's slowest path, from a lane FIFO across the die into the in-flight counters
+       (-0.597 ns at the global route)
+
+With the frozen RTL the bench gives 10,754 core cycles a chirp and a latency of 91 cycles
+(unchanged), coverage is 100% of lines and branches at both levels, the mutant bars are met
+(lane 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20), and the settings-reset check passes
+36 of 36.
+
+Outlines
+--------
+
+The outlines follow from the frozen netlists by the floorplan scripts, which size the lane
+for 52% utilization (cells at their scan size and 4% for repair, with the memories) and
+shape it so that the top keeps 5:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - cells after synthesis
+     - 31,109
+     - 14,646 of its own
+   * - core
+     - 1,819.68 x 1,065.96 um
+     - 7,490.40 x 1,470.42 um
+   * - die
+     - 1,842.72 x 1,088.64 um
+     - 7,530.72 x 1,515.78 um (4.97:1)
+   * - utilization set by the floorplan
+     - 52% (cells at scan size, 4% for repair, memories)
+     - set by the lanes, which cover 73% of the core
+   * - channels between lanes
+     -
+     - 39.84 um, no rows
+   * - south and north strips
+     -
+     - 298.62 and 83.16 um
+
+The routed lane measures more than 52% (the sign-off placement figure of the final run is
+in the README), since the clock tree, the hold repair and the ECO round add cells after the
+outline is set.
