@@ -29,3 +29,8 @@ uncertainty_ns = [0.05, 0.25]
 name = ["*"]
 modes = ["func", "shift"]
 uncertainty_ns = [0.05, 0.25]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # frozen outline, 1,842.72 x 1,088.64 um, sized for 52%
+max = 2010000

@@ -93,3 +93,8 @@ max = 12000
 [[goal]]
 figure = "bench_latency_cycles"    # sample accepted at a lane to displacement out, no contention
 max = 96
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # frozen outline, 7,530.72 x 1,515.78 um, from lanes sized for 52%
+max = 11450000
