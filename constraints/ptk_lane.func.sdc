@@ -19,3 +19,10 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {lane_rst_n in_valid i
 set data_share 0.60
 set scan_share 0.25
 source constraints/ptk_lane.ports.sdc
+
+# RESET
+# The lane reset enters the lane's own reset synchronizer, so it is asynchronous here and
+# has no input delay. One core period bounds it, and its release is not held to hold.
+set_max_delay 8.333 -ignore_clock_latency -from $reset_input
+# The synchronizer takes the release at any time, so hold does not apply
+set_false_path -hold -from $reset_input

@@ -25,10 +25,3 @@ set_input_delay {*}$outside -max [expr {$scan_share * $core_period}] $scan_input
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max [expr {$scan_share * $core_period}] $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
-
-# RESET
-# The lane reset enters the lane's own reset synchronizer, so it is asynchronous here and
-# has no input delay. One core period bounds it, and its release is not held to hold.
-set_max_delay 8.333 -ignore_clock_latency -from $reset_input
-# The synchronizer takes the release at any time, so hold does not apply
-set_false_path -hold -from $reset_input

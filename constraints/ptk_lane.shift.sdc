@@ -19,3 +19,9 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {lane_rst_n in_valid i
 set data_share 0.25
 set scan_share 0.25
 source constraints/ptk_lane.ports.sdc
+
+# RESET
+# In shift mode the tester drives the lane reset like its other inputs, and the bypassed
+# synchronizer hands it to every flop, so recovery and removal are checked at each of them
+set_input_delay {*}$outside -max [expr {$scan_share * $core_period}] $reset_input
+set_input_delay {*}$outside -min 0.0 $reset_input

@@ -63,12 +63,3 @@ set_false_path -hold -from [get_clocks core_clk] -to $targets  ;# asynchronous c
 set sources [get_cells {u_ring_handshake.response_data* u_ring_handshake.response_error* u_ring_handshake.response_busy*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $sources -to [get_clocks ring_clk]
 set_false_path -hold -from $sources -to [get_clocks ring_clk]  ;# asynchronous clocks
-
-# RESETS
-# The reset ports are asynchronous. Each assertion acts at once, and each release reaches
-# its domain through a reset synchronizer (or the two-flop core copy), so only the delay to
-# those first stages is bounded. In test mode the ports reach every flop directly and
-# the tester holds them steady around the shift edges.
-set sources [get_ports {core_rst_n smp_rst_n ring_rst_n}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $sources
-set_false_path -hold -from $sources  ;# asynchronous inputs

@@ -26,3 +26,15 @@ source build/grade/ptk_top.sdc
 
 # CROSSINGS
 source constraints/ptk_top.crossings.sdc
+
+# RESETS
+# The reset ports are asynchronous. Each assertion acts at once, and each release reaches
+# its domain through a reset synchronizer (or the two-flop core copy), so only the delay to
+# those first stages is bounded. Each port is given its own domain's clock, so that every
+# path from it is timed.
+set reset_ports [get_ports {core_rst_n smp_rst_n ring_rst_n}]
+set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports core_rst_n]
+set_input_delay {*}[at_mean_arrival smp_clk] 0.0 [get_ports smp_rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] 0.0 [get_ports ring_rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports  ;# asynchronous inputs

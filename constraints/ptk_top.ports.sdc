@@ -57,10 +57,3 @@ set_input_delay {*}$outside -max [expr {$scan_share * $ring_period}] $ring_scan_
 set_input_delay {*}$outside -min 0.0 $ring_scan_inputs
 set_output_delay {*}$outside -max [expr {$scan_share * $ring_period}] $ring_scan_outputs
 set_output_delay {*}$outside -min 0.0 $ring_scan_outputs
-
-# RESETS
-# Each reset port is given its own domain's clock, so that every path from it is timed.
-# The crossings bound the paths into the other domains.
-set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports core_rst_n]
-set_input_delay {*}[at_mean_arrival smp_clk] 0.0 [get_ports smp_rst_n]
-set_input_delay {*}[at_mean_arrival ring_clk] 0.0 [get_ports ring_rst_n]

@@ -28,3 +28,13 @@ source build/grade/ptk_top.sdc
 
 # CROSSINGS
 source constraints/ptk_top.crossings.sdc
+
+# RESETS
+# In shift mode the tester drives each reset port like its other inputs, and the bypassed
+# synchronizers pass it to every flop of its domain, so recovery and removal are checked at
+# each of them
+set reset_budget [expr {0.25 * $core_period}]
+foreach {port clock} {core_rst_n core_clk smp_rst_n smp_clk ring_rst_n ring_clk} {
+  set_input_delay {*}[at_mean_arrival $clock] -max $reset_budget [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
+}
