@@ -226,34 +226,49 @@ place-top: $(TOP_BUILD)/2_place.def
 # The clock tree and the routing stages are the lane's, on the top's DEF with the lane's views
 TOP_BLOCK_ENV = FLOW_BLOCK=ptk_top MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/ptk_lane.lef" \
   SLOW_LIBS="$(SLOW_CELL_LIB) $(call macro_libs,$(TOP_MACROS),slow_1p08V_125C) $(LANE_VIEWS)/ptk_lane_slow.lib" \
-  FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(TOP_MACROS),fast_1p32V_m55C) $(LANE_VIEWS)/ptk_lane_fast.lib"
+  FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(TOP_MACROS),fast_1p32V_m55C) $(LANE_VIEWS)/ptk_lane_fast.lib" \
+  LANE_LATENCY=$(LANE_LATENCY)
+# The lane's clock latency behind its pin, which the top's delay line is set to
+LANE_LATENCY := build/lane/10_eco_reports/clock_latency.txt
+$(LANE_LATENCY): build/lane/10_eco.def
 TOP_STAGE_DEPS = $(FLOW_COMMON) flow/lib/supplies.tcl flow/ptk_top/setup.tcl $(wildcard constraints/ptk_top.*) build/grade/ptk_top.sdc
 
-$(TOP_BUILD)/3_cts.def: $(TOP_BUILD)/2_place.def flow/lib/cts.tcl flow/ptk_top/clock.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/3_cts.def: $(TOP_BUILD)/2_place.def flow/lib/cts.tcl flow/ptk_top/clock.tcl flow/ptk_top/trunk.tcl $(LANE_LATENCY) \
+  $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/4_grt.def: $(TOP_BUILD)/3_cts.def flow/lib/global_route.tcl flow/lib/route_layers.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/4_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
-$(TOP_BUILD)/6_eco.def: $(TOP_BUILD)/5_route.def flow/lib/eco.tcl flow/ptk_top/eco.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/6_clock.def: $(TOP_BUILD)/5_route.def flow/lib/clock_balance.tcl flow/ptk_top/clock.tcl flow/ptk_top/trunk.tcl \
+  $(LANE_LATENCY) flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/7_eco.def: $(TOP_BUILD)/6_clock.def flow/lib/eco.tcl flow/ptk_top/eco.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/8_shift.def: $(TOP_BUILD)/7_eco.def flow/lib/eco_shift.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/3_cts.def: STAGE = cts
 $(TOP_BUILD)/4_grt.def: STAGE = global_route
 $(TOP_BUILD)/5_route.def: STAGE = route
-$(TOP_BUILD)/6_eco.def: STAGE = eco
+$(TOP_BUILD)/6_clock.def: STAGE = clock_balance
+$(TOP_BUILD)/7_eco.def: STAGE = eco
+$(TOP_BUILD)/8_shift.def: STAGE = eco_shift
 $(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def: override THREADS := 4
-$(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_eco.def: override THREADS := 8
-$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_eco.def:
+$(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_clock.def $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/8_shift.def: override THREADS := 8
+$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_clock.def $(TOP_BUILD)/7_eco.def \
+    $(TOP_BUILD)/8_shift.def:
 	$(PNR_ENV) $(TOP_BLOCK_ENV) FLOW_IN=$< FLOW_OUT=$@ \
 	  $(PNR) flow/lib/$(STAGE).tcl > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
 	@tail -3 $(basename $@).log
 
-build/top/ptk_top.gds: $(TOP_BUILD)/6_eco.def build/lane/ptk_lane.gds scripts/def2gds.py
+# The top's routed and signed-off layout
+TOP_FINAL := $(TOP_BUILD)/8_shift
+
+build/top/ptk_top.gds: $(TOP_FINAL).def build/lane/ptk_lane.gds scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $< --top ptk_top --out $@ --map $(LAYER_MAP) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/ptk_lane.lef,--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS) $(call macro_gds,$(TOP_MACROS)) build/lane/ptk_lane.gds,--gds $(gds))
 
-.PHONY: cts-top grt-top route-top eco-top gds-top
+.PHONY: cts-top grt-top route-top clock-top eco-top gds-top
 cts-top: $(TOP_BUILD)/3_cts.def
 grt-top: $(TOP_BUILD)/4_grt.def
 route-top: $(TOP_BUILD)/5_route.def
-eco-top: $(TOP_BUILD)/6_eco.def
+clock-top: $(TOP_BUILD)/6_clock.def
+eco-top: $(TOP_FINAL).def
 gds-top: build/top/ptk_top.gds
 
 clean-lane:
@@ -267,7 +282,7 @@ TOP_VIEWS := build/top/views
 .PHONY: top-views handoff
 top-views: $(foreach corner,slow typ fast,$(TOP_VIEWS)/ptk_top_$(corner).lib)
 
-$(TOP_VIEWS)/ptk_top_%.lib: $(TOP_BUILD)/6_eco.def flow/ptk_top/top_views.tcl \
+$(TOP_VIEWS)/ptk_top_%.lib: $(TOP_FINAL).def flow/ptk_top/top_views.tcl \
     $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib) $(wildcard constraints/ptk_top.*)
 	@mkdir -p $(TOP_VIEWS)
 	$(TOP_ENV) VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) TOP_DEF=$< $(PNR) flow/ptk_top/top_views.tcl \
@@ -298,7 +313,7 @@ equiv-lane-place: build/lane/6_place.v
 
 build/lane/6_place.v: build/lane/reports/timing.rpt
 build/lane/10_eco.v: build/lane/10_eco.def
-$(TOP_BUILD)/6_eco.v: $(TOP_BUILD)/6_eco.def
+$(TOP_FINAL).v: $(TOP_FINAL).def
 
 # MODEL AND SCHEDULE
 model-check:
@@ -390,7 +405,7 @@ check-settings-reset-test:
 # minimum length from an unknown start. Both netlists are those of the ECO stage.
 GATE_BUILD := build/gate
 LANE_NETLIST_SIM ?= build/lane/10_eco.v
-TOP_NETLIST_SIM ?= $(TOP_BUILD)/6_eco.v
+TOP_NETLIST_SIM ?= $(TOP_FINAL).v
 LANE_CHAINS ?= build/lane/5_stitch.chains
 TOP_CHAINS ?= $(TOP_BUILD)/2_place.chains
 GATE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -503,7 +518,7 @@ REPORTS := build/reports
 LANE_SIGNOFF := build/signoff/ptk_lane
 TOP_SIGNOFF := build/signoff/ptk_top
 LANE_ROUTED_DEF ?= build/lane/10_eco.def
-TOP_ROUTED_DEF ?= $(TOP_BUILD)/6_eco.def
+TOP_ROUTED_DEF ?= $(TOP_FINAL).def
 
 # FLAT_TOP=standin takes the top's netlist and estimated parasitics from TOP_ROUTED_DEF,
 # until the top's sign-off run exists

@@ -19,7 +19,7 @@ sdc = ["constraints/ptk_top.shift.sdc"]
 # LAYOUT
 [files]
 synth = "build/synth/ptk_top/ptk_top.v"
-def = "build/top/pnr/6_eco.def"
+def = "build/top/pnr/8_shift.def"
 gds = "build/top/ptk_top.gds"
 
 # The kit's extra rules take over an hour on a die of this size; a release run leaves

@@ -17,6 +17,12 @@ foreach gate [insts_of_master sg13g2_slgcp_1] {
     -location [list [microns [lindex $location 1]] [microns [lindex $location 2]]] -buffer_name gate_feed
 }
 
+# A block with a trunk of its own takes the pins that the trunk feeds off the clock, so that
+# the tree builder works on the other sinks alone
+if {[info exists clock_trunk_script]} {
+  source $clock_trunk_script
+  trunk_detach
+}
 clock_tree_synthesis {*}$clock_tree_options
 
 # ROOTS AT THE PORTS
@@ -117,6 +123,13 @@ foreach gate [insts_of_master sg13g2_slgcp_1] {
   }
 }
 puts "clock gates [llength [insts_of_master sg13g2_slgcp_1]], buffers added behind gates $gate_buffers"
+
+# TRUNK
+if {[info exists clock_trunk_script]} {
+  trunk_build 0
+  set lane_latency [read_lane_latency $::env(LANE_LATENCY)]
+  delay_line_balance {estimate_parasitics -placement}
+}
 
 # RULE ABOVE THE LEAVES
 set rule_nets 0

@@ -18,6 +18,16 @@ foreach corner {slow fast} {
 puts $summary [format "cell area %.0f um2" [cell_area]]
 close $summary
 
+# Each clock's latency behind its port, which the level above balances its own flops to
+set latency [open $reports/clock_latency.txt w]
+foreach clock $clock_port_names {
+  foreach corner {slow fast} {
+    lassign [flop_latency $clock $corner] mean earliest latest
+    puts $latency [format "%s %s mean %.4f min %.4f max %.4f" $clock $corner $mean $earliest $latest]
+  }
+}
+close $latency
+
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {fanout} -digits 3 > $reports/setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 3 > $reports/hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt

@@ -85,6 +85,33 @@ proc block_hold_uncertainty {uncertainty} {
   puts "hold uncertainty $uncertainty ns at [llength $pins] block clock pins"
 }
 
+# CLOCK ARRIVALS
+# Late arrival of the rising clock edge at a pin, in one corner
+proc late_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising arrival at [get_full_name $pin] in $corner"
+  }
+  return $late
+}
+
+# Mean, earliest and latest late arrival over a clock's flops, counted from the input of the
+# first cell behind its port, so that a level's own latency can be added to the arrival at
+# its pin one level up
+proc flop_latency {clock corner} {
+  set block [ord::get_db_block]
+  set root [lindex [[[$block findBTerm $clock] getNet] getITerms] 0]
+  set start [late_arrival [get_pins [[$root getInst] getName]/[[$root getMTerm] getName]] $corner]
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend arrivals [expr {[late_arrival $pin $corner] - $start}]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
 # OUTPUT
 proc write_stage {} {
   write_def $::env(FLOW_OUT)

@@ -19,6 +19,18 @@ set clock_tree_options {
 set gate_buffer sg13g2_buf_4
 set gate_feed_buffer sg13g2_buf_2
 
+# CORE CLOCK TRUNK
+# The lanes' clock pins are reached by a trunk of equal branches, and the top's own sinks by
+# a delay line and a tree below it (flow/ptk_top/trunk.tcl)
+set clock_trunk_script flow/ptk_top/trunk.tcl
+set trunk_root_cell sg13g2_buf_16
+set trunk_cell sg13g2_buf_16
+set trunk_repeater_cell sg13g2_buf_16
+set trunk_feed_cell sg13g2_buf_8
+set trunk_segment 500.0
+set delay_line_cell sg13g2_buf_2
+set delay_line_step 0.15          ;# ns at the slow corner, a first guess
+
 # SETTINGS MEMORIES
 # Their read path is the tightest at the top: behind a tree of 14 levels, the derates on the
 # branches that the memory and its read registers do not share took 0.3 ns more than at the
@@ -37,3 +49,9 @@ set block_hold_uncertainty 0.15
 set clock_insertion_limit 2.3
 set clock_skew_limit 0.25
 set clock_pin_slew 0.2
+
+# ROUTED BALANCE
+set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trim_tolerance 0.015
+set window_early 0.15              ;# ns ahead of the lanes' flops, of the 0.25 allowed
+set window_late 0.12

@@ -1,0 +1,71 @@
+source flow/lib/load.tcl
+set reports [file rootname $::env(FLOW_OUT)]_reports
+file mkdir $reports
+
+# BOTH MODES
+# The tester drives the resets against its one clock, so a reset that also reaches flops of
+# another domain is timed there against that domain's tree, and its removal check needs hold
+# repair of its own. The functional mode is timed alongside, so that the repair keeps its
+# bounds: a reset port's path is shared between the modes.
+source flow/$design_name/clock.tcl
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_func
+read_sdc -mode shift $sdc_shift
+define_scene slow_shift -mode shift -liberty $::env(SLOW_LIBS)
+define_scene fast_shift -mode shift -liberty $::env(FAST_LIBS)
+foreach mode {func shift} {
+  set_mode $mode
+  block_hold_uncertainty $block_hold_uncertainty
+}
+set_mode func
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+set summary [open $reports/eco.txt w]
+foreach corner {slow fast slow_shift fast_shift} {
+  puts $summary [format "routed, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+
+# REPAIR
+set cells_before [llength [[ord::get_db_block] getInsts]]
+remove_fillers
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+foreach name $locked {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+global_route -end_incremental
+filler_placement $fill_cells
+source flow/lib/supplies.tcl
+puts $summary "repair changed the cell count by [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}], fill included"
+
+# REROUTE
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1
+check_antennas -report_file $reports/antenna.rpt
+write_verilog [file rootname $::env(FLOW_OUT)].v
+write_stage
+
+# RESULT
+extract_parasitics -for_timing -ext_model_file $rules
+foreach corner {slow fast slow_shift fast_shift} {
+  puts $summary [format "after the repair, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+close $summary
+source flow/lib/route_report.tcl
+puts [read [open $reports/eco.txt]]

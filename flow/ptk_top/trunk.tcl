@@ -1,0 +1,373 @@
+# CORE CLOCK TRUNK
+# core_clk reaches the four lanes' clock pins through a trunk of the same cells and wire on
+# every branch: a root beside the port, a centre buffer midway between the two branch points,
+# a branch buffer midway between each pair of lanes and a feed buffer at each lane's pin, with
+# repeaters at equal spacing on the long wires. The tree builder works on the top's own sinks
+# alone, with the lanes taken off the clock, and its root is then put behind a delay line from
+# the trunk's root, so that the top's flops arrive together with the lanes' flops.
+
+proc pin_x {iterm} {
+  return [microns [lindex [$iterm getAvgXY] 1]]
+}
+
+proc lane_clock_pins {} {
+  set lanes [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+    [insts_of_master $::lane_master]]
+  return [lmap lane $lanes {$lane findITerm core_clk}]
+}
+
+# Creates a buffer at x y behind the net and returns its output net
+proc trunk_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu [expr {$x - [microns [[$inst getMaster] getWidth]] / 2.0}]] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  lappend ::trunk_cells $name
+  return $output
+}
+
+# A wire from x0 to x1 with repeaters at equal spacing, ending in a buffer at x1
+proc trunk_wire {master name x0 x1 y input} {
+  set stages [expr {max(1, int(ceil(abs($x1 - $x0) / $::trunk_segment)))}]
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+    set cell [expr {$stage == $stages ? $master : $::trunk_repeater_cell}]
+    set net [trunk_buffer $cell ${name}_$stage $x $y $net]
+  }
+  return $net
+}
+
+# LANES OFF THE CLOCK
+proc trunk_detach {} {
+  foreach pin [lane_clock_pins] {
+    $pin disconnect
+  }
+}
+
+# TRUNK AND DELAY LINE
+proc trunk_build {stages} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set ::trunk_cells {}
+  set port_net [[$block findBTerm core_clk] getNet]
+  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set row_top [expr {[microns [$core yMax]] - 2 * $::row_height}]
+  set lane_top [microns [[[lindex [insts_of_master $::lane_master] 0] getBBox] yMax]]
+  set trunk_y [expr {$lane_top + $::lane_halo + $::row_height}]
+  set tree_roots [lmap iterm [$port_net getITerms] {$iterm getInst}]
+
+  set root [trunk_buffer $::trunk_root_cell trunk_root $port_x $row_top $port_net]
+
+  set pins [lane_clock_pins]
+  set west_x [expr {([pin_x [lindex $pins 0]] + [pin_x [lindex $pins 1]]) / 2.0}]
+  set east_x [expr {([pin_x [lindex $pins 2]] + [pin_x [lindex $pins 3]]) / 2.0}]
+  set centre_x [expr {($west_x + $east_x) / 2.0}]
+  set centre [trunk_buffer $::trunk_cell trunk_centre $centre_x $trunk_y $root]
+  set branches [list [trunk_wire $::trunk_cell trunk_west $centre_x $west_x $trunk_y $centre] \
+    [trunk_wire $::trunk_cell trunk_east $centre_x $east_x $trunk_y $centre]]
+  set index 0
+  set feeding [list [lindex $branches 0] [lindex $branches 0] [lindex $branches 1] [lindex $branches 1]]
+  foreach pin $pins branch $feeding branch_x [list $west_x $west_x $east_x $east_x] {
+    set feed [trunk_wire $::trunk_feed_cell trunk_feed_$index $branch_x [pin_x $pin] $trunk_y $branch]
+    $pin connect $feed
+    incr index
+  }
+
+  set ::delay_line_roots $tree_roots
+  set ::delay_line_place [list $port_x $row_top]
+  set ::delay_line {}
+  delay_line_stages $stages
+  set_dont_touch [get_cells $::trunk_cells]
+  puts [format "trunk: lane pins at x %s, branch buffers at x %.1f and %.1f, centre at x %.1f, %d cells,\
+    delay line of %d %s ahead of %s" [join [lmap pin $pins {format %.1f [pin_x $pin]}] {, }] $west_x $east_x \
+    $centre_x [llength $::trunk_cells] $stages $::delay_line_cell [join [lmap inst $tree_roots {$inst getName}] {, }]]
+}
+
+# Takes a buffer out, its loads back on its input net
+proc remove_trunk_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Sets the delay line to a number of stages, between the trunk's root and the tree roots
+proc delay_line_stages {stages} {
+  set block [ord::get_db_block]
+  while {[llength $::delay_line] > $stages} {
+    remove_trunk_buffer [lindex $::delay_line end]
+    set ::delay_line [lrange $::delay_line 0 end-1]
+  }
+  while {[llength $::delay_line] < $stages} {
+    set first [[lindex $::delay_line_roots 0] findITerm A]
+    set input [$first getNet]
+    lassign $::delay_line_place x y
+    set name delay_line_[llength $::delay_line]
+    set output [trunk_buffer $::delay_line_cell $name $x $y $input]
+    foreach inst $::delay_line_roots {
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $output
+    }
+    lappend ::delay_line $name
+  }
+}
+
+# Mean late arrival over the top's own flops, and over the lanes' flops as their pins' arrival
+# and the lane's latency, in one corner
+proc arrival_balance {corner} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      lappend flops [late_arrival $pin $corner]
+    }
+  }
+  set lanes [lmap pin [lane_clock_pins] {late_arrival [get_pins [[$pin getInst] getName]/core_clk] $corner}]
+  set top [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set lane [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes] + [dict get $::lane_latency $corner]}]
+  return [list $top $lane $lanes]
+}
+
+# The lanes' latency behind their clock pins, from the lane's own routed reports
+proc read_lane_latency {path} {
+  set latency {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^core_clk (\S+) mean ([-0-9.]+)} $line -> corner mean]} {
+      dict set latency $corner $mean
+    }
+  }
+  close $file
+  if {![dict exists $latency slow] || ![dict exists $latency fast]} {
+    error "trunk: no core_clk latency for both corners in $path"
+  }
+  return $latency
+}
+
+# Sets the delay line's length so that the top's flops meet the lanes' flops at the slow
+# corner, on the parasitics at hand
+proc delay_line_balance {estimate} {
+  {*}$estimate
+  lassign [arrival_balance slow] top lane
+  set step $::delay_line_step
+  for {set round 0} {$round < 4} {incr round} {
+    set stages [llength $::delay_line]
+    set change [expr {round(($lane - $top) / $step)}]
+    if {$change == 0 || $stages + $change < 0} break
+    delay_line_stages [expr {$stages + $change}]
+    {*}$estimate
+    set before $top
+    lassign [arrival_balance slow] top lane
+    set step [expr {($top - $before) / $change}]
+  }
+  foreach corner {slow fast} {
+    lassign [arrival_balance $corner] top lane pins
+    puts [format "delay line %s: %d stages, top flops at %.3f ns, lane flops at %.3f ns, lane pins %s" \
+      $corner [llength $::delay_line] $top $lane [join [lmap pin $pins {format %.3f $pin}] {, }]]
+  }
+}
+
+# ROUTED BALANCE
+# On extracted wires the trunk's branches and the strips' trees come out apart from their
+# estimates. The lanes' feeds are trimmed to the latest lane pin, the delay line is set so that
+# the top's flops centre on the lanes' flops, and leaf drivers whose flops lie far from that
+# centre are sized. Each edit is tried and timed before it is kept.
+
+# The trunk's cells as the routed database holds them
+proc trunk_recover {} {
+  set block [ord::get_db_block]
+  set ::trunk_cells {}
+  set ::delay_line {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(trunk|delay_line)_} $name]} {
+      lappend ::trunk_cells $name
+    }
+  }
+  for {set stage 0} {[$block findInst delay_line_$stage] ne "NULL"} {incr stage} {
+    lappend ::delay_line delay_line_$stage
+  }
+  set last [$block findInst [lindex $::delay_line end]]
+  set ::delay_line_roots [lmap iterm [[[$last findITerm X] getNet] getITerms] \
+    {expr {[$iterm getInst] eq $last ? [continue] : [$iterm getInst]}}]
+  set ::delay_line_place [lmap value [$last getLocation] {microns $value}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc swap_master {name master} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+
+proc master_of {name} {
+  return [[[[ord::get_db_block] findInst $name] getMaster] getName]
+}
+
+proc lane_pin_arrivals {corner} {
+  return [lmap pin [lane_clock_pins] {late_arrival [get_pins [[$pin getInst] getName]/core_clk] $corner}]
+}
+
+# Puts a buffer behind a driver, at the driver's place, and returns its name
+proc buffer_behind {driver master name} {
+  set inst [[ord::get_db_block] findInst $driver]
+  set location [lmap value [$inst getLocation] {microns $value}]
+  set net [get_full_name [get_nets -of_objects [get_pins $driver/X]]]
+  return [get_full_name [insert_buffer -buffer_cell $master -net $net -location $location \
+    -buffer_name $name -net_name ${name}_clock]]
+}
+
+# Tries each size of a driver with up to two buffers behind it, and keeps the best by the
+# score that the command gives; returns that score
+proc trim_driver {driver name score} {
+  set best [list [master_of $driver] 0 [{*}$score]]
+  set behind {}
+  for {set stages 0} {$stages <= 2} {incr stages} {
+    if {$stages > 0} {
+      lappend behind [buffer_behind [expr {$stages == 1 ? $driver : [lindex $behind end]}] \
+        $::delay_line_cell ${name}_$stages]
+    }
+    foreach master $::trim_cells {
+      swap_master $driver $master
+      set value [{*}$score]
+      if {$value < [lindex $best 2] - 1e-4} {
+        set best [list $master $stages $value]
+      }
+    }
+  }
+  lassign $best master stages value
+  while {[llength $behind] > $stages} {
+    remove_trunk_buffer [lindex $behind end]
+    set behind [lrange $behind 0 end-1]
+  }
+  swap_master $driver $master
+  lappend ::balance_edits $driver {*}$behind
+  lappend ::trunk_cells {*}$behind
+  return $value
+}
+
+proc top_flop_pins {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Earliest and latest late arrival over pins
+proc arrival_range {pins corner} {
+  set arrivals [lsort -real [lmap pin $pins {late_arrival $pin $corner}]]
+  return [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# How far pins' arrivals reach out of a window, and their slew over the limit, weighed alike
+proc window_miss {pins low high} {
+  lassign [arrival_range $pins slow] first last
+  set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+  return [expr {max(0.0, $low - $first) + max(0.0, $last - $high) + 10.0 * max(0.0, $slew - $::clock_pin_slew)}]
+}
+
+proc pin_miss {pin target} {
+  return [expr {abs([late_arrival $pin slow] - $target)}]
+}
+
+proc leaf_groups {pins} {
+  set groups [dict create]
+  foreach pin $pins {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    dict lappend groups [get_full_name $driver] $pin
+  }
+  return $groups
+}
+
+proc trunk_balance {} {
+  set block [ord::get_db_block]
+  unset_dont_touch [get_cells $::trunk_cells]
+  set ::balance_edits {}
+  set summary {}
+
+  # LANE FEEDS
+  # Every lane's feed is trimmed to the latest lane pin
+  set pins [lane_pin_arrivals slow]
+  lappend summary [format "lane pins before: %s ns" [join [lmap value $pins {format %.3f $value}] {, }]]
+  set target [tcl::mathfunc::max {*}$pins]
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set feed [lindex [lsort -dictionary [lmap inst [$block getInsts] \
+      {expr {[string match trunk_feed_${index}_* [$inst getName]] ? [$inst getName] : [continue]}}]] end]
+    set pin [get_pins [[[lindex [lane_clock_pins] $index] getInst] getName]/core_clk]
+    trim_driver $feed trunk_trim_$index [list pin_miss $pin $target]
+  }
+  set pins [lane_pin_arrivals slow]
+  lappend summary [format "lane pins after: %s ns" [join [lmap value $pins {format %.3f $value}] {, }]]
+
+  # DELAY LINE
+  # The line's length and its last cell put the latest of the top's flops at the top of the
+  # window around the lanes' flops
+  set flops [top_flop_pins]
+  set lane [expr {[mean $pins] + [dict get $::lane_latency slow]}]
+  set low [expr {$lane - $::window_early}]
+  set high [expr {$lane + $::window_late}]
+  lassign [arrival_range $flops slow] earliest latest
+  lappend summary [format "top flops before: %.3f to %.3f ns, lane flops at %.3f ns, delay line %d stages" \
+    $earliest $latest $lane [llength $::delay_line]]
+  set stages [llength $::delay_line]
+  set best [list $stages [master_of [lindex $::delay_line end]] [expr {abs($latest - $high)}]]
+  foreach change {-2 -1 0 1 2} {
+    if {$stages + $change < 1} continue
+    delay_line_stages [expr {$stages + $change}]
+    foreach master $::trim_cells {
+      swap_master [lindex $::delay_line end] $master
+      set miss [expr {abs([lindex [arrival_range $flops slow] 1] - $high)}]
+      if {$miss < [lindex $best 2]} {
+        set best [list [expr {$stages + $change}] $master $miss]
+      }
+    }
+    swap_master [lindex $::delay_line end] $::delay_line_cell
+  }
+  delay_line_stages [lindex $best 0]
+  swap_master [lindex $::delay_line end] [lindex $best 1]
+  lassign [arrival_range $flops slow] earliest latest
+  lappend summary [format "top flops after the line: %.3f to %.3f ns, delay line %d stages, the last %s" \
+    $earliest $latest [llength $::delay_line] [lindex $best 1]]
+
+  # LEAF DRIVERS
+  # A leaf buffer whose flops reach out of the window is sized, and given buffers behind it
+  # where it is early, as long as its flops' slew stays in the limit
+  set trimmed 0
+  set index 0
+  dict for {leaf sinks} [leaf_groups $flops] {
+    if {![regexp {^sg13g2_buf_[0-9]+$} [master_of $leaf]] || $leaf in $::trunk_cells} continue
+    if {[window_miss $sinks $low $high] == 0.0} continue
+    trim_driver $leaf leaf_trim_$index [list window_miss $sinks $low $high]
+    incr trimmed
+    incr index
+  }
+  lassign [arrival_range $flops slow] earliest latest
+  lappend summary [format "top flops after trimming %d leaf drivers: %.3f to %.3f ns, window %.3f to %.3f ns" \
+    $trimmed $earliest $latest $low $high]
+  foreach corner {slow fast} {
+    set pins [lane_pin_arrivals $corner]
+    set lane [expr {[mean $pins] + [dict get $::lane_latency $corner]}]
+    lassign [arrival_range $flops $corner] earliest latest
+    lappend summary [format "%s: lane pins %.3f to %.3f ns, lane flops at %.3f ns, top flops %.3f to %.3f ns" \
+      $corner [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $lane $earliest $latest]
+  }
+  set_dont_touch [get_cells $::trunk_cells]
+  return $summary
+}
