@@ -56,6 +56,23 @@ build/grade/ptk_lane.sdc: scripts/grade_setup.py
 build/grade/ptk_top.sdc: scripts/grade_setup.py
 	$(PYTHON) scripts/grade_setup.py --name ptk_top $(foreach macro,$(TOP_MACROS),--macro $(macro))
 
+# The set-up must refuse a kit without the slow Liberty, a data limit above the kit's and a
+# late cell derate below 1, and write nothing
+.PHONY: grade-test
+GRADE_BAD := build/grade_bad
+GRADE_SETUP = $(PYTHON) scripts/grade_setup.py $(foreach macro,$(LANE_MACROS),--macro $(macro)) --out $(GRADE_BAD)
+
+grade-test:
+	rm -rf $(GRADE_BAD) && mkdir -p $(GRADE_BAD)
+	! $(GRADE_SETUP) --name no_slow --pdk-root tests/cases/grade_kit_no_slow > $(GRADE_BAD)/no_slow.txt 2>&1
+	grep -q "no standard-cell Liberty for slow_1p08V_125C" $(GRADE_BAD)/no_slow.txt
+	! $(GRADE_SETUP) --name relaxed --figures tests/cases/grade_relaxed_limit.figures > $(GRADE_BAD)/relaxed.txt 2>&1
+	grep -q "DATA_TRANSITION of 2.600 ns would relax the kit's 2.507 ns" $(GRADE_BAD)/relaxed.txt
+	! $(GRADE_SETUP) --name short_late --figures tests/cases/grade_short_late.figures > $(GRADE_BAD)/short_late.txt 2>&1
+	grep -q "CELL_LATE of 0.97 would shorten late paths" $(GRADE_BAD)/short_late.txt
+	! ls $(GRADE_BAD)/*.sdc 2> /dev/null
+	@cat $(GRADE_BAD)/no_slow.txt $(GRADE_BAD)/relaxed.txt $(GRADE_BAD)/short_late.txt
+
 # SYNTHESIS
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
   SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1
@@ -329,7 +346,7 @@ schedule-check:
 	diff -u doc/schedule_report.txt build/schedule/schedule_report.txt
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := bench coverage mutants model-check schedule-check place-lane flow-checks flow-checks-test \
+CI_STEPS := grade-test bench coverage mutants model-check schedule-check place-lane flow-checks flow-checks-test \
   check-floorplan check-floorplan-test equiv-lane-place early check-settings-reset check-settings-reset-test
 
 ci:
@@ -574,17 +591,21 @@ FLOORPLAN_REPORT = $(PYTHON) scripts/floorplan_report.py --lane-settings flow/pt
   --top-settings flow/ptk_top/setup.tcl $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS)),--lef $(lef))
 
 floorplan-report:
-	$(FLOORPLAN_REPORT) --lane-def $(LANE_ROUTED_DEF) --top-def $(TOP_ROUTED_DEF) --clocks $(REPORTS)/flat/clocks.json \
-	  --out $(REPORTS)/floorplan.txt
+	$(FLOORPLAN_REPORT) --lane-def $(LANE_ROUTED_DEF) --lane-placed-def build/lane/6_place.def --top-def $(TOP_ROUTED_DEF) \
+	  --clocks $(REPORTS)/flat/clocks.json --out $(REPORTS)/floorplan.txt
 
-# The check must fail on a top whose third channel is 60 um wide
+# The check must fail on a top whose third channel is 60 um wide, and on a placed lane at 65%
 floorplan-report-test:
 	@mkdir -p $(REPORTS)
-	! $(FLOORPLAN_REPORT) --lane-def tests/cases/floorplan_report_lane.def --top-def tests/cases/floorplan_report_wide.def \
-	  --out $(REPORTS)/floorplan_bad.txt > /dev/null
+	! $(FLOORPLAN_REPORT) --lane-def tests/cases/floorplan_report_lane.def --lane-placed-def tests/cases/floorplan_report_lane.def \
+	  --top-def tests/cases/floorplan_report_wide.def --out $(REPORTS)/floorplan_bad.txt > /dev/null
 	grep -q "FAIL channel u_lane2 u_lane3: 60.00 um" $(REPORTS)/floorplan_bad.txt
 	grep -q "PASS channel u_lane1 u_lane2: 40.00 um" $(REPORTS)/floorplan_bad.txt
+	! $(FLOORPLAN_REPORT) --lane-def tests/cases/floorplan_report_lane.def --lane-placed-def tests/cases/floorplan_report_lane_full.def \
+	  --top-def tests/cases/floorplan_report_wide.def --out $(REPORTS)/floorplan_full.txt > /dev/null
+	grep -q "FAIL utilization ptk_lane: 65.33% of the core at placement, 6.40% routed" $(REPORTS)/floorplan_full.txt
 	@grep "channel" $(REPORTS)/floorplan_bad.txt
+	@grep "utilization ptk_lane" $(REPORTS)/floorplan_full.txt
 
 CLOCK_NETS = $(PYTHON) scripts/clock_nets.py --lef $(TECH_LEF) --lef $(CELL_LEF) \
   $(foreach lef,$(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS)),--lef $(lef))

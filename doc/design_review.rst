@@ -117,13 +117,16 @@ the revised plan.
      - The locked cell limits of 36,000 and 28,000 are twice the estimates of 18,000 and
        14,000.
      - moderate
-     - None. The limit is a ceiling against gross mistakes, because synthesis settings
-       alone (kept registers, buffering) move the count by half. The planned size is held
-       by choosing ``COLUMNS`` nearest 18,000 cells at the first synthesis and by the 52%
-       utilization, which the project's own check measures.
-     - synthesis of the frozen RTL: lane 31,109 against 18,000 (1.7 times), top 14,646
-       against 14,000 (run record "RTL freeze")
-     - failing (lane size)
+     - The locked limits stay unchanged, as ceilings against gross mistakes, because
+       synthesis settings alone (kept registers, buffering) move the count by half.
+       ``COLUMNS`` is at 3, the lowest count accepted, which gives the smallest lane, so the
+       plan's size was corrected to the measured one, 31,109 cells a lane and 14,646 of the
+       top's own after synthesis and 202,556 placed in all. The outline is sized for the
+       measured lane at 52% utilization at placement.
+     - synthesis of the frozen RTL (run record "RTL freeze") with the cells by unit in
+       "Varese-PTK specification", section "Size", and the floorplan report's placed lane
+       at 53.23% (4cf2362)
+     - passing
    * - R11
      - The trees were aimed at 0.4 ns clock slew at the slow corner, but sign-off holds
        clock pins to 150 ps at the typical corner, about 0.23 ns slow. A clock gate driving

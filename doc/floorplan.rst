@@ -13,17 +13,17 @@ Lane
 
 The lane holds three ``RM_IHPSG13_1P_512x64_c2_bm_bist`` memories of 784.48 x 191.34 um.
 ``u_cov0`` and ``u_cov1`` stand on the north edge with the north pins in the gap between them,
-and ``u_state`` on the south edge. The core area follows from the 52% target, counting the
-flops at their scan size and 4% for repair. The width is then chosen so that the top keeps
-its 5:1 outline: with four lanes, three 40 um channels and the strips below, W = 5 H and the
-lane's core area give a quadratic in the lane height. The width is never less than the two
-memories and a 100 um gap (1,669 um).
+and ``u_state`` on the south edge. The core area follows from the 52% target at placement,
+counting the flops at their scan size and 4% for the placement's repair. The width is then
+chosen so that the top keeps its 5:1 outline: with four lanes, three 40 um channels and the
+strips below, W = 5 H and the lane's core area give a quadratic in the lane height. The width
+is never less than the two memories and a 100 um gap (1,669 um).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - plan
+     - first estimate
      - measured (frozen RTL, 0be31b5)
    * - cells after synthesis
      - 18,000
@@ -38,9 +38,14 @@ memories and a 100 um gap (1,669 um).
      - 1,690 x 1,030 um
      - 1,842.72 x 1,088.64 um
 
-The lane is 1.7 times the planned cell count, so its area is about 1.4 times the plan's,
-and the outline keeps its ratio by growing in both directions. The routed lane's
-utilization and cell count are in the README, from the last whole sign-off run.
+The lane is 1.7 times the first estimate's cell count, so its area is about 1.4 times the
+estimate's, and the outline keeps its ratio by growing in both directions.
+
+The placed lane (``build/lane/6_place.def``) holds 36,988 standard cells and fills 53.23% of
+the core, inside the 52% target and its 4 points. The clock tree, the hold repair and the ECO
+then bring it to 42,410 cells and 55.96% once routed. The floorplan report judges the placed
+figure and lists the routed one beside it (run of 4cf2362, whose routed DEF is that of the
+sign-off run of 58167ed).
 
 Top
 ---

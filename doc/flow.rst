@@ -110,39 +110,103 @@ figures, so the top's antenna repair sees the lane's gates.
 Grade
 -----
 
-``scripts/grade_setup.py`` writes ``build/grade/NAME.sdc`` from the installed kit, and every
-SDC of the level sources it. It finds the standard-cell and memory Liberty files of the
-three corners and checks that the grade tightens the kit's limits.
+``scripts/grade_setup.py`` writes the grade's derates and limits for each level as
+``build/grade/NAME.sdc`` (``make grade``), and every SDC of the level sources it. The
+figures are built from the installed kit, ``ihp-sg13g2/libs.ref`` under ``--pdk-root``
+(``$PDK_ROOT`` by default), which it reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty
+     - corners
+     - what is read
+   * - ``sg13g2_stdcell/lib/sg13g2_stdcell_CORNER.lib``
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+     - the header of the slow file: ``time_unit`` (1 ns), ``default_max_transition``
+       (2.5074) and ``default_max_fanout`` (8). The other two must exist.
+   * - ``sg13g2_sram/lib/MACRO_CORNER.lib`` for each ``--macro``
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m55C``
+     - the cell of the macro's name, which every view must define, and the tightest
+       ``max_transition`` of its pins
+
+The fragment names the files it read in its first lines and then adds the commands below,
+and nothing else. Each macro is derated again by its library cell name, so that an instance
+derate added later cannot leave it out.
 
 .. list-table::
    :header-rows: 1
 
    * - item
+     - command
      - value
    * - cell delay derate, early and late
-     - 0.95, 1.09 (5% variation and 4% end-of-life aging), memories included
+     - ``set_timing_derate -cell_delay``, on the design and on each macro
+     - 0.95, 1.09
    * - net delay derate, early and late
+     - ``set_timing_derate -net_delay``
      - 0.95, 1.05
-   * - maximum transition, data and clock
+   * - maximum transition, data and clock nets
+     - ``set_max_transition``, on the design and with ``-clock_path`` on every clock
      - 0.8 ns, 0.4 ns
    * - maximum fanout
-     - 8, as the kit's Liberty
+     - ``set_max_fanout``
+     - 8, the kit's own
+
+The fragment removes and resets nothing, so every check of the kit's decks and Liberty
+stays in force. The timer takes the lower of the design's limit and a pin's own limit, so a
+tighter pin limit of the Liberty stays as well. The memories' pins allow 0.5952 ns at the
+slow corner and 0.38 ns in the fast view, and the fragment lists that tightest figure as a
+comment.
+
+The late cell derate of 1.09 is 5% of on-chip variation and 4% of end-of-life aging for the
+15-year industrial grade. We add the two rather than multiply them (1.05 x 1.04 = 1.092).
+Both are small fractions of the same nominal delay, and their product of 0.002 is below the
+derate's resolution of two decimals and below the uncertainty of the variation figure
+itself. Adding them is also the convention of the grade.
+
+The script refuses to write a fragment in three cases, each with a bad input in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - refusal
+     - bad input
+     - message
+   * - a standard-cell Liberty or a macro view of one of the corners is missing
+     - ``grade_kit_no_slow``, a stand-in kit with short hand-written typical and fast headers
+       and no slow file
+     - ``no standard-cell Liberty for slow_1p08V_125C``
+   * - a transition limit above the slow file's ``default_max_transition``
+     - ``grade_relaxed_limit.figures``, a data limit of 2.6 ns against the kit's 2.507 ns
+     - ``DATA_TRANSITION of 2.600 ns would relax the kit's 2.507 ns``
+   * - a late derate below 1 or an early derate above 1
+     - ``grade_short_late.figures``, a late cell derate of 0.97
+     - ``CELL_LATE of 0.97 would shorten late paths``
+
+The figures are the script's own unless ``--figures FILE`` replaces some of them with
+``NAME = value`` lines. The names are ``NET_EARLY``, ``NET_LATE``, ``CELL_EARLY``,
+``CELL_LATE``, ``DATA_TRANSITION`` and ``CLOCK_TRANSITION``, and a line with any other name
+or no number fails. ``make grade-test`` runs the three bad inputs, expects each to exit non-zero with its
+message and no fragment written, and prints the three messages. It is a CI step.
 
 Lane floorplan
 --------------
 
-The lane's area follows from 52% utilization, counting cells and memories over the core.
-The standard-cell area is taken with every flop at its scan size, plus 4% for the buffers
-and sizing that placement adds. Its shape follows from the top: four lanes in a row, three
-40 um channels, a 300 um south strip, an 80 um north strip and the top's core margins must
-give a 5:1 die, which makes the lane's width the root of a quadratic in its height. The
-width is never less than the two covariance memories side by side with their 100 um gap.
-The memories keep a halo of 15 um, and no rows stand under a memory or its halo.
+The lane's area follows from 52% utilization at placement, counting cells and memories over
+the core. The standard-cell area is taken with every flop at its scan size, plus 4% for the
+buffers and sizing that placement adds. Its shape follows from the top: four lanes in a row,
+three 40 um channels, a 300 um south strip, an 80 um north strip and the top's core margins
+must give a 5:1 die, which makes the lane's width the root of a quadratic in its height. The
+width is never less than the two covariance memories side by side with their 100 um gap. The
+memories keep a halo of 15 um, and no rows stand under a memory or its halo.
 
 For the frozen RTL (31,106 cells after synthesis, 4,543 flops) this gives a core of
 1,819.68 x 1,065.96 um and a die of 1,842.72 x 1,088.64 um, and a top of 7,531.20 x
-1,515.78 um (4.97:1). The routed lane measures 55.8% (sign-off placement figure), since
-the clock tree, the hold repair and the ECO add cells after the outline is set.
+1,515.78 um (4.97:1). The target holds at placement, where the lane measures 53.23%, and
+the floorplan check and the floorplan report judge that figure. The routed lane measures
+55.96%, since the clock tree, the hold repair and the ECO add cells after placement.
 
 The out_*, clock, reset and test pins sit in the gap between u_cov0 and u_cov1. The in_*
 and cfg_* pins take the south edge west of u_state, which stands flush east. Pins

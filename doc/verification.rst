@@ -218,5 +218,14 @@ catches it. The others change no port in any run that the interface allows.
 Open items
 ----------
 
-- The pending list still holds a row for the coverage check. That check fails on a pending
-  row under which nothing fails, so the row must be removed for ``make coverage`` to pass.
+None of the benches' checks is open. Coverage and mutants pass at both levels in the
+sign-off run of 58167ed, and the pending list of the sign-off (``signoff/pending``) holds
+only three items of the project's own reports, which concern the layout and not the benches.
+
+- ``flat_timing``, the flat ``core_clk`` spread over every flop, the trunk mismatch between
+  the lanes' clock pins and the top's late flops.
+- ``flat_timing_shift``, the shift-mode reset path through the test-mode bypass in the flat
+  block.
+- ``clock_nets``, the clock-net pieces on Metal2 and Metal3 beyond the pin-access reach.
+
+Their figures are in "Own checks across the levels", section "Latest figures".

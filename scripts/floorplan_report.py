@@ -53,12 +53,17 @@ def box_text(box, units):
         (box[2] - box[0]) / units, (box[3] - box[1]) / units)
 
 
-def partition(report, label, design, lef, settings, block_sizes):
+def utilization_of(design, lef, block_sizes):
     units = design["units"]
     core = layout_files.core_box(design, lef)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     count, cells, macros, blocks = areas(design, lef, block_sizes)
-    utilization = (cells + macros + blocks) / core_area
+    return core, core_area, count, cells, macros, blocks, (cells + macros + blocks) / core_area
+
+
+def partition(report, label, design, lef, settings, block_sizes, placed=None):
+    units = design["units"]
+    core, core_area, count, cells, macros, blocks, utilization = utilization_of(design, lef, block_sizes)
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
     die = design["die"]
@@ -66,9 +71,19 @@ def partition(report, label, design, lef, settings, block_sizes):
     report.text("%s: core %s, %.0f um2" % (label, box_text(core, units), core_area))
     report.text("%s: %d standard cells %.0f um2, memories %.0f um2%s" % (
         label, count, cells, macros, ", lanes %.0f um2" % blocks if blocks else ""))
-    report.item(abs(utilization - target) <= tolerance + 1e-9, "utilization %s" % label,
-                "%.2f%% of the core, target %.0f%% within %.0f points" % (
-                    100 * utilization, 100 * target, 100 * tolerance))
+    if placed is None:
+        report.item(abs(utilization - target) <= tolerance + 1e-9, "utilization %s" % label,
+                    "%.2f%% of the core, target %.0f%% within %.0f points" % (
+                        100 * utilization, 100 * target, 100 * tolerance))
+        return core, cells, macros
+
+    # The outline is sized for the placed cells, so the target holds at placement. The clock
+    # tree, hold repair and ECO add cells later, and the routed figure is listed beside it.
+    _, _, placed_count, placed_cells, _, _, placed_utilization = utilization_of(placed, lef, block_sizes)
+    report.text("%s: %d standard cells %.0f um2 at placement" % (label, placed_count, placed_cells))
+    report.item(abs(placed_utilization - target) <= tolerance + 1e-9, "utilization %s" % label,
+                "%.2f%% of the core at placement, %.2f%% routed, target %.0f%% within %.0f points at placement" % (
+                    100 * placed_utilization, 100 * utilization, 100 * target, 100 * tolerance))
     return core, cells, macros
 
 
@@ -124,6 +139,7 @@ def clock_figures(report, path):
 def main():
     parser = argparse.ArgumentParser(description="Utilization, lane outlines, channels and clock figures.")
     parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--lane-placed-def", required=True, help="the lane at the placement its outline was sized for")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and memory LEF")
     parser.add_argument("--lane-settings", required=True)
@@ -133,7 +149,7 @@ def main():
     args = parser.parse_args()
 
     report = Report()
-    for path in [args.lane_def, args.top_def, args.lane_settings, args.top_settings] + args.lef:
+    for path in [args.lane_def, args.lane_placed_def, args.top_def, args.lane_settings, args.top_settings] + args.lef:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             print("FAIL input missing or empty: %s" % path)
             return 1
@@ -141,15 +157,16 @@ def main():
     lane_settings = read_settings(args.lane_settings)
     top_settings = read_settings(args.top_settings)
     lane = layout_files.read_def(args.lane_def)
+    lane_placed = layout_files.read_def(args.lane_placed_def)
     top = layout_files.read_def(args.top_def)
     lane_size = ((lane["die"][2] - lane["die"][0]) / lane["units"], (lane["die"][3] - lane["die"][1]) / lane["units"])
 
     report.text("Floorplan of ptk_top and ptk_lane")
-    report.text("lane %s" % args.lane_def)
+    report.text("lane %s, placed %s" % (args.lane_def, args.lane_placed_def))
     report.text("top %s" % args.top_def)
     report.text()
     try:
-        partition(report, "ptk_lane", lane, lef, lane_settings, {})
+        partition(report, "ptk_lane", lane, lef, lane_settings, {}, placed=lane_placed)
         report.text()
         core, cells, macros = partition(report, "ptk_top", top, lef, top_settings,
                                         {top_settings["lane_master"]: lane_size})

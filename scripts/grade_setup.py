@@ -6,12 +6,14 @@ import re
 import sys
 
 # GRADE
-NET_EARLY = 0.95
-NET_LATE = 1.05
-CELL_EARLY = 0.95
-CELL_LATE = 1.09           # 5% on-chip variation plus 4% end-of-life aging
-DATA_TRANSITION = 0.8      # ns at the slow corner
-CLOCK_TRANSITION = 0.4
+FIGURES = {
+    "NET_EARLY": 0.95,
+    "NET_LATE": 1.05,
+    "CELL_EARLY": 0.95,
+    "CELL_LATE": 1.09,         # 5% on-chip variation plus 4% end-of-life aging, added
+    "DATA_TRANSITION": 0.8,    # ns at the slow corner
+    "CLOCK_TRANSITION": 0.4,
+}
 
 CORNERS = {
     "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
@@ -34,6 +36,20 @@ def liberty_header(path):
     return found
 
 
+def read_figures(path):
+    """The grade's figures, with those named in the file in place of the defaults."""
+    figures = dict(FIGURES)
+    for number, line in enumerate(open(path, encoding="utf-8"), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        match = re.match(r"([A-Z_]+)\s*=\s*([0-9]+(?:\.[0-9]+)?)$", line)
+        if not match or match.group(1) not in FIGURES:
+            sys.exit("grade_setup: %s line %d is not a figure of the grade: %s" % (path, number, line))
+        figures[match.group(1)] = float(match.group(2))
+    return figures
+
+
 def time_scale(unit):
     """Nanoseconds per Liberty time unit."""
     match = re.match(r"\s*\"?1\s*(ns|ps)", unit or "")
@@ -49,7 +65,9 @@ def main():
                         help="macro master that the design instantiates (repeatable)")
     parser.add_argument("--name", required=True, help="level, which names the fragment")
     parser.add_argument("--out", default="build/grade")
+    parser.add_argument("--figures", help="file of NAME = value lines that replace the grade's own figures")
     args = parser.parse_args()
+    figures = read_figures(args.figures) if args.figures else dict(FIGURES)
 
     kit = os.path.join(args.pdk_root, "ihp-sg13g2", "libs.ref")
     cells = {}
@@ -73,26 +91,33 @@ def main():
     scale = time_scale(slow.get("time_unit"))
     kit_transition = float(slow["default_max_transition"]) * scale
     kit_fanout = int(float(slow["default_max_fanout"]))
-    for limit in (DATA_TRANSITION, CLOCK_TRANSITION):
-        if limit > kit_transition:
-            sys.exit("grade_setup: a transition limit of %.3f ns would relax the kit's %.3f ns" % (limit, kit_transition))
-    if CELL_LATE < 1.0 or NET_LATE < 1.0 or CELL_EARLY > 1.0 or NET_EARLY > 1.0:
-        sys.exit("grade_setup: a derate would shorten late paths or lengthen early ones")
+    for name in ("DATA_TRANSITION", "CLOCK_TRANSITION"):
+        if figures[name] > kit_transition:
+            sys.exit("grade_setup: %s of %.3f ns would relax the kit's %.3f ns" % (
+                name, figures[name], kit_transition))
+    for name in ("NET_LATE", "CELL_LATE"):
+        if figures[name] < 1.0:
+            sys.exit("grade_setup: %s of %.2f would shorten late paths" % (name, figures[name]))
+    for name in ("NET_EARLY", "CELL_EARLY"):
+        if figures[name] > 1.0:
+            sys.exit("grade_setup: %s of %.2f would lengthen early paths" % (name, figures[name]))
 
     os.makedirs(args.out, exist_ok=True)
     lines = [
         "# Written by scripts/grade_setup.py from %s" % kit,
         "# slow corner: %s" % slow["path"],
     ]
+    if args.figures:
+        lines.append("# figures: %s" % args.figures)
     for (name, role), header in sorted(macros.items()):
         lines.append("# %s %s: %s" % (name, role, header["path"]))
     lines += [
         "",
         "# DERATES",
-        "set_timing_derate -net_delay -early %.2f" % NET_EARLY,
-        "set_timing_derate -net_delay -late %.2f" % NET_LATE,
-        "set_timing_derate -cell_delay -early %.2f" % CELL_EARLY,
-        "set_timing_derate -cell_delay -late %.2f" % CELL_LATE,
+        "set_timing_derate -net_delay -early %.2f" % figures["NET_EARLY"],
+        "set_timing_derate -net_delay -late %.2f" % figures["NET_LATE"],
+        "set_timing_derate -cell_delay -early %.2f" % figures["CELL_EARLY"],
+        "set_timing_derate -cell_delay -late %.2f" % figures["CELL_LATE"],
     ]
     names = sorted({name for name, _ in macros})
     if names:
@@ -102,8 +127,8 @@ def main():
             "# instance derate cannot leave them out.",
         ]
         for name in names:
-            lines.append("set_timing_derate -cell_delay -early %.2f [get_lib_cells */%s]" % (CELL_EARLY, name))
-            lines.append("set_timing_derate -cell_delay -late %.2f [get_lib_cells */%s]" % (CELL_LATE, name))
+            lines.append("set_timing_derate -cell_delay -early %.2f [get_lib_cells */%s]" % (figures["CELL_EARLY"], name))
+            lines.append("set_timing_derate -cell_delay -late %.2f [get_lib_cells */%s]" % (figures["CELL_LATE"], name))
     lines += [
         "",
         "# LIMITS",
@@ -116,8 +141,8 @@ def main():
                        for (macro, _), header in macros.items() if macro == name)
         lines.append("# %s pins allow %.4f ns at the tightest" % (name, tightest))
     lines += [
-        "set_max_transition %.2f [current_design]" % DATA_TRANSITION,
-        "set_max_transition %.2f -clock_path [all_clocks]" % CLOCK_TRANSITION,
+        "set_max_transition %.2f [current_design]" % figures["DATA_TRANSITION"],
+        "set_max_transition %.2f -clock_path [all_clocks]" % figures["CLOCK_TRANSITION"],
         "set_max_fanout %d [current_design]" % kit_fanout,
         "",
     ]
@@ -126,7 +151,7 @@ def main():
     with open(target + ".tmp", "w", encoding="utf-8") as handle:
         handle.write("\n".join(lines))
     os.replace(target + ".tmp", target)
-    print("grade_setup: wrote %s (%d macro views, cell late derate %.2f)" % (target, len(macros), CELL_LATE))
+    print("grade_setup: wrote %s (%d macro views, cell late derate %.2f)" % (target, len(macros), figures["CELL_LATE"]))
 
 
 if __name__ == "__main__":

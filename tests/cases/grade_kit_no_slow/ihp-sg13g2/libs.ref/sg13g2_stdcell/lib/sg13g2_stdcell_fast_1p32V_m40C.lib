@@ -1,0 +1,6 @@
+library (sg13g2_stdcell_fast_1p32V_m40C) {
+  time_unit : "1ns";
+  capacitive_load_unit (1,pf);
+  default_max_fanout : 8;
+  default_max_transition : 2.5074;
+}
