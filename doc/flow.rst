@@ -92,9 +92,26 @@ the fast corner. It also writes ``6_place.v`` for the equivalence check.
     give the trees that carry tie cells' constants at least size 4.
 
 Stages 7 to 10 serve both levels: the top runs them on its placed DEF with the lane's LEF
-and Liberty views in place of the lane (stages 3 to 6 in ``build/top/pnr``). The GDS of each
-level is streamed from the ECO stage's DEF by ``scripts/def2gds.py`` (KLayout), which puts
-each cell's layout from the kit, and at the top the lane's GDS, in place of its LEF view.
+and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``7_eco`` in
+``build/top/pnr``). The top's ``core_clk`` has a trunk and two stages of its own.
+
+- At the tree stage the lanes' clock pins are taken off ``core_clk`` while the tree builder
+  works on the top's own sinks. ``flow/ptk_top/trunk.tcl`` then builds the trunk to the
+  lanes and puts the tree's root behind a delay line from the trunk's root. The line's
+  length is set on estimated wires to the lane's latency from the lane's routed reports
+  (``build/lane/10_eco_reports/clock_latency.txt``).
+- ``6_clock``, on the routed top (``flow/lib/clock_balance.tcl``): extraction, the lane
+  feeds trimmed to the latest lane pin, the delay line set and leaf drivers sized or given
+  buffers, each edit timed on the extracted wires before it is kept, then an incremental
+  detailed route. Its ``clock_balance.txt`` gives the arrivals before and after.
+- ``8_shift``, after the ECO (``flow/lib/eco_shift.tcl``): the shift mode is timed beside
+  the functional mode in one session and hold is repaired in both, so that the reset
+  ports' removal checks of the shift mode get their buffers without breaking the
+  functional bounds on the same paths.
+
+The GDS of each level is streamed from its last stage's DEF (``10_eco`` for the lane,
+``8_shift`` for the top) by ``scripts/def2gds.py`` (KLayout), which puts each cell's layout
+from the kit, and at the top the lane's GDS, in place of its LEF view.
 
 Lane views
 ----------

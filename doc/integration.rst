@@ -229,7 +229,10 @@ clock, with 25% of the shift period as the budget outside the block at both ends
 
 ``test_mode`` bypasses the block's reset synchronizers, so in test the reset ports reach the
 flops directly. The three resets must be held high while the chains shift, or the chains
-are cleared. The clock gates are open while ``scan_en`` is 1.
+are cleared. The tester drives the three clock ports from one clock and each reset port
+like a scan input: it may change the reset between the rising edge and 25% of the shift
+period after it, and the block's shift constraints time recovery and removal at every
+flop against that window. The clock gates are open while ``scan_en`` is 1.
 
 Hand-off views
 --------------

@@ -120,14 +120,16 @@ Floorplan report
 ----------------
 
 The report reads the routed lane DEF (``LANE_ROUTED_DEF``, ``build/lane/10_eco.def``) and
-the routed top DEF (``TOP_ROUTED_DEF``, ``build/top/pnr/6_eco.def``), the layouts that the
-sign-off runs read. The clock-net report reads the same two.
+the routed top DEF (``TOP_ROUTED_DEF``, ``build/top/pnr/8_shift.def``), the layouts that the
+sign-off runs read, and the placed lane (``build/lane/6_place.def``). The clock-net report
+reads the two routed layouts.
 
 - Utilization of each level is the area of its standard cells and memories over the rows'
   bounding box. Fill and decap cells are left out, and the top counts its lanes, as the
   floorplan check does. The targets and tolerances are the levels' own settings: 52% within
-  4 points for the lane, 82% within 4 points for the top. The share of the top's strips used
-  by its own cells is listed beside it.
+  4 points for the lane, judged at placement, for which its outline was sized, with the
+  routed figure beside it, and 82% within 4 points for the routed top. The share of the
+  top's strips used by its own cells is listed beside it.
 - Each lane's outline is its placement in the top with the lane die's size.
 - A channel is the plain gap between the outlines of two neighbouring lanes, and must be at
   most the ``channel`` setting of the top (40 um).
@@ -197,6 +199,9 @@ Each check has a target that runs it on a bad input and expects the failure.
    * - ``make floorplan-report-test``
      - a top whose third channel is 60 um (``tests/cases/floorplan_report_wide.def``)
      - FAIL on that channel, PASS on the 40 um ones
+   * -
+     - a placed lane at 65% (``tests/cases/floorplan_report_lane_full.def``)
+     - FAIL on the lane's utilization at placement
    * - ``make clock-nets-test``
      - a small layout with a tree net on Metal2 and a trunk on the default rule
        (``tests/cases/clock_nets_bad.def``)

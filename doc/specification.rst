@@ -714,6 +714,14 @@ interface". Clock gates are the kit's ``sg13g2_slgcp_1`` inside ``ptk_clock_gate
 test enable driven by ``scan_en``. ``test_mode`` bypasses the reset synchronizers, so the
 resets are controlled from the ports during test.
 
+In shift mode the tester drives all three clock ports from one 25 MHz clock, and drives each
+reset port like its other inputs: a reset changes between the rising edge and a quarter of
+the period after it, and is held high while the chains shift. Each reset then reaches every
+flop of the domains it serves through the bypass, so it is timed as an input of that clock
+with its recovery and removal checked at each flop. Where a reset reaches flops of a later
+tree (``smp_rst_n`` and ``ring_rst_n`` into the core domain's copies), its path carries the
+delay that removal needs there.
+
 Resets
 ------
 
@@ -870,11 +878,23 @@ run.
 Clock structure and budgets
 ---------------------------
 
-``core_clk`` enters at the north centre and runs as a balanced trunk in the north strip to
-each lane's clock pin, and down the centre channel to the south strip. Every clock net above
-the leaf level uses Metal4 and Metal5 with twice the minimum width and spacing, at both
-levels. ``smp_clk`` and ``ring_clk`` are small local trees. The tree builder buffers
-behind every clock gate.
+``core_clk`` enters at the north centre. A trunk in the north strip reaches the four lanes'
+clock pins through the same cells and wire on every branch: a root buffer beside the port,
+a centre buffer midway between the two branch points, a branch buffer midway between each
+pair of lanes, a feed buffer at each lane's pin, and a repeater every 500 um on the long
+wires, eight cells from the port to a pin. The top's own sinks hang on a delay line behind
+the trunk's root, and their tree is built below it, down the centre channel to the south
+strip and along both strips. Every clock net above the leaf level uses Metal4 and Metal5
+with twice the minimum width and spacing, at both levels. ``smp_clk`` and ``ring_clk`` are
+small local trees. The tree builder buffers behind every clock gate.
+
+Every ``core_clk`` flop is aimed at one latency: the lanes' pin arrival plus the lane's own
+latency behind its pin, about 1.35 + 1.67 = 3.0 ns at the slow corner and 0.63 + 0.74 =
+1.37 ns at the fast corner. The delay line is set to it at the tree stage on estimated
+wires. Once the top is routed, a clock stage trims each lane's feed to the latest lane pin,
+sets the delay line's length, and sizes the leaf drivers whose flops lie more than 0.15 ns
+ahead of that latency or 0.12 ns behind it, giving early ones buffers behind them. Each edit
+is timed on the extracted wires before it is kept, and the top is routed again.
 
 .. list-table::
    :header-rows: 1
@@ -941,7 +961,9 @@ Timing set-up
      - 25% of the shift period
 
 Crossings between the clock domains are bounded by ``set_max_delay -ignore_clock_latency``
-of one core period (8.333 ns) with ``set_false_path -hold``. The bound keeps the bits of a
+of one core period (8.333 ns) with ``set_false_path -hold``. In the functional mode the
+reset ports are bounded in the same way. In shift mode they are inputs of the tester's clock
+at 25% of the period, with recovery and removal at every flop. The bound keeps the bits of a
 Gray pointer within one destination cycle of each other, and keeps held data ahead of the
 synchronized request that qualifies them.
 
