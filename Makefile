@@ -171,6 +171,7 @@ STAGE_TCL_7_cts := cts
 STAGE_TCL_8_grt := global_route
 STAGE_TCL_9_route := route
 STAGE_TCL_10_eco := eco
+STAGE_TCL_11_shift := eco_shift
 
 # $(1) block, $(2) build folder, $(3) macros
 define route_flow
@@ -178,26 +179,31 @@ $(2)/7_cts.def: STAGE_IN = $(2)/6_place.def
 $(2)/8_grt.def: STAGE_IN = $(2)/7_cts.def
 $(2)/9_route.def: STAGE_IN = $(2)/8_grt.def
 $(2)/10_eco.def: STAGE_IN = $(2)/9_route.def
+$(2)/11_shift.def: STAGE_IN = $(2)/10_eco.def
 $(2)/7_cts.def: $(2)/6_place.def flow/lib/cts.tcl flow/$(1)/clock.tcl
 $(2)/8_grt.def: $(2)/7_cts.def flow/lib/global_route.tcl flow/lib/route_layers.tcl
 $(2)/9_route.def: $(2)/8_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl
 $(2)/10_eco.def: $(2)/9_route.def flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/route_report.tcl
-$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def: $(FLOW_COMMON) flow/lib/supplies.tcl flow/$(1)/setup.tcl \
+$(2)/11_shift.def: $(2)/10_eco.def flow/lib/eco_shift.tcl flow/lib/route_report.tcl
+$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def $(2)/11_shift.def: $(FLOW_COMMON) flow/lib/supplies.tcl flow/$(1)/setup.tcl \
   $(wildcard constraints/$(1).*) build/grade/$(1).sdc
 $(2)/7_cts.def $(2)/8_grt.def: override THREADS := 4
-$(2)/9_route.def $(2)/10_eco.def: override THREADS := 8
-$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def: BLOCK_ENV = FLOW_BLOCK=$(1) \
+$(2)/9_route.def $(2)/10_eco.def $(2)/11_shift.def: override THREADS := 8
+$(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def $(2)/11_shift.def: BLOCK_ENV = FLOW_BLOCK=$(1) \
   MACRO_LEFS="$(call macro_lefs,$(3))" SLOW_LIBS="$(SLOW_CELL_LIB) $(call macro_libs,$(3),slow_1p08V_125C)" \
   FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(3),fast_1p32V_m55C)"
 endef
 
 $(eval $(call route_flow,ptk_lane,build/lane,$(LANE_MACROS)))
 
+# The lane's routed and signed-off layout
+LANE_FINAL := build/lane/11_shift
+
 .PHONY: cts-lane grt-lane route-lane eco-lane gds-lane
 cts-lane: build/lane/7_cts.def
 grt-lane: build/lane/8_grt.def
 route-lane: build/lane/9_route.def
-eco-lane: build/lane/10_eco.def
+eco-lane: $(LANE_FINAL).def
 gds-lane: build/lane/ptk_lane.gds
 
 # GDS
@@ -206,7 +212,7 @@ LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 macro_gds = $(foreach macro,$(1),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-build/lane/ptk_lane.gds: build/lane/10_eco.def scripts/def2gds.py
+build/lane/ptk_lane.gds: $(LANE_FINAL).def scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $< --top ptk_lane --out $@ --map $(LAYER_MAP) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS)),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS) $(call macro_gds,$(LANE_MACROS)),--gds $(gds))
@@ -219,13 +225,22 @@ LANE_VIEWS := build/top/lane_views
 TOP_ENV = THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) TOP_NETLIST=build/synth/ptk_top/ptk_top.v \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
 
-lane-views: $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib)
+# The shift views keep the lanes' test-mode arcs for the top's shift mode.
+LANE_FUNC_VIEWS := $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib)
+LANE_SHIFT_VIEWS := $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_shift_$(corner).lib)
+lane-views: $(LANE_FUNC_VIEWS) $(LANE_SHIFT_VIEWS)
 
-$(LANE_VIEWS)/ptk_lane_%.lib: build/lane/10_eco.def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
+$(LANE_FUNC_VIEWS): $(LANE_VIEWS)/ptk_lane_%.lib: $(LANE_FINAL).def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
 	@mkdir -p $(LANE_VIEWS)
 	$(TOP_ENV) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_VIEWS) LANE_DEF=$< \
 	  LANE_SDC=constraints/ptk_lane.func.sdc $(PNR) flow/ptk_top/lane_views.tcl > $(LANE_VIEWS)/$*.log 2>&1 \
 	  || (tail -30 $(LANE_VIEWS)/$*.log; exit 1)
+
+$(LANE_SHIFT_VIEWS): $(LANE_VIEWS)/ptk_lane_shift_%.lib: $(LANE_FINAL).def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
+	@mkdir -p $(LANE_VIEWS)
+	$(TOP_ENV) LANE_VIEW_CORNER=$* LANE_VIEW_MODE=shift LANE_VIEW_DIR=$(LANE_VIEWS) LANE_DEF=$< \
+	  LANE_SDC=constraints/ptk_lane.shift.sdc $(PNR) flow/ptk_top/lane_views.tcl > $(LANE_VIEWS)/shift_$*.log 2>&1 \
+	  || (tail -30 $(LANE_VIEWS)/shift_$*.log; exit 1)
 
 $(TOP_BUILD)/1_floorplan.odb: build/synth/ptk_top/ptk_top.v $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib) \
     flow/ptk_top/setup.tcl flow/ptk_top/session.tcl flow/ptk_top/floorplan.tcl flow/ptk_top/pdn.tcl flow/lib/util.tcl flow/lib/tracks.tcl flow/lib/rc.tcl \
@@ -246,8 +261,8 @@ TOP_BLOCK_ENV = FLOW_BLOCK=ptk_top MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) 
   FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(TOP_MACROS),fast_1p32V_m55C) $(LANE_VIEWS)/ptk_lane_fast.lib" \
   LANE_LATENCY=$(LANE_LATENCY)
 # The lane's clock latency behind its pin, which the top's delay line is set to
-LANE_LATENCY := build/lane/10_eco_reports/clock_latency.txt
-$(LANE_LATENCY): build/lane/10_eco.def
+LANE_LATENCY := $(LANE_FINAL)_reports/clock_latency.txt
+$(LANE_LATENCY): $(LANE_FINAL).def
 TOP_STAGE_DEPS = $(FLOW_COMMON) flow/lib/supplies.tcl flow/ptk_top/setup.tcl $(wildcard constraints/ptk_top.*) build/grade/ptk_top.sdc
 
 $(TOP_BUILD)/3_cts.def: $(TOP_BUILD)/2_place.def flow/lib/cts.tcl flow/ptk_top/clock.tcl flow/ptk_top/trunk.tcl $(LANE_LATENCY) \
@@ -292,22 +307,120 @@ clean-lane:
 	rm -rf build/lane
 
 # HAND-OFF VIEWS
-# The top's Liberty of each corner comes from a session of its own, like the lane's, and the
-# slow session also writes its LEF abstract, netlist and SPEF.
-TOP_VIEWS := build/top/views
+# Both levels' views go to build/handoff/NAME from their routed DEFs. Each Liberty comes from
+# a session with one mode and one corner loaded, and the lane's functional ones are copies of
+# those that the top's flow reads.
+HANDOFF := build/handoff
+TOP_FINAL_DEF := $(TOP_FINAL).def
+LANE_HANDOFF := $(HANDOFF)/ptk_lane
+TOP_HANDOFF := $(HANDOFF)/ptk_top
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+cell_lib = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C)).lib
+memory_libs = $(call macro_libs,$(1),$(if $(filter slow,$(2)),slow_1p08V_125C,$(if $(filter typ,$(2)),typ_1p20V_25C,fast_1p32V_m55C)))
+lane_view = $(LANE_VIEWS)/ptk_lane_$(if $(filter shift,$(1)),shift_)$(2).lib
+# $(1) mode, $(2) corner
+lane_view_libs = $(call cell_lib,$(2)) $(call memory_libs,$(LANE_MACROS),$(2))
+top_view_libs = $(call cell_lib,$(2)) $(call memory_libs,$(TOP_MACROS),$(2)) $(call lane_view,$(1),$(2))
 
-.PHONY: top-views handoff
-top-views: $(foreach corner,slow typ fast,$(TOP_VIEWS)/ptk_top_$(corner).lib)
+LANE_HANDOFF_FILES := $(LANE_HANDOFF)/ptk_lane.gds $(LANE_HANDOFF)/ptk_lane.lef $(LANE_HANDOFF)/ptk_lane.v \
+  $(foreach corner,$(VIEW_CORNERS),$(LANE_HANDOFF)/ptk_lane_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(LANE_HANDOFF)/ptk_lane_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(LANE_HANDOFF)/ptk_lane_$(mode)_$(corner).lib))
+TOP_HANDOFF_FILES := $(TOP_HANDOFF)/ptk_top.gds $(TOP_HANDOFF)/ptk_top.lef $(TOP_HANDOFF)/ptk_top.v \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/ptk_top_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(TOP_HANDOFF)/ptk_top_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/ptk_top_$(mode)_$(corner).lib))
+SDC_CHECKS := $(foreach level,$(LANE_HANDOFF) $(TOP_HANDOFF),$(foreach mode,$(VIEW_MODES),$(level)/sdc_$(mode).check))
 
-$(TOP_VIEWS)/ptk_top_%.lib: $(TOP_FINAL).def flow/ptk_top/top_views.tcl \
-    $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib) $(wildcard constraints/ptk_top.*)
-	@mkdir -p $(TOP_VIEWS)
-	$(TOP_ENV) VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) TOP_DEF=$< $(PNR) flow/ptk_top/top_views.tcl \
-	  > $(TOP_VIEWS)/$*.log 2>&1 || (tail -30 $(TOP_VIEWS)/$*.log; exit 1)
+.PHONY: top-views handoff handoff-sdc-test
+top-views: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/ptk_top_$(mode)_$(corner).lib))
 
-handoff: gds-lane lane-views gds-top top-views
-	@ls -l build/lane/ptk_lane.gds build/top/ptk_top.gds $(LANE_VIEWS)/ptk_lane.lef $(LANE_VIEWS)/*.lib \
-	  $(TOP_VIEWS)/ptk_top.lef $(TOP_VIEWS)/*.lib $(TOP_VIEWS)/ptk_top.spef $(TOP_VIEWS)/ptk_top.v build/lane/10_eco.v
+handoff: $(LANE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) $(SDC_CHECKS)
+	@cat $(SDC_CHECKS)
+	@ls -l $(LANE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+
+# Copies of what the flow builds
+$(LANE_HANDOFF)/ptk_lane.gds: build/lane/ptk_lane.gds
+$(TOP_HANDOFF)/ptk_top.gds: build/top/ptk_top.gds
+$(LANE_HANDOFF)/ptk_lane.gds $(TOP_HANDOFF)/ptk_top.gds:
+	@mkdir -p $(@D)
+	cp $< $@
+$(LANE_HANDOFF)/ptk_lane_func_%.lib: $(LANE_VIEWS)/ptk_lane_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(LANE_HANDOFF)/ptk_lane_shift_%.lib: $(LANE_VIEWS)/ptk_lane_shift_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The slow functional session writes the LEF abstract of each level
+$(LANE_HANDOFF)/ptk_lane.lef: $(LANE_VIEWS)/ptk_lane_slow.lib
+	@mkdir -p $(@D)
+	cp $(LANE_VIEWS)/ptk_lane.lef $@
+$(TOP_HANDOFF)/ptk_top.lef: $(TOP_HANDOFF)/ptk_top_func_slow.lib
+
+# NETLISTS AND PARASITICS
+LANE_VIEW_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(LANE_MACROS))
+TOP_VIEW_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/ptk_lane.lef
+VIEW_ENV = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(LANE_HANDOFF)/ptk_lane.v $(foreach corner,$(VIEW_CORNERS),$(LANE_HANDOFF)/ptk_lane_$(corner).spef) &: \
+    $(LANE_FINAL).def flow/lib/views.tcl
+	@mkdir -p $(LANE_HANDOFF)
+	$(VIEW_ENV) VIEW_STEP=parasitics VIEW_LEVEL=ptk_lane VIEW_DIR=$(LANE_HANDOFF) VIEW_DEF=$< \
+	  VIEW_LEFS="$(LANE_VIEW_LEFS)" $(PNR) flow/lib/views.tcl > $(LANE_HANDOFF)/parasitics.log 2>&1 \
+	  || (tail -30 $(LANE_HANDOFF)/parasitics.log; exit 1)
+
+$(TOP_HANDOFF)/ptk_top.v $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/ptk_top_$(corner).spef) &: \
+    $(TOP_FINAL_DEF) $(LANE_VIEWS)/ptk_lane_slow.lib flow/lib/views.tcl
+	@mkdir -p $(TOP_HANDOFF)
+	$(VIEW_ENV) VIEW_STEP=parasitics VIEW_LEVEL=ptk_top VIEW_DIR=$(TOP_HANDOFF) VIEW_DEF=$< \
+	  VIEW_LEFS="$(TOP_VIEW_LEFS)" $(PNR) flow/lib/views.tcl > $(TOP_HANDOFF)/parasitics.log 2>&1 \
+	  || (tail -30 $(TOP_HANDOFF)/parasitics.log; exit 1)
+
+# TOP LIBERTY
+# $(1) mode, $(2) corner
+define top_view
+$(TOP_HANDOFF)/ptk_top_$(1)_$(2).lib: $(TOP_FINAL_DEF) $(TOP_HANDOFF)/ptk_top_$(2).spef $(call lane_view,$(1),$(2)) \
+    flow/ptk_top/top_views.tcl $(wildcard constraints/ptk_top.*) build/grade/ptk_top.sdc
+	$$(TOP_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(TOP_HANDOFF) TOP_DEF=$(TOP_FINAL_DEF) \
+	  $$(PNR) flow/ptk_top/top_views.tcl > $(TOP_HANDOFF)/$(1)_$(2).log 2>&1 || (tail -30 $(TOP_HANDOFF)/$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(mode),$(corner)))))
+
+# CONSTRAINTS
+# Each mode's SDC is written flat from a session that read it with all three corners, then read
+# back alone in a second session, which fails if any corner's worst setup or hold slack moves
+# by more than 1 ps. $(1) level, $(2) hand-off folder, $(3) mode, $(4) DEF, $(5) LEFs,
+# $(6) function that gives a corner's libraries
+define sdc_view
+SDC_ENV_$(1)_$(3) = VIEW_STEP=sdc VIEW_LEVEL=$(1) VIEW_DIR=$(2) VIEW_DEF=$(4) VIEW_LEFS="$(5)" \
+  VIEW_LIBS_SLOW="$$(call $(6),$(3),slow)" VIEW_LIBS_TYP="$$(call $(6),$(3),typ)" VIEW_LIBS_FAST="$$(call $(6),$(3),fast)"
+
+$(2)/$(1)_$(3).sdc $(2)/sdc_$(3).reference &: $(4) $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).spef) \
+    $(foreach corner,$(VIEW_CORNERS),$(call $(6),$(3),$(corner))) flow/lib/views.tcl $(wildcard constraints/$(1).*) build/grade/$(1).sdc
+	$$(VIEW_ENV) $$(SDC_ENV_$(1)_$(3)) VIEW_SDC=constraints/$(1).$(3).sdc VIEW_SDC_OUT=$(2)/$(1)_$(3).sdc \
+	  VIEW_RESULTS=$(2)/sdc_$(3).reference $$(PNR) flow/lib/views.tcl > $(2)/sdc_$(3).log 2>&1 \
+	  || (tail -30 $(2)/sdc_$(3).log; exit 1)
+
+$(2)/sdc_$(3).check: $(2)/$(1)_$(3).sdc $(2)/sdc_$(3).reference
+	$$(VIEW_ENV) $$(SDC_ENV_$(1)_$(3)) VIEW_SDC=$(2)/$(1)_$(3).sdc VIEW_REFERENCE=$(2)/sdc_$(3).reference \
+	  VIEW_RESULTS=$(2)/sdc_$(3).back $$(PNR) flow/lib/views.tcl > $(2)/sdc_$(3).back.log 2>&1 \
+	  || (grep "FAIL" $(2)/sdc_$(3).back.log; exit 1)
+	grep "sdc read back" $(2)/sdc_$(3).back.log > $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,ptk_lane,$(LANE_HANDOFF),$(mode),$(LANE_FINAL).def,$(LANE_VIEW_LEFS),lane_view_libs)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,ptk_top,$(TOP_HANDOFF),$(mode),$(TOP_FINAL_DEF),$(TOP_VIEW_LEFS),top_view_libs)))
+
+# The read-back check must fail on the top's functional SDC with the setup uncertainty of
+# core_clk raised by 50 ps
+SDC_BAD := $(TOP_HANDOFF)/sdc_bad
+handoff-sdc-test: $(TOP_HANDOFF)/ptk_top_func.sdc $(TOP_HANDOFF)/sdc_func.reference
+	@mkdir -p $(SDC_BAD)
+	cat $(TOP_HANDOFF)/ptk_top_func.sdc tests/cases/handoff_sdc_uncertainty.sdc > $(SDC_BAD)/ptk_top_func.sdc
+	! $(VIEW_ENV) $(SDC_ENV_ptk_top_func) VIEW_SDC=$(SDC_BAD)/ptk_top_func.sdc VIEW_REFERENCE=$(TOP_HANDOFF)/sdc_func.reference \
+	  VIEW_RESULTS=$(SDC_BAD)/sdc_func.back $(PNR) flow/lib/views.tcl > $(SDC_BAD)/check.log 2>&1
+	grep -q "FAIL sdc read back ptk_top slow setup" $(SDC_BAD)/check.log
+	grep -q "FAIL sdc read back ptk_top: " $(SDC_BAD)/check.log
+	@grep "sdc read back" $(SDC_BAD)/check.log
 
 # EQUIVALENCE
 LANE_EQUIV = build/lane/equiv
@@ -329,7 +442,7 @@ equiv-lane-place: build/lane/6_place.v
 	$(call equiv_run,$(LANE_EQUIV)/place)
 
 build/lane/6_place.v: build/lane/reports/timing.rpt
-build/lane/10_eco.v: build/lane/10_eco.def
+$(LANE_FINAL).v: $(LANE_FINAL).def
 $(TOP_FINAL).v: $(TOP_FINAL).def
 
 # MODEL AND SCHEDULE
@@ -421,7 +534,7 @@ check-settings-reset-test:
 # twelve scan chains, and every control output known once the resets have held for their
 # minimum length from an unknown start. Both netlists are those of the ECO stage.
 GATE_BUILD := build/gate
-LANE_NETLIST_SIM ?= build/lane/10_eco.v
+LANE_NETLIST_SIM ?= $(LANE_FINAL).v
 TOP_NETLIST_SIM ?= $(TOP_FINAL).v
 LANE_CHAINS ?= build/lane/5_stitch.chains
 TOP_CHAINS ?= $(TOP_BUILD)/2_place.chains
@@ -534,7 +647,7 @@ OWN_CHECKS += flat-timing floorplan-report clock-nets
 REPORTS := build/reports
 LANE_SIGNOFF := build/signoff/ptk_lane
 TOP_SIGNOFF := build/signoff/ptk_top
-LANE_ROUTED_DEF ?= build/lane/10_eco.def
+LANE_ROUTED_DEF ?= $(LANE_FINAL).def
 TOP_ROUTED_DEF ?= $(TOP_FINAL).def
 
 # FLAT_TOP=standin takes the top's netlist and estimated parasitics from TOP_ROUTED_DEF,
@@ -625,3 +738,32 @@ clock-nets-test:
 	grep -q "^EXCEPTION  clk_trunk .*default rule" $(REPORTS)/clock_nets_bad.txt
 	grep -q "^OK  *clk_root " $(REPORTS)/clock_nets_bad.txt
 	@tail -1 $(REPORTS)/clock_nets_bad.txt
+
+# TOP VIEW CHECK
+# The top's functional Liberty at the slow and fast corners against flat timing of the routed
+# block at its ports, both with ideal drivers and no derates. It reads the sign-off runs'
+# netlists and parasitics like flat timing, so it runs after make signoff. The tolerances are
+# derived in the own checks' note.
+.PHONY: top-view-check top-view-check-test
+OWN_CHECKS += top-view-check
+TOP_VIEW_LIMITS := --tolerance slow=0.291 --tolerance fast=0.125 --latency-tolerance slow=0.202 --latency-tolerance fast=0.068
+TOP_VIEW_CHECK = $(PYTHON) scripts/top_view_check.py --sta "$(FLAT_SESSION)" \
+  --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST) \
+  --top-spef slow=$(FLAT_TOP_SPEF_SLOW) --top-spef fast=$(FLAT_TOP_SPEF_FAST) \
+  --lane-spef slow=$(FLAT_LANE_SPEF_SLOW) --lane-spef fast=$(FLAT_LANE_SPEF_FAST) \
+  $(foreach lib,$(SLOW_CELL_LIB) $(call macro_libs,$(LANE_MACROS) $(TOP_MACROS),slow_1p08V_125C),--liberty slow=$(lib)) \
+  $(foreach lib,$(FAST_CELL_LIB) $(call macro_libs,$(LANE_MACROS) $(TOP_MACROS),fast_1p32V_m55C),--liberty fast=$(lib)) \
+  --view slow=$(TOP_HANDOFF)/ptk_top_func_slow.lib --view fast=$(TOP_HANDOFF)/ptk_top_func_fast.lib \
+  --sdc constraints/ptk_top.func.sdc $(TOP_VIEW_LIMITS)
+
+top-view-check: $(TOP_HANDOFF)/ptk_top_func_slow.lib $(TOP_HANDOFF)/ptk_top_func_fast.lib
+	$(TOP_VIEW_CHECK) --out $(REPORTS)/top_view
+
+# The check must fail on a copy of the views whose setup arc from m_axis_tready is 0.3 ns shorter
+top-view-check-test: $(TOP_HANDOFF)/ptk_top_func_slow.lib $(TOP_HANDOFF)/ptk_top_func_fast.lib
+	@mkdir -p $(REPORTS)/top_view_bad
+	! $(TOP_VIEW_CHECK) --edit tests/cases/top_view_short_arc.txt --out $(REPORTS)/top_view_bad \
+	  > $(REPORTS)/top_view_bad/check.txt
+	grep -q "PASS edited view slow" $(REPORTS)/top_view_bad/check.txt
+	grep -q "FAIL port m_axis_tready func slow: .*(setup, core_clk)" $(REPORTS)/top_view_bad/check.txt
+	@grep "m_axis_tready func" $(REPORTS)/top_view_bad/check.txt

@@ -237,29 +237,149 @@ flop against that window. The clock gates are open while ``scan_en`` is 1.
 Hand-off views
 --------------
 
-``make handoff`` builds these views of ``ptk_top`` and of the partition ``ptk_lane`` from
-their routed databases (``build/top/views/``, ``build/top/lane_views/``, and each level's
-GDS).
+``make handoff`` builds the views of both levels from their routed DEFs, the lane's
+``build/lane/10_eco.def`` and the top's final DEF (``TOP_FINAL_DEF`` in the Makefile,
+``build/top/pnr/6_eco.def`` by default). They go to ``build/handoff/ptk_lane/`` and
+``build/handoff/ptk_top/`` and are never committed. Each level has the files below, named
+after the level (``ptk_top_func_slow.lib``, ``ptk_lane_slow.spef`` and so on).
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 8 8 32 32
 
-   * - view
+   * - file
+     - mode
+     - corner
      - content
-   * - GDS
-     - the layout, with the four lanes and the SRAM macros merged in
-   * - LEF
-     - outline, pins and obstructions, supply pins on TopMetal2 (``ptk_top``) and TopMetal1
-       (``ptk_lane``)
-   * - Liberty
-     - one per corner, slow (1.08 V, 125 C), fast (1.32 V, -40 C) and typical (1.20 V, 25 C)
-   * - netlist
-     - Verilog, with the lanes as instances of ``ptk_lane``
-   * - SPEF
-     - the layout tool's extraction of the routed top with nominal rules; the sign-off
-       command writes its own of each level and corner in ``build/signoff/NAME/parasitics/``
-   * - SDC
-     - one per mode, ``func`` and ``shift``, with the clock names equal to the port names
+     - made by
+   * - ``NAME.gds``
+     - all
+     - all
+     - the layout, at the top with the four lanes and the SRAM macros merged in
+     - a copy of the level's GDS (``make gds-lane``, ``make gds-top``)
+   * - ``NAME.lef``
+     - all
+     - all
+     - outline, pins and obstructions. The lane blocks Metal1 to Metal5 and keeps TopMetal1
+       open for the top's signals, with its supply pins on TopMetal1 and the antenna figures
+       of its pins. The top blocks every layer that it uses and has its supply pins on
+       TopMetal2.
+     - the slow functional Liberty session (the lane's is a copy of ``build/top/lane_views/ptk_lane.lef``)
+   * - ``NAME.v``
+     - all
+     - all
+     - Verilog netlist without supplies, at the top with the lanes as instances of ``ptk_lane``
+     - ``write_verilog`` from the routed DEF
+   * - ``NAME_typ.spef``
+     - all
+     - typical
+     - resistance and capacitance as extracted with the kit's nominal rules, couplings included
+     - one extraction of the routed DEF (``flow/lib/views.tcl``)
+   * - ``NAME_slow.spef``
+     - all
+     - slow
+     - the typical SPEF with resistance and capacitance times 1.11 (maximum RC)
+     - the typical SPEF with ``*R_UNIT 1.11 OHM`` and ``*C_UNIT 1.11 PF`` in its header
+   * - ``NAME_fast.spef``
+     - all
+     - fast
+     - the typical SPEF with resistance and capacitance times 0.89 (minimum RC)
+     - the same, with units of 0.89
+   * - ``NAME_MODE_CORNER.lib``
+     - ``func``, ``shift``
+     - slow, typ, fast
+     - one Liberty cell with the level's port checks, clock-to-output arcs, clock tree paths
+       and pin loads at one corner in one mode
+     - ``write_timing_model`` in a session with that corner and mode alone, without the port
+       drivers and without derates
+   * - ``NAME_MODE.sdc``
+     - ``func``, ``shift``
+     - all
+     - the mode's constraints, flat and resolved, with the grade's derates and limits
+     - ``write_sdc`` from a session that read the mode's SDC with all three corners
+
+The corners are the kit's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C, memories at -55 C). The extractor has one set of rules and cannot scale them per
+corner, so the slow and fast SPEFs scale the typical one through the units of their header,
+by the same factors as the flow's wire values. SPEF readers apply these units to every value. Read
+into one flat session, the SPEFs of the top and of the four lanes leave no driver with loads
+unannotated. Note that the sign-off command scales only the capacitance of the same rules, by
+1.12 and 0.88, in the SPEFs that it writes of each level (``build/signoff/NAME/parasitics/``).
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty file comes from a session with one corner and one mode loaded, because with
+several corners the fast view takes the slow corner's clock-to-output and hides hold misses.
+The chip applies its own drivers and derates to the block's arcs, so the lane's views are
+written from its SDC without the ``set_driving_cell`` lines, the top's with ideal drivers
+(``set_drive 0``), and both without the grade's derates.
+
+- The lane's functional views are the ones that the top's own flow and sign-off read
+  (``build/top/lane_views/ptk_lane_CORNER.lib``), copied under their mode's name. The shift
+  views (``ptk_lane_shift_CORNER.lib`` there) come from ``constraints/ptk_lane.shift.sdc``
+  and add a hold check on ``lane_rst_n`` and the recovery of every flop through the reset
+  bypass. Both are timed with the nominal extraction at every corner, like the views that
+  the top's flow reads.
+- The top's views are timed with the SPEF of their own corner, with each lane timed by its
+  view of the same mode and corner.
+
+The views carry each reset port as a clocked setup arc with the clock latency inside it. The
+one-core-period bound that the functional SDC sets on the reset ports with
+``-ignore_clock_latency`` is therefore not in the view and stays in the SDC.
+
+At the top's own sign-off, the shift mode is timed with the lane's shift views. The top's
+configuration gives the shift mode three corners of its own, equal to the kit's, and the
+lane's ``[[macro]]`` lib names a view for each of the six corners.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC of a mode holds no ``source`` line and no path into ``build/`` or the sign-off
+command's folder. The port budgets are written with the register that lies nearest the mean
+clock arrival as ``-reference_pin``, chosen over all three corners together, as a
+multi-corner session reads the one file of a mode. The library names that the writer puts
+into the driving cells and the memories' derates are taken out, so the file serves every
+corner. ``make handoff`` reads each written SDC back alone, on the same layout and SPEFs with
+the three corners, and fails if any corner's worst setup or hold slack differs from that of
+the mode's own SDC by more than 1 ps. ``make handoff-sdc-test`` must see that check fail on
+the top's functional SDC with 50 ps more setup uncertainty on ``core_clk``
+(``tests/cases/handoff_sdc_uncertainty.sdc``).
+
+The figures below are from HEAD 4cf2362 on the layout of the last sign-off run. In the
+three-corner sessions every written SDC gave exactly the slack of the mode's own SDC. A
+session with one corner alone picks the reference register for that corner, so there the
+written SDC differs from the mode's own by up to the amounts in the last column.
+
+.. list-table:: Worst slack of the written SDC, three-corner session (ns)
+   :header-rows: 1
+
+   * - level and mode
+     - setup slow, typ, fast
+     - hold slow, typ, fast
+     - one-corner difference
+   * - ``ptk_lane`` func
+     - 0.165, 1.269, 1.867
+     - 0.333, 0.190, 0.095
+     - 4.7 ps (setup, slow)
+   * - ``ptk_lane`` shift
+     - 24.318, 26.398, 27.601
+     - 0.074, 0.019, -0.002
+     - 4.8 ps (setup, slow)
+   * - ``ptk_top`` func
+     - 0.228, 2.272, 3.005
+     - 0.312, 0.176, 0.101
+     - 9.3 ps (setup, typ)
+   * - ``ptk_top`` shift
+     - 1.850, 4.380, 5.802
+     - -2.180, -1.352, -0.868
+     - 0.4 ps (hold, fast)
+
+These are the timing of the hand-off files themselves, with the grade's derates and the
+hand-off RC. The negative hold slacks of the shift mode are reset paths that the current
+shift constraints time as synchronous tester inputs: at the top from ``smp_rst_n`` and
+``ring_rst_n`` into the core domain's reset synchronizers, in the lane the removal of
+``lane_rst_n`` at its own synchronizer's second stage.
 
 The SDC holds the block's crossings as ``set_max_delay -ignore_clock_latency`` of one core
 period with ``set_false_path -hold``. The chip must keep them as they are, and must not

@@ -176,6 +176,139 @@ Each listed net has one line: OK or EXCEPTION, its depth from the clock port, it
 its rule, its length on each layer at the double width, any narrow length, the pin-access
 length on each layer with the number of stubs, and the number of exceptions with the first ten.
 
+Top view against flat timing
+----------------------------
+
+``make top-view-check`` (``scripts/top_view_check.py`` with ``scripts/top_view_check.tcl``)
+compares the top's functional Liberty views of the slow and fast corners
+(``build/handoff/ptk_top/ptk_top_func_CORNER.lib``) with flat timing of the routed block at
+its ports. The flat side links both levels' netlists and reads their SPEFs, the lanes' below
+each instance, from the same sign-off outputs as flat timing. The view side is a wrapper
+netlist that holds the top as one cell of its view. Both sides read the same port
+constraints, each corner and side in a session of its own, and the report is
+``build/reports/top_view/top_view_check.txt``. The make target builds the two views first,
+and like the other reports it runs after ``make signoff``.
+
+The port constraints are the functional SDC as read before the clock tree, so that every
+budget counts from its clock's edge at the port and names no register inside the top. They
+keep the clocks, their uncertainty, the case analysis, the port delays, the output loads and
+the hold false path from the reset ports. Clocks are propagated, the drivers are ideal and no
+derate is set, which are the conditions that the view was written in. Two kinds of constraint
+are left out on both sides. The exceptions on the top's inner pins and cells have no meaning
+at the view's ports, and the reset ports' ``set_max_delay -ignore_clock_latency`` cannot be
+carried by arcs that hold the clock latency. Any other command in the SDC fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compared
+   * - each input
+     - worst setup and hold slack to each clock, on both sides
+   * - each output
+     - worst maximum and minimum slack from each clock, on both sides
+   * - each clock port
+     - the view's ``min_clock_tree_path`` and ``max_clock_tree_path`` at zero input slew
+       against the earliest early and the latest late arrival over every register and memory
+       clock pin that the clock reaches, the lanes' included
+
+A port's item holds its largest difference, view less flat, over its checks. A check that
+only one side has fails the port. A port with no check on either side passes only when case
+analysis holds it (``scan_en`` and ``test_mode``).
+
+Tolerance
+~~~~~~~~~
+
+The view is written in other conditions than the sign-off's flat timing, and each difference
+was measured on its own, by changing one input of the flat side at a time. The figures are
+from HEAD 4cf2362 on the layout of the last sign-off run.
+
+.. list-table:: Terms of the tolerance (ns, largest over all ports or clocks)
+   :header-rows: 1
+
+   * - term
+     - measured as
+     - ports, slow
+     - ports, fast
+     - latency, slow
+     - latency, fast
+   * - RC of the view's corner
+     - flat timing with the hand-off SPEFs of both levels, against the sign-off's. The view is
+       written with resistance and capacitance times 1.11 or 0.89, the sign-off scales the
+       capacitance alone by 1.12 or 0.88, and its extractor is another.
+     - 0.154
+     - 0.054
+     - 0.151
+     - 0.040
+   * - lanes timed by their views
+     - flat timing with the lanes' nominal SPEF in place of their corner's, since the lane's
+       views are written with the nominal extraction at every corner
+     - 0.127
+     - 0.061
+     - 0.051
+     - 0.028
+   * - table interpolation and the lanes' arcs
+     - the view against flat timing in its own conditions (top at the hand-off RC, lanes at
+       nominal), 8 ps and 3 ps at the ports. The clock tree paths are read at an index point
+       and agreed exactly.
+     - 0.010
+     - 0.010
+     - 0
+     - 0
+   * - tolerance
+     - the sum
+     - 0.291
+     - 0.125
+     - 0.202
+     - 0.068
+
+The tolerances are set once, in ``TOP_VIEW_LIMITS`` in the Makefile.
+
+Results
+~~~~~~~
+
+On the same run the check fails 2 of its 336 items. Every other port lies within 0.159 ns
+at the slow corner and 0.079 ns at the fast corner (``scan_out[9]`` and ``scan_out[2]``,
+maximum slack), and the clock tree paths as below.
+
+.. list-table:: Clock tree paths, view less flat (ns)
+   :header-rows: 1
+
+   * - clock
+     - min, slow
+     - max, slow
+     - min, fast
+     - max, fast
+   * - ``core_clk``
+     - +0.038
+     - +0.150
+     - +0.018
+     - -0.020
+   * - ``smp_clk``
+     - +0.035
+     - +0.048
+     - -0.004
+     - -0.020
+   * - ``ring_clk``
+     - +0.001
+     - +0.003
+     - -0.036
+     - -0.040
+
+The failure is the late clock-to-output arc of ``ring_out_valid``, which leaves 1.387 ns
+(slow) and 0.499 ns (fast) less slack than flat timing. In the session that writes the view,
+that path takes 2.96 ns at the slow corner, while the view's late table starts at 4.13 ns at
+its smallest load. Its early table agrees with flat timing within 36 ps. The layout tool's
+model writer makes this arc alone, with or without the crossings' exceptions. OpenROAD's
+writer gives that arc right but writes no early arcs, which left the outputs' minimum slack
+up to 0.32 ns too large at the slow corner, so the views stay as they are and the item is
+open.
+
+``make top-view-check-test`` edits a copy of both views, with the setup arc of
+``m_axis_tready`` to ``core_clk`` 0.3 ns shorter (``tests/cases/top_view_short_arc.txt``),
+and expects ``FAIL port m_axis_tready func slow``. On this run the port fails with +0.357 ns
+at the slow corner and +0.287 ns at the fast corner.
+
 Tests
 -----
 

@@ -20,7 +20,7 @@ sdc = ["constraints/ptk_lane.shift.sdc"]
 # LAYOUT
 [files]
 synth = "build/synth/ptk_lane/ptk_lane.v"
-def = "build/lane/10_eco.def"
+def = "build/lane/11_shift.def"
 gds = "build/lane/ptk_lane.gds"
 
 # SCAN

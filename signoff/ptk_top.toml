@@ -7,14 +7,43 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# CORNERS
+# The kit's three corners serve the functional mode. The shift mode has the same three under
+# names of its own, so that the lane's [[macro]] lib can give it the lane's shift views.
+[[corner]]
+name = "slow_1p08V_125C"
+
+[[corner]]
+name = "typ_1p20V_25C"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+
+[[corner]]
+name = "shift_slow_1p08V_125C"
+role = "slow"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "shift_typ_1p20V_25C"
+role = "typical"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "shift_fast_1p32V_m40C"
+role = "fast"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/ptk_top.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ptk_top.shift.sdc"]
+corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
 
 # LAYOUT
 [files]
@@ -28,12 +57,19 @@ gds = "build/top/ptk_top.gds"
 extra_rules = false
 
 # HARDENED LANE
-# Views of the routed lane, each corner's Liberty written in a session of its own
+# Views of the routed lane, each mode's and corner's Liberty written in a session of its own
 [[macro]]
 name = "ptk_lane"
 lef = "build/top/lane_views/ptk_lane.lef"
 gds = "build/lane/ptk_lane.gds"
-lib = { slow = "build/top/lane_views/ptk_lane_slow.lib", typical = "build/top/lane_views/ptk_lane_typ.lib", fast = "build/top/lane_views/ptk_lane_fast.lib" }
+
+[macro.lib]
+slow_1p08V_125C = "build/top/lane_views/ptk_lane_slow.lib"
+typ_1p20V_25C = "build/top/lane_views/ptk_lane_typ.lib"
+fast_1p32V_m40C = "build/top/lane_views/ptk_lane_fast.lib"
+shift_slow_1p08V_125C = "build/top/lane_views/ptk_lane_shift_slow.lib"
+shift_typ_1p20V_25C = "build/top/lane_views/ptk_lane_shift_typ.lib"
+shift_fast_1p32V_m40C = "build/top/lane_views/ptk_lane_shift_fast.lib"
 
 # SCAN
 [[inserted]]

@@ -10,10 +10,13 @@ foreach port $scan_controls {
   unset_case_analysis [get_ports $port]
   set_false_path -from [get_ports $port]
 }
+block_hold_uncertainty $block_hold_uncertainty
+if {[info exists block_setup_uncertainty]} {
+  block_setup_uncertainty $block_setup_uncertainty
+}
 
 # TIMING ON EXTRACTED WIRES
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+corner_parasitics $reports
 set summary [open $reports/eco.txt w]
 foreach corner {slow fast} {
   puts $summary [format "routed, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
@@ -57,7 +60,7 @@ write_verilog [file rootname $::env(FLOW_OUT)].v
 write_stage
 
 # RESULT
-extract_parasitics -for_timing -ext_model_file $rules
+corner_parasitics $reports
 foreach corner {slow fast} {
   puts $summary [format "after the repair, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \

@@ -112,6 +112,48 @@ proc flop_latency {clock corner} {
   return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+# Setup uncertainty at the clock pins of hardened blocks. Their views carry the block's
+# internal paths without the grade's derates, which the top cannot apply to a timing check, so
+# the spread of the derates over those paths is added here for the flow's repairs.
+proc block_setup_uncertainty {uncertainty} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] getName] in $::hardened_blocks} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins]} {
+    set_clock_uncertainty -setup $uncertainty $pins
+    puts "setup uncertainty $uncertainty ns at [llength $pins] hardened block clock pins"
+  }
+}
+
+# PARASITICS
+# One extraction with the kit's nominal rules, read at the slow corner with 12% more and at
+# the fast corner with 12% less capacitance, as the sign-off reads its corners
+proc corner_parasitics {dir} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $dir/nominal.spef
+  set file [open $dir/nominal.spef]
+  set spef [read $file]
+  close $file
+  set header_end [string first "*NAME_MAP" $spef]
+  if {$header_end < 0 || ![regexp -line {^\*C_UNIT 1 PF$} [string range $spef 0 $header_end]]} {
+    error "parasitics: no plain C_UNIT line in $dir/nominal.spef"
+  }
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    regsub -line {^\*C_UNIT 1 PF$} [string range $spef 0 $header_end-1] "*C_UNIT $scale PF" header
+    set file [open $dir/$corner.spef w]
+    puts -nonewline $file $header
+    puts -nonewline $file [string range $spef $header_end end]
+    close $file
+    read_spef -corner $corner $dir/$corner.spef
+    file delete $dir/$corner.spef
+  }
+  file delete $dir/nominal.spef
+}
+
 # OUTPUT
 proc write_stage {} {
   write_def $::env(FLOW_OUT)

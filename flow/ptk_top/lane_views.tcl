@@ -2,6 +2,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(LANE_VIEW_CORNER)
+set mode [expr {[info exists ::env(LANE_VIEW_MODE)] ? $::env(LANE_VIEW_MODE) : "func"}]
 set out $::env(LANE_VIEW_DIR)
 file mkdir $out
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -19,10 +20,12 @@ read_def $::env(LANE_DEF)
 
 # Views are written without the port drivers: write_timing_model would count the
 # driving cell into every arc and the top would then see too much delay.
+# The functional views keep the names that the top's flow reads.
+set view [expr {$mode eq "func" ? "ptk_lane_$corner" : "ptk_lane_${mode}_$corner"}]
 set source [open $::env(LANE_SDC)]
 set text [read $source]
 close $source
-set filtered [file join $out ptk_lane_$corner.views.sdc]
+set filtered [file join $out $view.views.sdc]
 set sink [open $filtered w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell} $line]} { puts $sink $line }
@@ -36,12 +39,12 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_timing_model -library_name ptk_lane_$corner -cell_name ptk_lane $out/ptk_lane_$corner.lib
+write_timing_model -library_name $view -cell_name ptk_lane $out/$view.lib
 
 # The lane routes Metal1 to Metal5 everywhere, so those layers are blocked whole. Its
 # TopMetal1 holds only the supply straps, which are its pins, so the blockage that the
 # abstract also draws on TopMetal1 is taken out: the top routes signals over the lanes there.
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/ptk_lane.lef
   set lef_file [open $out/ptk_lane.lef]
   set lef [read $lef_file]
