@@ -12,8 +12,7 @@ set lane_latency [read_lane_latency $::env(LANE_LATENCY)]
 
 # BALANCE ON EXTRACTED WIRES
 # Only the edited cells may move. Fill comes out first and goes back once they have places.
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+corner_parasitics $reports
 remove_fillers
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -49,7 +48,7 @@ write_verilog [file rootname $::env(FLOW_OUT)].v
 write_stage
 
 # RESULT
-extract_parasitics -for_timing -ext_model_file $rules
+corner_parasitics $reports
 set file [open $reports/clock_balance.txt w]
 puts $file "on the routed wires before the balance, with the edits timed in place:"
 foreach line $summary {

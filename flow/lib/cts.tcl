@@ -154,6 +154,9 @@ foreach port $scan_controls {
   set_false_path -from [get_ports $port]
 }
 block_hold_uncertainty $block_hold_uncertainty
+if {[info exists block_setup_uncertainty]} {
+  block_setup_uncertainty $block_setup_uncertainty
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -40,5 +40,5 @@ write_stage
 
 # TIMING ON EXTRACTED WIRES
 # Extraction drops the router's patches, so the stage is written first
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+corner_parasitics $reports
 source flow/lib/route_report.tcl

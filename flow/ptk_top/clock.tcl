@@ -45,6 +45,13 @@ set memory_clock_buffer sg13g2_buf_8
 set hold_margin 0.1
 set block_hold_uncertainty 0.15
 
+# SETUP INTO THE LANES
+# A lane's view holds its internal paths from a pin to its flops without the grade's derates.
+# Flat, the late derate on about 2 ns of data path and the early derate on its 1.67 ns of
+# clock path cost about 0.26 ns, so paths into the lanes are repaired against the
+# specification's 0.25 ns and that spread.
+set block_setup_uncertainty 0.52
+
 # LIMITS
 set clock_insertion_limit 2.3
 set clock_skew_limit 0.25
@@ -53,5 +60,6 @@ set clock_pin_slew 0.2
 # ROUTED BALANCE
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trim_tolerance 0.015
+set trim_stages 4                  ;# buffers behind a driver, about 0.12 ns each at the slow corner
 set window_early 0.15              ;# ns ahead of the lanes' flops, of the 0.25 allowed
 set window_late 0.12

@@ -113,10 +113,23 @@ foreach net [lsort -unique $tree_nets] {
 puts "eco: [llength $leaves] pins behind constant trees tied locally, [llength $tree_cells] tree cells taken out"
 
 # EDITS
-# Sizes and buffers only, so the logic stays as proved. Slew and load keep 30% in hand,
-# since sign-off takes maximum RC at the slow corner (nine pins over 0.8 ns with 20%).
-# Setup keeps 0.5 ns: sign-off read a cfg_* path to u_lane3 0.37 ns slower than this
-# extraction.
+# Sizes and buffers only, so the logic stays as proved. Slew and load keep 30% in hand
+# (nine pins over 0.8 ns at sign-off with 20%). The wires are read at the sign-off's corner
+# capacitances and the paths into the lanes carry their derate spread, so setup keeps a
+# margin of 0.2 ns for the rest.
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -skip_pin_swap -setup_margin 0.5
+repair_timing -setup -skip_pin_swap -setup_margin 0.2
+
+# OUTPUT HOLD
+# The port budgets count from the block's mean core_clk arrival, which takes in the lanes'
+# flops. At the fast corner those come later than the top's own, so the outputs on core_clk
+# are repaired to the hold of a reference that much later.
+source $clock_trunk_script
+set lane_latency [read_lane_latency $::env(LANE_LATENCY)]
+set lane_mean [expr {[mean [lane_pin_arrivals fast]] + [dict get $lane_latency fast]}]
+set top_mean [mean [lmap pin [top_flop_pins] {late_arrival $pin fast}]]
+set later [expr {max(0.0, $lane_mean - $top_mean)}]
+set core_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}[at_mean_arrival core_clk] -min [expr {-$later}] $core_outputs
+puts [format "eco: outputs on core_clk held to %.3f ns behind the top's mean arrival at the fast corner" $later]
 repair_timing -hold -hold_margin 0.05

@@ -230,12 +230,12 @@ proc buffer_behind {driver master name} {
     -buffer_name $name -net_name ${name}_clock]]
 }
 
-# Tries each size of a driver with up to two buffers behind it, and keeps the best by the
-# score that the command gives; returns that score
+# Tries each size of a driver with up to trim_stages buffers behind it, and keeps the best by
+# the score that the command gives; returns that score
 proc trim_driver {driver name score} {
   set best [list [master_of $driver] 0 [{*}$score]]
   set behind {}
-  for {set stages 0} {$stages <= 2} {incr stages} {
+  for {set stages 0} {$stages <= $::trim_stages} {incr stages} {
     if {$stages > 0} {
       lappend behind [buffer_behind [expr {$stages == 1 ? $driver : [lindex $behind end]}] \
         $::delay_line_cell ${name}_$stages]
