@@ -102,7 +102,9 @@ Coverage
 
 Coverage is measured by the sign-off command over all runs of both benches together. The
 bar is 90% of the RTL's lines and 90% of its branches at each level. ``make coverage`` runs
-both levels with their own output folders under ``build/signoff``, and is a CI step.
+both levels with their own output folders under ``build/signoff``, and is a CI step. At a
+release only the bench of each design's description counts, which for the lane is the top
+bench. The figures of that case are given with the mutants below.
 
 .. list-table::
    :header-rows: 1
@@ -156,45 +158,122 @@ Mutants
 -------
 
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in
-control logic at each level. The bars are 26 of 30 and 14 of 20. The top draw is judged on
-the top bench alone, and the lane draw on both benches. Hung runs count as caught.
+control logic at each level. The bars are 26 of 30 and 14 of 20. Hung runs count as caught.
+In an ordinary run a mutant counts as caught when any bench of the configuration catches
+it, so the lane draw is judged on both benches. At a release only the bench named in the
+design's description counts. For the lane that is the top bench, which tests the lane as
+``dut.u_lane0``, and the lane bench does not count. The top draw is judged on the top
+bench in both cases.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - sources
+     - benches counted
      - all modules
      - control logic
    * - lane
      - commit 8196ede
+     - both
      - 28 of 30
      - 19 of 20
    * - top
      - commit 8196ede
+     - top
      - 28 of 30
      - 19 of 20
    * - lane
      - commit 13a25c2 with the benches of this note
+     - both
      - 28 of 30
      - 20 of 20
    * - top
      - commit 13a25c2 with the benches of this note
+     - top
+     - 28 of 30
+     - 19 of 20
+   * - lane
+     - commit 4cf2362
+     - top, as at a release
+     - 25 of 30
+     - 18 of 20
+   * - lane
+     - commit 4cf2362 with the changes in the working tree
+     - top, as at a release
+     - 28 of 30
+     - 18 of 20
+   * - lane
+     - commit 4cf2362 with the changes in the working tree
+     - both
+     - 28 of 30
+     - 20 of 20
+   * - top
+     - commit 4cf2362 with the changes in the working tree
+     - top
      - 28 of 30
      - 19 of 20
 
-The figures come from ``signoff run signoff/ptk_lane.toml --only mutants`` and
-``signoff run signoff/ptk_top.toml --only mutants``, as ``make mutants`` runs them.
+The ordinary figures come from ``make mutants``, which runs ``signoff run
+signoff/ptk_lane.toml --only mutants`` and the same for the top. The sign-off command does
+not accept ``--only`` with ``--release``. For coverage and mutants a release differs from
+an ordinary run only in leaving out the ``[[extra_bench]]`` tables, so the release figures
+come from ``signoff run CONFIG --only mutants,coverage`` on a copy of each configuration
+under ``build/`` without those tables. The top's configuration has none, so its copy is
+the same file. The ordinary run of the lane also prints the share of the top bench alone
+as a note (93.3% and 90.0%), which agrees with the release figures.
 
-One survivor could be reached from the ports. Stage 1 of the lane's reset synchronizer
-stuck at 1 releases the lane one cycle early, and the test-mode comparison above now
-catches it. The others change no port in any run that the interface allows.
+With the changes in the working tree of 4cf2362, coverage at a release is as follows. The
+ordinary ``make coverage`` gives the same figures at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench counted
+     - lines
+     - branches
+   * - lane
+     - top
+     - 100% (2,535 of 2,535)
+     - 100% (440 of 440)
+   * - top
+     - top
+     - 100% (3,087 of 3,087)
+     - 100% (666 of 666)
+
+We keep the top bench as the bench of the lane. The survivors of the top bench alone that
+change the result stream could all be reached from the top's ports, and the lane's power
+stays that of the top's workload. At 4cf2362 the top bench alone missed lane mutants 0, 1,
+6, 13 and 20 of the first draw and 96 and 102 in control logic. It now catches 1, 13 and
+20, each in a run that also checks that it reached the case.
+
+- Lane 1, the capped flag set without its test for a positive phase variance. In
+  ``test=gating``, 16 bins of strong tones run under a zero ``CAP_PHASE``, with the other
+  caps at their maximum and ``INIT_RATE_VAR`` at 1. Their updates include 78 that leave
+  the phase variance at or below zero, and those must not be flagged as capped.
+- Lane 13, the fault flag of the lane's result stuck at 0. In ``test=gating``,
+  ``INIT_PHASE_VAR`` is set to 2^32 under the largest caps on 16 more bins, which gives 42
+  faults.
+- Lane 20, the command bit of the lane's second copy in flight loaded in every cycle but
+  its issue. In ``test=ring``, four ``EMPTY_BIN`` commands on channel 2 are each followed
+  by two updates of another bin, one at a time. The first update then takes the command
+  bit of the entry before it and skips its write-back, so the second misses the model.
+  Each round issues three entries, so the first update alternates between the two copies.
+
+The additions lengthen ``test=gating`` from 1.11 s to 1.45 s and ``test=ring`` from 0.56 s
+to 0.58 s of wall time in Verilator, against the limit of 6 s a run. ``make bench`` passes
+at both levels, with ``FIGURE chirp_cycles`` 10754 and ``FIGURE latency_cycles`` 91 as
+before.
+
+The remaining survivors change no port in any run that the interface allows, or in the
+case of lane 96 not by enough to be seen at the top's ports.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no test reaches it
+     - why no test of the bench that counts reaches it
    * - lane 0: ``start`` inverted as the load condition of ``u_cordic.mode_vector``
      - The mode register then follows the vectoring input in every cycle but the start. That
        input is the valid bit of state row 0, captured one cycle before the start and held
@@ -203,6 +282,15 @@ catches it. The others change no port in any run that the interface allows.
      - The register reloads on every clock edge, during the reset as well. Its output is
        taken only by operations that the schedule starts after an issue, and by then it
        holds a fresh value.
+   * - lane 96: stage 1 of the lane's reset synchronizer stuck at 1
+     - The lane leaves reset one core cycle early. The top bench sees the end of the sweep
+       only through ``s_axis_tready`` after a crossing into the sample domain, whose
+       uncertainty is a sample cycle. The lane bench catches it with the test-mode
+       comparison, and it counts only in ordinary runs.
+   * - lane 102: no ``lane_error`` for a result without a free output credit
+     - The merger returns a credit for every entry it frees, so a lane in the top never
+       sends a result without one. The lane bench provokes it with spare credits, and it
+       counts only in ordinary runs.
    * - top 22: bit 1 of ``u_settings.last_grant`` stuck at 1
      - It changes only which of two dealer reads in the same cycle is served first. Each
        channel asks for one read at a time into its staging register ahead of the lane's

@@ -569,6 +569,10 @@
   task automatic run_gating();
     int          bin_list [$];
     logic [63:0] words [$];
+    int          results_before;
+    int          init_before;
+    int          capped_before;
+    int          uncapped;
     tones_random(3000.0, 12000.0);
     // bins 16 to 19: full-scale tone with r = 1
     for (int b = 16; b < 20; b++) begin
@@ -577,6 +581,9 @@
       tone_clutter_q[b] = 0.0;
       tone_noise[b] = 0.6;
     end
+    // bins 51 to 66: strong tones for the zero phase cap
+    for (int b = 51; b < 67; b++)
+      tone_amplitude[b] = 14000.0 + real'(b - 51) * 400.0;
     // bin 20: no tone and amplitude 0, so its phase variance grows to the cap
     tone_amplitude[20] = 0.0;
     tone_noise[20] = 30.0;
@@ -604,6 +611,12 @@
       else
         words.push_back({16'h0000, 6'(b < 29 ? 23 + b : 8), 5'd4, 5'd2, 5'd0, 11'd400,
                          16'($rtoi(tone_amplitude[b]))});
+    end
+    // bins 35 to 66 for the corner settings at the end
+    for (int b = 35; b < 67; b++) begin
+      bin_list.push_back(b);
+      words.push_back({16'h0000, 6'(rnd_range(6, 12)), 5'(rnd_range(2, 8)), 5'(rnd_range(0, 8)),
+                       5'd0, 11'd400, 16'($rtoi(tone_amplitude[b]))});
     end
     program_banks(bin_list, words, words);
 
@@ -646,7 +659,40 @@
     for (int chirp = 34; chirp < 37; chirp++)
       send_chirp(chirp, 31, 4);
     drain();
+
+    // An initial phase variance of 2^32 under the largest caps makes the gate statistic of
+    // some early updates negative, and each such update must be flagged as a fault.
+    reg_set(REG_CAP_CLUTTER, 32'h007F_FFFF);
+    reg_set(REG_CAP_PHASE, 32'h007F_FFFF);
+    reg_set(REG_CAP_RATE, 32'h007F_FFFF);
+    reg_set(REG_INIT_PHASE, 32'h0060_0000);
+    for (int chirp = 40; chirp < 44; chirp++)
+      send_chirp(chirp, 35, 16);
+    drain();
+    note($sformatf("%0d faults", count_fault));
+    if (count_fault == 0)
+      fail("no update faulted under an initial phase variance of 2^32");
+
+    // A zero phase cap is reached by every positive phase variance, here with the other caps
+    // still at their maximum. An update that is neither capped nor an initialization has left
+    // the variance at or below zero, and must not be flagged.
+    results_before = results;
+    init_before = count_init;
+    capped_before = count_capped;
+    reg_set(REG_INIT_PHASE, 32'h003E_0000);
+    reg_set(REG_INIT_RATE, 32'h0040_0000);
+    reg_set(REG_CAP_PHASE, 32'h0);
+    for (int chirp = 44; chirp < 52; chirp++)
+      send_chirp(chirp, 51, 16);
+    drain();
+    uncapped = (results - results_before) - (count_init - init_before) -
+               (count_capped - capped_before);
+    note($sformatf("%0d updates under a zero phase cap neither capped nor initializing", uncapped));
+    if (uncapped == 0)
+      fail("no update left the phase variance at or below zero under a zero phase cap");
+    reg_set(REG_INIT_RATE, 32'h0038_0000);
     reg_set(REG_CAP_CLUTTER, 32'h0060_0000);
+    reg_set(REG_CAP_PHASE, 32'h0040_0000);
     reg_set(REG_CAP_RATE, 32'h003C_0000);
 
     // SATURATED DISPLACEMENT
@@ -911,6 +957,24 @@
       if (pending_empty[1][2].size() != 0)
         fail("EMPTY_BIN left no trace in the results");
     end
+
+    // A command touches only its own bin, so two updates of another bin that follow it, each
+    // alone, must match the model. Each round issues three entries, so the first update
+    // falls in the other flight copy of the lane from one round to the next.
+    for (int round = 0; round < 4; round++) begin
+      empty_bin(2, round, 1'b0);
+      confirm_empty();
+      for (int k = 0; k < 2; k++) begin
+        offer(tone_sample(2, (round + 2) % 4, 20 + 2 * round + k));
+        drain();
+      end
+    end
+    for (int b = 0; b < 4; b++)
+      offer(tone_sample(2, b, 28));
+    drain();
+    for (int b = 0; b < 4; b++)
+      if (pending_empty[2][b].size() != 0)
+        fail($sformatf("EMPTY_BIN of channel 2 bin %0d was not applied", b));
 
     // a held result stream keeps the first command running, so the second is refused
     ready_percent = 0;
