@@ -11,8 +11,11 @@ trunk_recover
 set lane_latency [read_lane_latency $::env(LANE_LATENCY)]
 
 # BALANCE ON EXTRACTED WIRES
-# Only the edited cells may move. Fill comes out first and goes back once they have places.
-corner_parasitics $reports
+# The clock nets keep double spacing, and their nominal extraction came within 0.05 ns of
+# the sign-off's flat arrivals, where the corner capacitances put them 0.13 ns late. Only the
+# edited cells may move. Fill comes out first and goes back once they have places.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
 remove_fillers
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -48,7 +51,7 @@ write_verilog [file rootname $::env(FLOW_OUT)].v
 write_stage
 
 # RESULT
-corner_parasitics $reports
+extract_parasitics -for_timing -ext_model_file $rules
 set file [open $reports/clock_balance.txt w]
 puts $file "on the routed wires before the balance, with the edits timed in place:"
 foreach line $summary {

@@ -60,6 +60,6 @@ set clock_pin_slew 0.2
 # ROUTED BALANCE
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trim_tolerance 0.015
-set trim_stages 4                  ;# buffers behind a driver, about 0.12 ns each at the slow corner
-set window_early 0.15              ;# ns ahead of the lanes' flops, of the 0.25 allowed
+set trim_stages 6                  ;# buffers behind a driver, about 0.11 ns each at the slow corner
+set window_early 0.10              ;# ns ahead of the lanes' flops, of the 0.25 allowed
 set window_late 0.12
