@@ -183,7 +183,7 @@ $(2)/11_shift.def: STAGE_IN = $(2)/10_eco.def
 $(2)/7_cts.def: $(2)/6_place.def flow/lib/cts.tcl flow/$(1)/clock.tcl
 $(2)/8_grt.def: $(2)/7_cts.def flow/lib/global_route.tcl flow/lib/route_layers.tcl
 $(2)/9_route.def: $(2)/8_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl
-$(2)/10_eco.def: $(2)/9_route.def flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/route_report.tcl
+$(2)/10_eco.def: $(2)/9_route.def flow/lib/eco.tcl flow/lib/route_layers.tcl flow/$(1)/eco.tcl flow/lib/route_report.tcl
 $(2)/11_shift.def: $(2)/10_eco.def flow/lib/eco_shift.tcl flow/lib/route_report.tcl
 $(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def $(2)/11_shift.def: $(FLOW_COMMON) flow/lib/supplies.tcl flow/$(1)/setup.tcl \
   $(wildcard constraints/$(1).*) build/grade/$(1).sdc
@@ -271,7 +271,7 @@ $(TOP_BUILD)/4_grt.def: $(TOP_BUILD)/3_cts.def flow/lib/global_route.tcl flow/li
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/4_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/6_clock.def: $(TOP_BUILD)/5_route.def flow/lib/clock_balance.tcl flow/ptk_top/clock.tcl flow/ptk_top/trunk.tcl \
   $(LANE_LATENCY) flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
-$(TOP_BUILD)/7_eco.def: $(TOP_BUILD)/6_clock.def flow/lib/eco.tcl flow/ptk_top/eco.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/7_eco.def: $(TOP_BUILD)/6_clock.def flow/lib/eco.tcl flow/lib/route_layers.tcl flow/ptk_top/eco.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/8_shift.def: $(TOP_BUILD)/7_eco.def flow/lib/eco_shift.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/3_cts.def: STAGE = cts
 $(TOP_BUILD)/4_grt.def: STAGE = global_route
@@ -738,6 +738,10 @@ clock-nets-test:
 	grep -q "^EXCEPTION  clk_trunk .*default rule" $(REPORTS)/clock_nets_bad.txt
 	grep -q "^OK  *clk_root " $(REPORTS)/clock_nets_bad.txt
 	@tail -1 $(REPORTS)/clock_nets_bad.txt
+	! $(CLOCK_NETS) --def tests/cases/clock_nets_reach.def --level test --out $(REPORTS)/clock_nets_reach.txt > /dev/null
+	grep -q "^OK  *clk_near " $(REPORTS)/clock_nets_reach.txt
+	grep -q "^EXCEPTION  clk_far " $(REPORTS)/clock_nets_reach.txt
+	@tail -1 $(REPORTS)/clock_nets_reach.txt
 
 # TOP VIEW CHECK
 # The top's functional Liberty at the slow and fast corners against flat timing of the routed

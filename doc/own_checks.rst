@@ -166,11 +166,83 @@ minimum width and twice the minimum spacing. The minimums come from the technolo
      - 0.40 um wide, 0.42 um apart
 
 Pin access is the one allowance. A wire, patch or via on Metal1 to Metal3, and a tapered
-Metal4 or Metal5 wire below the double width, passes only when it lies wholly within half a
-gcell of a pin shape of the same net. With the 7.2 um gcells of both levels that is 3.6 um,
-so a stub stays inside one gcell around its pin. Everything else is an exception: any other
-lower-layer wire or via, any wire on TopMetal1 or TopMetal2, a net on the default rule, a
-rule narrower than the table, and a net with no routing. No exception is allowed.
+Metal4 or Metal5 wire below the double width, passes only when both its ends, or the via's
+centre, lie within 1.95 um of one pin shape of the same net. Everything else is an
+exception: any other lower-layer wire or via, any wire on TopMetal1 or TopMetal2, a net on
+the default rule, a rule narrower than the table, and a net with no routing. No exception is
+allowed.
+
+Pin-access reach
+~~~~~~~~~~~~~~~~
+
+The reach follows from the clock cells' pins, the via stack from Metal1 to Metal4 and the
+routing grid. The trees are built from ``sg13g2_buf_2`` to ``sg13g2_buf_16`` and the kit's
+clock gate ``sg13g2_slgcp_1``, and every pin of these cells is a set of Metal1 shapes.
+
+.. list-table:: Pins of the clock cells (kit cell LEF)
+   :header-rows: 1
+
+   * - cell
+     - pin
+     - shapes
+     - outline
+     - farthest from a shape, within the outline
+     - access points
+   * - ``sg13g2_buf_2``
+     - A, X
+     - 1, 2
+     - 0.385 x 0.380, 0.565 x 1.730 um
+     - 0, 0.91 um
+     - 1, 1
+   * - ``sg13g2_buf_4``
+     - A, X
+     - 1, 6
+     - 0.450 x 0.410, 1.705 x 2.525 um
+     - 0, 1.90 um
+     - 1, 12
+   * - ``sg13g2_buf_8``
+     - A, X
+     - 1, 10
+     - 0.940 x 0.365, 3.750 x 2.550 um
+     - 0, 1.95 um
+     - 2, 16
+   * - ``sg13g2_buf_16``
+     - A, X
+     - 1, 14
+     - 1.180 x 0.330, 7.400 x 2.550 um
+     - 0, 1.94 um
+     - 2, 28
+   * - ``sg13g2_slgcp_1``
+     - CLK, GCLK
+     - 1, 3
+     - 0.305 x 0.440, 0.395 x 2.560 um
+     - 0, 1.88 um
+     - 1, 6
+
+The distance in the fifth column is taken across the row, along Metal4. An access point is a
+crossing of a Metal2 track with a Metal3 track inside one of the pin's shapes. The counts
+hold in all four orientations.
+
+- Tracks. Metal2 and Metal4 run at a pitch of 0.48 um, and Metal1, Metal3 and Metal5 at
+  0.42 um, all from the die's origin. Cells stand on 0.48 um sites in rows of 3.78 um, nine
+  Metal3 pitches, so every pin keeps its place on the grid wherever the cell stands.
+- Via stack. Every clock pin has an access point, so Via1, Via2 and Via3 can stand on the
+  pin itself. Their cuts are 0.19 um, and the pads on Metal1 to Metal4 are 0.29 um long
+  (0.05 um end enclosure), so the stack reaches 0.145 um past a centre that lies on the
+  shape.
+- Step to a free track. Where a neighbour already uses the Metal4 track over a pin, the stack
+  moves along Metal3 to the next track that takes the double width. A 0.40 um wire 0.42 um
+  clear of a 0.20 um neighbour needs 0.72 um between centres, more than one 0.48 um pitch, so
+  the step is two pitches, 0.96 um. A step along Metal2 to another Metal3 track is 0.42 um.
+- Run over the pin. The router keeps a wire of the rule at the default width while it lies
+  over its own pin (``TAPER`` in the DEF). The output pins cover most of the row in shapes
+  as short as 0.60 um, so a tapered Metal4 piece that starts on one shape can end 1.95 um
+  beyond it and still lie over the pin (``sg13g2_buf_8`` X, fifth column).
+
+The reach is the larger of the step and the run, 1.95 um. The report measures the centre
+line of a wire and the centre of a via, so the pads' 0.145 um is not added. A stub that goes
+farther has left its pin. The reach no longer follows from the 7.2 um gcell, whose half gave
+3.6 um before.
 
 Each listed net has one line: OK or EXCEPTION, its depth from the clock port, its pin count,
 its rule, its length on each layer at the double width, any narrow length, the pin-access

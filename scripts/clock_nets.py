@@ -11,6 +11,11 @@ import layout_files
 TREE_CELLS = r"^sg13g2_(buf|inv)_\d+$|^sg13g2_s?lgcp_\d+$"
 TREE_INPUTS = ("A", "CLK")
 
+# Pin access reaches at most this far from a pin shape, in um. The figure is derived from the
+# clock cells' pins, the via stack and the tracks in "Own checks across the levels", section
+# "Clock-net layers and widths".
+PIN_REACH = 1.95
+
 
 class NetReport:
     def __init__(self):
@@ -254,11 +259,7 @@ def main():
     depth, above_leaf, port_nets = trace_clock_nets(design, lef, args.clock_ports, TREE_CELLS, set(args.block))
     if not port_nets:
         problems.append("no clock port of %s in the DEF" % " ".join(args.clock_ports))
-    # A stub may reach half a gcell from its pin, so it stays within one gcell around the pin
-    steps = [b - a for axis in ("X", "Y") for a, b in zip(design["gcell"][axis], design["gcell"][axis][1:])]
-    reach = min(steps) // 2 if steps else 0
-    if any(net["wiring"] for net in design["nets"].values()) and not steps:
-        problems.append("routed DEF without a GCELLGRID")
+    reach = round(PIN_REACH * design["units"])
 
     lines = []
     exceptions = 0

@@ -165,7 +165,7 @@ proc delay_line_balance {estimate} {
   for {set round 0} {$round < 4} {incr round} {
     set stages [llength $::delay_line]
     set change [expr {round(($lane - $top) / $step)}]
-    if {$change == 0 || $stages + $change < 0} break
+    if {$change == 0 || $stages + $change < 1} break
     delay_line_stages [expr {$stages + $change}]
     {*}$estimate
     set before $top
