@@ -144,9 +144,10 @@ the revised plan.
      - Lane skew at most 0.3 ns around a fixed latency, trunk mismatch at most 0.1 ns at
        both corners, top flops within 0.25 ns of trunk plus lane latency.
      - flat timing script (``core_clk`` arrival spread over every flop, slow and fast
-       corners): 1.045 ns slow and 0.442 ns fast, lane spread 0.222 ns, trunk mismatch
-       0.130 ns slow and 0.079 ns fast (run of 58167ed)
-     - failing (top flops late)
+       corners): 0.328 ns slow and 0.215 ns fast, lane spread 0.222 ns, trunk mismatch
+       0.036 ns slow and 0.023 ns fast, top flops within 0.174 ns (run of 1d2a031, after
+       1.045 ns at 58167ed)
+     - passing
    * - R13
      - With credits sized to the round trip, the lane input FIFO sat full under a
        full-rate burst, and a sample accepted at the lane waited about 6 x 32 cycles behind

@@ -35,6 +35,10 @@ The records:
 - ``lane_route_signoff.rst``: the lane's detailed route, ECO round and whole sign-off runs.
 - ``top_route.rst``: the top's clock tree, routing and ECO round, and its whole sign-off runs.
 - ``rtl_freeze.rst``: the last RTL changes, the frozen outlines and what they give.
+- ``top_clock.rst``: the top's core_clk trunk, delay line and clock stage, the shift-mode
+  reset timing, and the repairs against the lanes' derate spread.
+- ``clock_nets.rst``: the clock nets' lower-metal pieces, a clock-first routing that was
+  tried for them, and the report's pin-access reach.
 - ``signoff_excerpts.rst``: the check lines of the last whole sign-off of both levels.
 
 ``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)

@@ -37,3 +37,6 @@ top whole sign-off from a clean checkout (antenna 3 nets; slew 9 pins; setup -0.
 lane whole sign-off from a clean checkout (SIGNOFF PASS),0.235,0.000,0.105,none short of tracks,0,635082,58167ed,2026-12-23
 top whole sign-off from a clean checkout (SIGNOFF PASS),0.247,0.000,0.116,none short of tracks,0,591017,58167ed,2026-12-23
 flat timing of the whole block (func slow setup; fast hold; core_clk spread 1.045 ns slow),0.212,0.000,0.085,,,,58167ed,2026-12-23
+lane whole sign-off from a clean checkout (SIGNOFF PASS; lane shift ECO round),0.235,0.000,0.131,none short of tracks,0,641969,1d2a031,2026-12-23
+top whole sign-off from a clean checkout (SIGNOFF PASS; core_clk trunk and clock stage),0.586,0.000,0.107,none short of tracks,0,597222,1d2a031,2026-12-23
+flat timing of the whole block (all 64 items pass; core_clk spread 0.328 ns slow),0.212,0.000,0.065,,,,1d2a031,2026-12-23

@@ -80,3 +80,47 @@ of setup uncertainty at the lanes' clock pins, and keeps 0.2 ns of setup margin 
 the port budgets count from the block's mean arrival, which the lanes' flops set, 0.113 ns
 after the top's own at the fast corner. The ECO holds the outputs on ``core_clk`` to that later
 reference.
+
+Result
+------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 1d2a031 gave SIGNOFF PASS at
+both levels, and the flat timing passed all 64 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 58167ed
+     - 1d2a031
+   * - core_clk spread over every flop, slow / fast
+     - 1.045 / 0.442 ns
+     - 0.328 / 0.215 ns
+   * - lane clock pins apart, slow / fast
+     - 0.130 / 0.079 ns
+     - 0.036 / 0.023 ns
+   * - top flops beyond 0.25 ns of trunk and lane latency, slow
+     - 2,246, worst +0.886 ns
+     - none, worst -0.174 ns
+   * - flat setup func slow / hold func fast
+     - +0.212 / +0.085 ns
+     - +0.212 / +0.065 ns
+   * - flat shift setup slow / hold fast
+     - -3.941 ns / +0.085 ns
+     - +3.319 / +0.065 ns
+   * - top sign-off setup / hold, top clock-pin slew (typical)
+     - +0.276 / +0.116 ns, 105 ps
+     - +0.586 / +0.107 ns, 143 ps
+
+The worst paths after this run:
+
+- Lane, setup: the memory read of ``u_cov1`` into ``u_cov1.read_data[59]`` (+0.235 ns), set
+  by the macro's access time. Hold: between two register-file entries of column 0
+  (+0.131 ns).
+- Top, setup: ``core_rst_n`` into the reset logic of the ring handshake (+0.586 ns on the
+  functional bound). Hold: the merger's stage registers (+0.107 ns).
+- Flat, setup: the ``cfg_*`` register into ``u_lane3``'s write-back (+0.212 ns), set by the
+  wire across the die. Flat hold: the outputs on ``core_clk`` at the fast corner.
+
+Not checked here: the top's clock-pin slew at 143 ps is within 7 ps of the 150 ps limit, and
+the clock-net report still fails (run record "Clock nets on Metal4 and Metal5").
