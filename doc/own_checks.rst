@@ -418,8 +418,15 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
-From the ``make signoff`` run on a clean checkout of 58167ed, which reads the sign-off
-command's netlists and parasitics of both levels.
+From the ``make signoff`` run on a clean checkout of 1d2a031, which reads the sign-off
+command's netlists and parasitics of both levels. Flat timing passed all 64 items: setup
++0.212 ns (func slow) and +3.319 ns (shift slow), hold +0.065 ns (fast, both modes);
+``core_clk`` spread 0.328 ns slow and 0.215 ns fast; lane clock pins 0.036 ns and 0.023 ns
+apart; no top flop beyond 0.25 ns of trunk and lane latency (worst -0.174 ns slow). The
+floorplan report passed (lane 53.23% at placement, 55.96% routed). The clock-net report
+failed: 240 of 451 lane nets and 1,131 of 1,379 top nets with exceptions at the reach of
+1.95 um. The top view check failed on ``ring_out_valid`` alone (-1.316 ns slow, -0.458 ns
+fast). The tables below are those of the earlier run of 58167ed, kept for comparison.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1
