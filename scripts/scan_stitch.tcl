@@ -95,7 +95,7 @@ proc chain_order {flops} {
   return $order
 }
 
-proc stitch_chains {chains first_stage_patterns report} {
+proc stitch_chains {chains first_stage_patterns report {port_buffer sg13g2_buf_4}} {
   set block [ord::get_db_block]
   set domains [dict create]
   foreach inst [$block getInsts] {
@@ -148,11 +148,24 @@ proc stitch_chains {chains first_stage_patterns report} {
         set previous [output_net $inst]
       }
 
-      # The RTL drives scan_out with a placeholder, which goes once nothing else reads it
+      # The RTL drives scan_out with a placeholder, which goes once nothing else reads it.
+      # The port gets a buffer of its own, because the last flop's output also feeds logic:
+      # on a shared net the chip's load on scan_out would slow that logic, and the block's
+      # timing view would carry it into the functional output's arc.
       set bterm [$block findBTerm $scan_out]
       set old [$bterm getNet]
       $bterm disconnect
-      $bterm connect $previous
+      set stem [string trim [regsub -all {\W+} $scan_out _] _]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${stem}_buffer]
+      $buffer setLocation {*}[[lindex $order end] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      if {$old ne "NULL" && [$old getName] eq $scan_out} {
+        $old rename ${stem}_placeholder
+      }
+      set port_net [odb::dbNet_create $block $scan_out]
+      [$buffer findITerm X] connect $port_net
+      $bterm connect $port_net
       if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && ![llength [$old getBTerms]]} {
         foreach iterm [$old getITerms] {
           set driver [$iterm getInst]
