@@ -422,6 +422,17 @@ handoff-sdc-test: $(TOP_HANDOFF)/ptk_top_func.sdc $(TOP_HANDOFF)/sdc_func.refere
 	grep -q "FAIL sdc read back ptk_top: " $(SDC_BAD)/check.log
 	@grep "sdc read back" $(SDC_BAD)/check.log
 
+# INTEGRATION FIGURES
+# The tables that the integration notes include, from the sign-off reports, the routed DEFs
+# and the top's hand-off views. RUN names the run in the generated file.
+RUN ?= the sign-off run of commit $(shell git rev-parse --short HEAD)
+.PHONY: integration-figures
+integration-figures: $(TOP_HANDOFF_FILES) $(SDC_CHECKS) $(LANE_FINAL).def
+	$(PYTHON) scripts/integration_figures.py --top-def $(TOP_FINAL_DEF) --lane-def $(LANE_FINAL).def \
+	  --top-report build/signoff/ptk_top/report.json --lane-report build/signoff/ptk_lane/report.json \
+	  --views $(TOP_HANDOFF) --sdc-checks $(SDC_CHECKS) --top-chains $(TOP_BUILD)/2_place.chains --lane-chains build/lane/5_stitch.chains \
+	  --run "$(RUN)" --out doc/integration_figures.rst
+
 # EQUIVALENCE
 LANE_EQUIV = build/lane/equiv
 
