@@ -99,7 +99,7 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
   works on the top's own sinks. ``flow/ptk_top/trunk.tcl`` then builds the trunk to the
   lanes and puts the tree's root behind a delay line from the trunk's root. The line's
   length is set on estimated wires to the lane's latency from the lane's routed reports
-  (``build/lane/10_eco_reports/clock_latency.txt``).
+  (``build/lane/11_shift_reports/clock_latency.txt``).
 - ``6_clock``, on the routed top (``flow/lib/clock_balance.tcl``): extraction, the lane
   feeds trimmed to the latest lane pin, the delay line set and leaf drivers sized or given
   buffers, each edit timed on the extracted wires before it is kept, then an incremental
@@ -109,7 +109,7 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
   ports' removal checks of the shift mode get their buffers without breaking the
   functional bounds on the same paths.
 
-The GDS of each level is streamed from its last stage's DEF (``10_eco`` for the lane,
+The GDS of each level is streamed from its last stage's DEF (``11_shift`` for the lane,
 ``8_shift`` for the top) by ``scripts/def2gds.py`` (KLayout), which puts each cell's layout
 from the kit, and at the top the lane's GDS, in place of its LEF view.
 

@@ -119,7 +119,7 @@ Setup and hold must also be met in every session. The limits are set once, in
 Floorplan report
 ----------------
 
-The report reads the routed lane DEF (``LANE_ROUTED_DEF``, ``build/lane/10_eco.def``) and
+The report reads the routed lane DEF (``LANE_ROUTED_DEF``, ``build/lane/11_shift.def``) and
 the routed top DEF (``TOP_ROUTED_DEF``, ``build/top/pnr/8_shift.def``), the layouts that the
 sign-off runs read, and the placed lane (``build/lane/6_place.def``). The clock-net report
 reads the two routed layouts.
@@ -367,14 +367,14 @@ maximum slack), and the clock tree paths as below.
      - -0.036
      - -0.040
 
-The failure is the late clock-to-output arc of ``ring_out_valid``, which leaves 1.387 ns
-(slow) and 0.499 ns (fast) less slack than flat timing. In the session that writes the view,
-that path takes 2.96 ns at the slow corner, while the view's late table starts at 4.13 ns at
-its smallest load. Its early table agrees with flat timing within 36 ps. The layout tool's
-model writer makes this arc alone, with or without the crossings' exceptions. OpenROAD's
-writer gives that arc right but writes no early arcs, which left the outputs' minimum slack
-up to 0.32 ns too large at the slow corner, so the views stay as they are and the item is
-open.
+Up to d31e255 the check failed on the late clock-to-output arc of ``ring_out_valid`` alone,
+1.316 ns (slow) and 0.458 ns (fast) beyond flat timing. The cause was in the layout. The
+scan stitch had connected ``scan_out[11]`` straight to the net of the chain's last flop,
+which is the ``ring_out_valid`` register, and repair then left that port on the net into
+``ring_out_valid``'s output buffer. The view writer characterises each output with up to
+0.3 pF on the other outputs as well, so the load on ``scan_out[11]`` came into
+``ring_out_valid``'s arc. Since d31e255 the stitch gives every ``scan_out`` port a buffer of
+its own, and the check passes (336 checks, run of d31e255).
 
 ``make top-view-check-test`` edits a copy of both views, with the setup arc of
 ``m_axis_tready`` to ``core_clk`` 0.3 ns shorter (``tests/cases/top_view_short_arc.txt``),
