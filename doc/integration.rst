@@ -56,10 +56,34 @@ registers plus the block's insertion delay (at most 5.1 ns). The block is timed 
 clock ports driven by the equivalent of ``sg13g2_buf_8``, its other inputs by
 ``sg13g2_buf_2``, and 20 fF on every output.
 
-The block routes signals on every layer up to TopMetal1 and uses TopMetal2 for its power
-straps, which are also its supply pins. The chip's grid lands on those straps, and no chip
-signal is routed over the block. The block keeps its own static IR drop within 3% of the
-supply from these pins.
+Signal pins sit on Metal2 and Metal4 in alternating tracks along the north and south edges
+(see "Pins" under "Figures of the signed-off block" below). The block routes signals on every
+layer up to TopMetal1 and uses TopMetal2 for its power straps, which are also its supply
+pins. The chip's grid lands on those straps, and no chip signal is routed over the block.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps across the whole die, 6 um wide, one of
+each every 40 um. The block's IR-drop analysis holds every strap at the supply along its
+whole length, so the chip must join every strap and keep the drop along it within its own
+share. The 3% static IR-drop limit per rail is shared between the levels: each lane may
+lose 1.5% from its own TopMetal1 pins, and the top 1.5% from its TopMetal2 straps to the lane
+pins. The block therefore leaves 1.5% of the 3% for the chip's grid up to the straps only if
+its own two shares stay below 1.5% together, which they do by a wide margin (the IR-drop
+table below gives 0.08% for lane and top added). Drop in the chip's grid is outside the
+block's analysis and must be budgeted by the chip.
+
+Clock latency
+-------------
+
+The chip balances its own registers at each interface against the latency in the table
+"Clock latency from the port to the block's registers" below. The figures are the hand-off
+Liberty's clock tree paths with an ideal edge at the port, earliest and latest over all of
+the block's registers, including the lanes' flops. For another edge rate the chip should read
+the tables in the Liberty files. ``core_clk`` is balanced inside the block so that the top's
+registers arrive with the lanes' registers (see "Varese-PTK specification", section "Clock
+structure and budgets"). Insertion delay stays within the 5.1 ns limit at every corner.
 
 Sample link
 -----------
@@ -225,7 +249,10 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0, and ``scan_out``
 don't-care. In shift mode both are 1 and the three clocks run at 25 MHz. The twelve chains
 on ``scan_in[11:0]`` and ``scan_out[11:0]`` each stay within one clock domain, and their
 assignment is given in "Varese-PTK interface". A chain shifts on the rising edge of its
-clock, with 25% of the shift period as the budget outside the block at both ends.
+clock, with 25% of the shift period as the budget outside the block at both ends. The table
+"Scan chains" below gives each chain's length. Chains 0 to 7 run through the lanes, two a
+lane, and chains 8 to 11 through the top's own flops. Every ``scan_out`` port is driven by a
+buffer of its own.
 
 ``test_mode`` bypasses the block's reset synchronizers, so in test the reset ports reach the
 flops directly. The three resets must be held high while the chains shift, or the chains
@@ -238,8 +265,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their routed DEFs, the lane's
-``build/lane/10_eco.def`` and the top's final DEF (``TOP_FINAL_DEF`` in the Makefile,
-``build/top/pnr/6_eco.def`` by default). They go to ``build/handoff/ptk_lane/`` and
+``build/lane/11_shift.def`` and the top's ``build/top/pnr/8_shift.def`` (``LANE_FINAL`` and
+``TOP_FINAL_DEF`` in the Makefile), which are the layouts that sign-off reads. They go to ``build/handoff/ptk_lane/`` and
 ``build/handoff/ptk_top/`` and are never committed. Each level has the files below, named
 after the level (``ptk_top_func_slow.lib``, ``ptk_lane_slow.spef`` and so on).
 
@@ -346,41 +373,22 @@ the mode's own SDC by more than 1 ps. ``make handoff-sdc-test`` must see that ch
 the top's functional SDC with 50 ps more setup uncertainty on ``core_clk``
 (``tests/cases/handoff_sdc_uncertainty.sdc``).
 
-The figures below are from HEAD 4cf2362 on the layout of the last sign-off run. In the
-three-corner sessions every written SDC gave exactly the slack of the mode's own SDC. A
-session with one corner alone picks the reference register for that corner, so there the
-written SDC differs from the mode's own by up to the amounts in the last column.
-
-.. list-table:: Worst slack of the written SDC, three-corner session (ns)
-   :header-rows: 1
-
-   * - level and mode
-     - setup slow, typ, fast
-     - hold slow, typ, fast
-     - one-corner difference
-   * - ``ptk_lane`` func
-     - 0.165, 1.269, 1.867
-     - 0.333, 0.190, 0.095
-     - 4.7 ps (setup, slow)
-   * - ``ptk_lane`` shift
-     - 24.318, 26.398, 27.601
-     - 0.074, 0.019, -0.002
-     - 4.8 ps (setup, slow)
-   * - ``ptk_top`` func
-     - 0.228, 2.272, 3.005
-     - 0.312, 0.176, 0.101
-     - 9.3 ps (setup, typ)
-   * - ``ptk_top`` shift
-     - 1.850, 4.380, 5.802
-     - -2.180, -1.352, -0.868
-     - 0.4 ps (hold, fast)
-
-These are the timing of the hand-off files themselves, with the grade's derates and the
-hand-off RC. The negative hold slacks of the shift mode are reset paths that the current
-shift constraints time as synchronous tester inputs: at the top from ``smp_rst_n`` and
-``ring_rst_n`` into the core domain's reset synchronizers, in the lane the removal of
-``lane_rst_n`` at its own synchronizer's second stage.
+In a session with all three corners every written SDC gives exactly the worst slack of the
+mode's own SDC. These slacks, with the grade's derates and the hand-off RC, are in the table
+"Worst slack with the hand-off SDC of each mode" below. A session with one corner alone
+picks the reference register for that corner, so there the written SDC can differ from the
+mode's own by a few picoseconds.
 
 The SDC holds the block's crossings as ``set_max_delay -ignore_clock_latency`` of one core
 period with ``set_false_path -hold``. The chip must keep them as they are, and must not
 replace them with clock groups or false paths, which would remove the bound.
+
+Figures of the signed-off block
+-------------------------------
+
+In the functional mode the reset ports carry an input delay of 0 against their own clock,
+and the bound that matters is the ``set_max_delay`` of one core period (8.333 ns) from each
+reset port, with the clock latency ignored. In the shift mode they are tester inputs with
+the scan budget.
+
+.. include:: integration_figures.rst

@@ -418,15 +418,16 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
-From the ``make signoff`` run on a clean checkout of 1d2a031, which reads the sign-off
-command's netlists and parasitics of both levels. Flat timing passed all 64 items: setup
-+0.212 ns (func slow) and +3.319 ns (shift slow), hold +0.065 ns (fast, both modes);
-``core_clk`` spread 0.328 ns slow and 0.215 ns fast; lane clock pins 0.036 ns and 0.023 ns
-apart; no top flop beyond 0.25 ns of trunk and lane latency (worst -0.174 ns slow). The
-floorplan report passed (lane 53.23% at placement, 55.96% routed). The clock-net report
-failed: 240 of 451 lane nets and 1,131 of 1,379 top nets with exceptions at the reach of
-1.95 um. The top view check failed on ``ring_out_valid`` alone (-1.316 ns slow, -0.458 ns
-fast). The tables below are those of the earlier run of 58167ed, kept for comparison.
+From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 098b580 (release
+1.0), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
+passed all 64 items: setup +0.222 ns (func slow) and +3.078 ns (shift slow), hold +0.106 ns
+(fast, both modes); ``core_clk`` spread 0.317 ns slow and 0.159 ns fast; lane clock pins
+0.049 ns and 0.011 ns apart; no top flop beyond 0.25 ns of trunk and lane latency (worst
++0.140 ns slow). The scan shift passed on all 12 chains (2,528 cycles each) and the
+four-state reset run on the netlists and the RTL. The floorplan report passed (lane 53.15%
+at placement, 56.83% routed). The top view check passed all 336 checks. The clock-net
+report failed: 227 of 452 lane nets and 637 of 924 top nets with exceptions at the reach of
+1.95 um. The tables below are those of the earlier run of 58167ed, kept for comparison.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1

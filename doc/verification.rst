@@ -213,6 +213,16 @@ bench in both cases.
      - top
      - 28 of 30
      - 19 of 20
+   * - lane
+     - commit 098b580 (release 1.0), ``signoff run --release``
+     - top, as at a release
+     - 28 of 30
+     - 18 of 20
+   * - top
+     - commit 098b580 (release 1.0), ``signoff run --release``
+     - top
+     - 28 of 30
+     - 19 of 20
 
 The ordinary figures come from ``make mutants``, which runs ``signoff run
 signoff/ptk_lane.toml --only mutants`` and the same for the top. The sign-off command does
@@ -306,14 +316,8 @@ case of lane 96 not by enough to be seen at the top's ports.
 Open items
 ----------
 
-None of the benches' checks is open. Coverage and mutants pass at both levels in the
-sign-off run of 58167ed, and the pending list of the sign-off (``signoff/pending``) holds
-only three items of the project's own reports, which concern the layout and not the benches.
-
-- ``flat_timing``, the flat ``core_clk`` spread over every flop, the trunk mismatch between
-  the lanes' clock pins and the top's late flops.
-- ``flat_timing_shift``, the shift-mode reset path through the test-mode bypass in the flat
-  block.
-- ``clock_nets``, the clock-net pieces on Metal2 and Metal3 beyond the pin-access reach.
-
-Their figures are in "Own checks across the levels", section "Latest figures".
+None of the benches' checks is open. At release 1.0 (098b580) coverage and mutants pass at
+both levels with each design's own bench alone (run record "Release 1.0"). The pending list
+of the sign-off (``signoff/pending``) holds one item of the project's own reports,
+``clock_nets``, which concerns the layout and not the benches. Its figures are in "Own
+checks across the levels", section "Latest figures".

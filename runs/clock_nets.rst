@@ -198,3 +198,138 @@ Not run or open
   3.6 um. No make target runs it yet.
 - The top's tree changes with every change of the lane's views, so the top's figures above
   hold for this lane only.
+
+The top's clock stage in the clock pass
+---------------------------------------
+
+This section records a working tree on cfdfed4 with the clock-first routing above, the
+changes below, and ``make gds-lane lane-views gds-top`` at the Makefile's thread counts. It
+is not in the repository: the top still fails the report, and the clock stage no longer
+meets its own window, so release 1.0 keeps the flow without the clock-first pass.
+
+Cause
+~~~~~
+
+The clock stage (``6_clock``) and the ECO stages edit the routed tree: they size leaf
+drivers and trunk cells, put buffers behind them and change the delay line. The nets that
+they make or whose pins they change were routed among the signals, without the rule where
+they were new. On the first build, 75 of the top's 624 nets above the leaves had
+exceptions after ``6_clock`` and 78 after ``8_shift``, all of them nets that the stages had
+touched. With the rebuilt placement the tree builder also made a tree of 14 levels whose
+flops came out later than the lanes' flops with no delay line at all.
+
+Fix
+~~~
+
+- ``flow/lib/route_layers.tcl`` holds the clock pass, the walk of the tree that gives the
+  rule (moved from ``cts.tcl``) and ``reroute_after_edits``, which ``clock_balance.tcl``,
+  ``eco.tcl`` and ``eco_shift.tcl`` call after their edits. It gives the rule to every net
+  above the leaves that lacks it and takes the wires off the nets that are new or whose
+  pins changed. If any changed, every signal net loses its wires as well, the changed nets
+  get a clock pass with the unchanged clock nets kept, and the signals are routed anew from
+  a global route around the held clock nets. Where a changed net is still off the clock
+  layers, the whole clock network is routed again in one pass.
+- Two earlier tries did not hold. With only the signals' wires within 1 um of the changed
+  pins taken off, nine pins were shut in (``DRT-0073``) and then 13 nets took Metal3 round
+  the signals' Metal4 and Metal5. A second pass of the faulty nets with the clock nets in
+  their boxes put two nets of 1,000 um on Metal2 in a channel.
+- ``flow/ptk_top/trunk.tcl`` keeps at least three stages in the delay line at the tree
+  stage (``delay_line_min_stages`` in ``flow/ptk_top/setup.tcl``) and meets a tree that is
+  too late with a lag of the same cells between the trunk's root and its centre. The clock
+  stage may shorten the line by up to four stages, down to one.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cfdfed4
+     - this tree
+   * - lane nets above the leaves, with exceptions
+     - 451, 240
+     - 451, 0
+   * - top nets above the leaves, with exceptions
+     - 1,379, 1,131
+     - 2,570, 7
+   * - lane ECO, slow setup and fast hold (``10_eco``)
+     - +0.220, +0.083 ns
+     - +0.200, +0.094 ns
+   * - lane shift round, slow setup and fast hold (``11_shift``)
+     - +0.254, +0.118 ns
+     - +0.239, +0.119 ns
+   * - top route stage, slow setup and slow hold (``5_route``)
+     - -0.022, -0.016 ns
+     - +0.067, -0.048 ns
+   * - top last round, slow setup and fast hold (``8_shift``)
+     - +0.562, +0.130 ns
+     - +0.498, +0.142 ns
+   * - top, delay line after the tree stage and after the clock stage
+     - 8 and 6 stages
+     - 5 and 1 stages
+   * - top flops after the clock stage, routed again, slow
+     - 2.889 to 3.127 ns, lanes at 3.015 ns
+     - 2.853 to 3.464 ns, lanes at 3.056 ns
+   * - lane pins after the clock stage, slow
+     - 1.328 to 1.371 ns
+     - 1.338 to 1.376 ns
+   * - router markers, lane and top
+     - 0 and 0
+     - 0 and 0
+   * - antenna violations, top ``8_shift``
+     - 0
+     - 25
+   * - top ``6_clock`` run time
+     - about 4 min
+     - 9 min 44 s
+
+The lane passes the report at every stage. The top's seven exceptions are all Metal3 or
+Metal2 pieces of 2.6 to 4.3 um just beyond the reach, six of them on nets behind buffers
+that the clock stage added (``leaf_trim_*``) and one on a tree net. Each is a hop under a
+Metal4 or Metal5 crossing near a rail, which the stage's own look at its nets after the
+pass did not count.
+
+Not met or open
+~~~~~~~~~~~~~~~
+
+- The clock stage misses its window. The routed tree of this placement spread from 2.865 to
+  4.030 ns at five stages, the line went to one stage and the latest flops still ended
+  0.41 ns after the lanes' flops, beyond the 0.25 ns allowed. The full new route of the clock
+  nets after the edits also moved the arrivals by up to 0.3 ns against the timing of the
+  edits.
+- A lag added by the clock stage itself, tried once, made the top flops end 0.44 ns early
+  instead, with 3,836 clock nets whose held frames left the ECO's route with three router
+  markers, so the extraction of ``7_eco`` refused the layout. That lag is not in the tree.
+- The antenna check of the top's ``8_shift`` finds 25 nets. Flat timing, the sign-off
+  checks and the report of ``make clock-nets`` on a clean build of this tree were not run.
+
+Report of release 1.0
+---------------------
+
+From ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 098b580, the commit of
+release 1.0, which keeps the flow without the clock-first pass. The report fails at both
+levels. Every net has the double rule except 298 of the top's nets, which its clock stage
+makes: 297 behind leaf drivers (``leaf_trim_*``) and one in the delay line. Lines are cut at
+200 characters.
+
+::
+
+  Clock nets above the leaf level of ptk_lane in build/lane/11_shift.def
+  clock ports core_clk; allowed layers Metal4 Metal5 at twice the minimum width and spacing
+  OK         clknet_0_core_clk                        depth 1  pins 7   rule clock_double  wires Metal4:694.38,Metal5:559.68 narrow - stubs Metal1:0.00,Metal2:2.10,Metal3:4.32,Metal4:0.00 (38)
+  OK         clknet_leaf_1_core_clk                   depth 2  pins 2   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:1.44 (9)
+  EXCEPTION  core_clk                                 depth 0  pins 2   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:1.50,Metal3:0.96,Metal4:0.42 (8): 1 exceptions, Metal2 wire 10.68 ...
+  EXCEPTION  clknet_1_0__f_core_clk                   depth 2  pins 6   rule clock_double  wires Metal4:417.90,Metal5:323.04 narrow - stubs Metal1:0.00,Metal2:1.68,Metal3:3.60,Metal4:0.00 (33): 2 exc...
+  EXCEPTION  clknet_1_1__f_core_clk                   depth 2  pins 8   rule clock_double  wires Metal4:630.48,Metal5:533.10 narrow - stubs Metal1:0.00,Metal2:2.10,Metal3:0.72 (38): 4 exceptions, Met...
+  FAIL clock nets ptk_lane: 452 nets above the leaf level, 227 with exceptions
+
+  Clock nets above the leaf level of ptk_top in build/top/pnr/8_shift.def
+  clock ports core_clk ring_clk smp_clk; allowed layers Metal4 Metal5 at twice the minimum width and spacing
+  OK         clknet_0_ring_clk                        depth 1  pins 2   rule clock_double  wires Metal4:1264.20,Metal5:113.76 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:1.44,Metal4:0.00 (11)
+  OK         delay_line_0_clock                       depth 1  pins 2   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:1.44 (9)
+  EXCEPTION  core_clk                                 depth 0  pins 3   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:2.46,Metal3:0.72,Metal4:0.42 (12): 4 exceptions, Metal3 wire 10.32...
+  EXCEPTION  ring_clk                                 depth 0  pins 2   rule clock_double  wires Metal4:23.86 narrow Metal4:0.08,Metal5:14.88 stubs Metal1:0.00,Metal2:0.00,Metal3:0.00,Metal4:0.42 (6)...
+  EXCEPTION  smp_clk                                  depth 0  pins 2   rule clock_double  wires Metal4:22.98 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.24,Metal4:0.96 (5): 2 exceptions, Metal3 ...
+  FAIL clock nets ptk_top: 924 nets above the leaf level, 637 with exceptions
+
