@@ -80,16 +80,43 @@ the fast corner. It also writes ``6_place.v`` for the equivalence check.
    and setup are repaired.
 8. Global route with layer adjustments from the block's settings, then setup and hold
    repair on the routed estimates and an incremental route.
-9. Detailed route: antenna repair on the global routes while the rows still have room,
-   plain fill (the kit's decoupling cells break rule M1.b), detailed route, antenna check,
-   and extraction for the stage's timing report. The DEF is written ahead of the
-   extraction, which drops the router's patches.
+9. Detailed route: in the lane the clock pass first (below), then the global route,
+   antenna repair on the global routes while the rows still have room, plain fill (the
+   kit's decoupling cells break rule M1.b), the detailed route (in the lane around the held
+   clock nets), antenna check, and extraction for the stage's timing report. The DEF is
+   written ahead of the extraction, which drops the router's patches.
 10. ECO: extraction, the block's edits (``flow/NAME/eco.tcl``), only new cells placed, fill
     again, and an incremental detailed route. The edits size and buffer only, so the
     logic stays as proved: slew and load with 20% in hand (30% at the top), setup to
     0.1 ns (0.5 ns at the top, where sign-off reads long wires at maximum RC) and hold to
     0.05 ns. At the top they also put a diode beside every signal input of the lanes and
     give the trees that carry tie cells' constants at least size 4.
+
+Clock nets above the leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net above the leaves carries the double rule and must lie on Metal4 and Metal5
+("Own checks across the levels", section "Clock-net layers and widths"). Routed together
+with the signals, the router took a few microns of Metal2 and Metal3 at their pins, so in
+the lane (``clock_first_route`` in the block's settings) the procedures in
+``flow/lib/route_layers.tcl`` route them apart:
+
+- The clock pass routes the nets with the rule alone on Metal4 and Metal5, with every other
+  net marked special, which the router leaves as it is. Keep-outs for the pass close Metal5
+  within 0.52 um of each rail and 2 um from the north and south edges, and put a 0.2 um ring
+  on both layers round each memory, open 2 um either side of its clock pins.
+- The clock nets are then held (wire type ``FIXED``) while the other nets are routed. The
+  router keeps only the layer's own spacing from a held wire, so a thin keep-out frames each
+  double-width piece at the rule's spacing. A last call with every net free only checks the
+  route.
+- The ECO stages (``10_eco``, ``11_shift``) take the clock nets' pins before their edits.
+  Afterwards every net above the leaves that lacks the rule gets it, and if a net is new or
+  its pins changed, it gets a clock pass of its own and every signal is routed anew around
+  the held clock nets.
+
+The top keeps its clock nets in the ordinary route. Its clock stage edits the routed tree,
+and with these passes after every edit the top's flops ended 0.41 ns after the lanes' flops
+(run record "Clock nets on Metal4 and Metal5").
 
 Stages 7 to 10 serve both levels: the top runs them on its placed DEF with the lane's LEF
 and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``7_eco`` in
@@ -264,7 +291,7 @@ Known limits
   below them, which run the same way (PDN-0179). Metal5 straps are therefore laid over the
   memories only, and the core is fed from TopMetal1 to Metal1 directly. The lane's static
   drop is 0.02% from its pins all the same (run record "Both levels routed and signed off").
-- The router takes short pieces of the clock nets above the leaves on Metal2 and Metal3
-  near the cells' pins, some of them longer than the clock-net report allows as pin access
-  (``doc/own_checks.rst``). Holding the nets to the clock layers in the router did not
-  change that, so the report's exceptions stand open.
+- At the top the router takes short pieces of the clock nets above the leaves on Metal2 and
+  Metal3 near the cells' pins, some of them longer than the clock-net report allows as pin
+  access (``doc/own_checks.rst``), and the nets that the clock stage adds carry no double
+  rule. The lane's clock pass clears them there, but not yet with the top's clock stage.

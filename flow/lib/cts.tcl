@@ -69,45 +69,6 @@ foreach {pattern levels} $advance_memories {
   }
 }
 
-# Walks the clock network from the clock ports through buffers, inverters and clock gates.
-# Returns {net leaf} pairs, where a leaf net reaches a register or memory clock pin. A net
-# into a hardened block's clock pin is no leaf, since the block's own tree lies behind it.
-if {![info exists hardened_blocks]} {
-  set hardened_blocks {}
-}
-proc clock_nets {} {
-  set block [ord::get_db_block]
-  set found {}
-  set pending {}
-  foreach port $::clock_port_names {
-    lappend pending [[$block findBTerm $port] getNet]
-  }
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$master in $::hardened_blocks} {
-        continue
-      }
-      if {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
-        foreach output [$inst getITerms] {
-          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      } else {
-        set leaf 1
-      }
-    }
-    lappend found $net $leaf
-  }
-  return $found
-}
-
 # BUFFERS BEHIND CLOCK GATES
 # A gate that still drives a register directly gets a buffer of its own
 set gate_buffers 0
@@ -132,17 +93,8 @@ if {[info exists clock_trunk_script]} {
 }
 
 # RULE ABOVE THE LEAVES
-set rule_nets 0
-set leaf_nets 0
-foreach {net leaf} [clock_nets] {
-  if {$leaf} {
-    incr leaf_nets
-  } else {
-    assign_ndr -ndr $clock_rule -net [$net getName]
-    incr rule_nets
-  }
-}
-puts "clock nets: $rule_nets above the leaves with rule $clock_rule on $clock_layers, $leaf_nets leaf nets"
+source flow/lib/route_layers.tcl
+lassign [assign_clock_rule] rule_nets leaf_nets
 
 # TIMING BEHIND THE TREE
 # Port budgets count from the tree's mean arrival from now on. Scan controls are left free

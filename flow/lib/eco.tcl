@@ -37,6 +37,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
+source flow/lib/route_layers.tcl
+set clock_pins [clock_net_pins]
 source flow/$design_name/eco.tcl
 detailed_placement
 # The edits may have taken cells out
@@ -54,7 +56,13 @@ set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 puts $summary "repair changed the cell count by $added, fill included"
 
 # REROUTE
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1
+# With the clock nets routed first, they are held as the earlier stages left them, and the
+# nets that the edits made or changed above the leaves get a clock pass of their own
+if {$clock_first_route} {
+  reroute_after_edits $clock_pins $reports/route_drc.rpt
+} else {
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1
+}
 check_antennas -report_file $reports/antenna.rpt
 write_verilog [file rootname $::env(FLOW_OUT)].v
 write_stage

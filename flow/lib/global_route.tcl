@@ -19,6 +19,7 @@ if {[info exists block_setup_uncertainty]} {
 
 # LAYER ADJUSTMENTS
 source flow/lib/route_layers.tcl
+adjust_route_layers
 
 # ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -verbose

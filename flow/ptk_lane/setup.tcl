@@ -69,6 +69,7 @@ set place_seed 1
 # Detailed routing time grows with crowding on the lower layers. Metal1 carries the cell pins
 # and the rails of every row, so it is cut as much as Metal2.
 set route_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set clock_first_route 1
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
