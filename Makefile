@@ -113,7 +113,7 @@ STAGE_SCRIPT_1_floorplan := flow/lib/floorplan.tcl flow/lib/tracks.tcl scripts/p
 STAGE_SCRIPT_2_pdn := flow/lib/pdn.tcl
 STAGE_SCRIPT_3_scan := flow/lib/scan.tcl scripts/scan_swap.tcl scripts/scan_map.tcl
 STAGE_SCRIPT_4_gpl := flow/lib/global_place.tcl
-STAGE_SCRIPT_5_stitch := flow/lib/stitch.tcl scripts/scan_stitch.tcl
+STAGE_SCRIPT_5_stitch := flow/lib/stitch.tcl scripts/scan_stitch.tcl flow/lib/supplies.tcl
 STAGE_SCRIPT_6_place := flow/lib/place.tcl
 FLOW_COMMON := flow/lib/load.tcl flow/lib/util.tcl flow/lib/rc.tcl tools/tools.mk
 
