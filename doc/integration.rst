@@ -71,7 +71,7 @@ share. The 3% static IR-drop limit per rail is shared between the levels: each l
 lose 1.5% from its own TopMetal1 pins, and the top 1.5% from its TopMetal2 straps to the lane
 pins. The block therefore leaves 1.5% of the 3% for the chip's grid up to the straps only if
 its own two shares stay below 1.5% together, which they do by a wide margin (the IR-drop
-table below gives 0.08% for lane and top added). Drop in the chip's grid is outside the
+table below gives 0.094% for lane and top added). Drop in the chip's grid is outside the
 block's analysis and must be budgeted by the chip.
 
 Clock latency

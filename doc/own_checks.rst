@@ -374,7 +374,7 @@ which is the ``ring_out_valid`` register, and repair then left that port on the 
 ``ring_out_valid``'s output buffer. The view writer characterises each output with up to
 0.3 pF on the other outputs as well, so the load on ``scan_out[11]`` came into
 ``ring_out_valid``'s arc. Since d31e255 the stitch gives every ``scan_out`` port a buffer of
-its own, and the check passes (336 checks, run of d31e255).
+its own, and the check passes (336 checks, runs of d31e255 and 6fdad99).
 
 ``make top-view-check-test`` edits a copy of both views, with the setup arc of
 ``m_axis_tready`` to ``core_clk`` 0.3 ns shorter (``tests/cases/top_view_short_arc.txt``),
@@ -418,16 +418,16 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
-From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 098b580 (release
+From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 6fdad99 (release
 1.0), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
-passed all 64 items: setup +0.222 ns (func slow) and +3.078 ns (shift slow), hold +0.106 ns
-(fast, both modes); ``core_clk`` spread 0.317 ns slow and 0.159 ns fast; lane clock pins
-0.049 ns and 0.011 ns apart; no top flop beyond 0.25 ns of trunk and lane latency (worst
-+0.140 ns slow). The scan shift passed on all 12 chains (2,528 cycles each) and the
+passed all 64 items: setup +0.228 ns (func slow) and +2.924 ns (shift slow), hold +0.109 ns
+(fast, both modes); ``core_clk`` spread 0.351 ns slow and 0.259 ns fast; lane clock pins
+0.053 ns and 0.022 ns apart; no top flop beyond 0.25 ns of trunk and lane latency (worst
++0.204 ns slow). The scan shift passed on all 12 chains (2,528 cycles each) and the
 four-state reset run on the netlists and the RTL. The floorplan report passed (lane 53.15%
-at placement, 56.83% routed). The top view check passed all 336 checks. The clock-net
-report failed: 227 of 452 lane nets and 637 of 924 top nets with exceptions at the reach of
-1.95 um. The tables below are those of the earlier run of 58167ed, kept for comparison.
+at placement, 56.88% routed). The top view check passed all 336 checks. The clock-net
+report passed in the lane (0 of 452 nets with exceptions) and failed at the top (1,241 of
+1,520) at the reach of 1.95 um. The tables below are those of the earlier run of 58167ed, kept for comparison.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1

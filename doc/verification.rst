@@ -214,12 +214,12 @@ bench in both cases.
      - 28 of 30
      - 19 of 20
    * - lane
-     - commit 098b580 (release 1.0), ``signoff run --release``
+     - commit 6fdad99 (release 1.0), ``signoff run --release``
      - top, as at a release
      - 28 of 30
      - 18 of 20
    * - top
-     - commit 098b580 (release 1.0), ``signoff run --release``
+     - commit 6fdad99 (release 1.0), ``signoff run --release``
      - top
      - 28 of 30
      - 19 of 20
@@ -316,7 +316,7 @@ case of lane 96 not by enough to be seen at the top's ports.
 Open items
 ----------
 
-None of the benches' checks is open. At release 1.0 (098b580) coverage and mutants pass at
+None of the benches' checks is open. At release 1.0 (6fdad99) coverage and mutants pass at
 both levels with each design's own bench alone (run record "Release 1.0"). The pending list
 of the sign-off (``signoff/pending``) holds one item of the project's own reports,
 ``clock_nets``, which concerns the layout and not the benches. Its figures are in "Own

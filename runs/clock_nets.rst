@@ -304,32 +304,38 @@ Not met or open
 - The antenna check of the top's ``8_shift`` finds 25 nets. Flat timing, the sign-off
   checks and the report of ``make clock-nets`` on a clean build of this tree were not run.
 
+Lane clock pass in the flow
+---------------------------
+
+Since b806198 the lane routes its clock nets with the clock pass of the section above
+(``clock_first_route`` in its settings): alone on Metal4 and Metal5 ahead of the global
+route, held while the signals and the two ECO rounds are routed. The top keeps the ordinary
+route, since with the passes its clock stage missed its window. In the flow this gave the
+lane 0 exceptions after every stage, with the 11_shift round at +0.182 ns slow setup and
++0.122 ns fast hold, no router marker and a clean antenna check.
+
 Report of release 1.0
 ---------------------
 
-From ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 098b580, the commit of
-release 1.0, which keeps the flow without the clock-first pass. The report fails at both
-levels. Every net has the double rule except 298 of the top's nets, which its clock stage
-makes: 297 behind leaf drivers (``leaf_trim_*``) and one in the delay line. Lines are cut at
-200 characters.
+From ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 6fdad99, the commit of
+release 1.0. The lane passes with 0 exceptions. The top fails: 1,241 of its 1,520 nets
+above the leaves have exceptions, among them 822 nets that its clock stage makes behind
+leaf drivers (``leaf_trim_*``), which carry the default rule. Lines are cut at 200
+characters.
 
 ::
 
   Clock nets above the leaf level of ptk_lane in build/lane/11_shift.def
   clock ports core_clk; allowed layers Metal4 Metal5 at twice the minimum width and spacing
-  OK         clknet_0_core_clk                        depth 1  pins 7   rule clock_double  wires Metal4:694.38,Metal5:559.68 narrow - stubs Metal1:0.00,Metal2:2.10,Metal3:4.32,Metal4:0.00 (38)
-  OK         clknet_leaf_1_core_clk                   depth 2  pins 2   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:1.44 (9)
-  EXCEPTION  core_clk                                 depth 0  pins 2   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:1.50,Metal3:0.96,Metal4:0.42 (8): 1 exceptions, Metal2 wire 10.68 ...
-  EXCEPTION  clknet_1_0__f_core_clk                   depth 2  pins 6   rule clock_double  wires Metal4:417.90,Metal5:323.04 narrow - stubs Metal1:0.00,Metal2:1.68,Metal3:3.60,Metal4:0.00 (33): 2 exc...
-  EXCEPTION  clknet_1_1__f_core_clk                   depth 2  pins 8   rule clock_double  wires Metal4:630.48,Metal5:533.10 narrow - stubs Metal1:0.00,Metal2:2.10,Metal3:0.72 (38): 4 exceptions, Met...
-  FAIL clock nets ptk_lane: 452 nets above the leaf level, 227 with exceptions
+  OK         core_clk                                 depth 0  pins 2   rule clock_double  wires Metal4:11.64,Metal5:0.96 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.00,Metal4:0.96 (7)
+  OK         clknet_0_core_clk                        depth 1  pins 7   rule clock_double  wires Metal4:696.75,Metal5:566.76 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.03,Metal4:0.21 (37)
+  PASS clock nets ptk_lane: 452 nets above the leaf level, 0 with exceptions
 
   Clock nets above the leaf level of ptk_top in build/top/pnr/8_shift.def
   clock ports core_clk ring_clk smp_clk; allowed layers Metal4 Metal5 at twice the minimum width and spacing
-  OK         clknet_0_ring_clk                        depth 1  pins 2   rule clock_double  wires Metal4:1264.20,Metal5:113.76 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:1.44,Metal4:0.00 (11)
-  OK         delay_line_0_clock                       depth 1  pins 2   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:1.44 (9)
-  EXCEPTION  core_clk                                 depth 0  pins 3   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:2.46,Metal3:0.72,Metal4:0.42 (12): 4 exceptions, Metal3 wire 10.32...
-  EXCEPTION  ring_clk                                 depth 0  pins 2   rule clock_double  wires Metal4:23.86 narrow Metal4:0.08,Metal5:14.88 stubs Metal1:0.00,Metal2:0.00,Metal3:0.00,Metal4:0.42 (6)...
-  EXCEPTION  smp_clk                                  depth 0  pins 2   rule clock_double  wires Metal4:22.98 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.24,Metal4:0.96 (5): 2 exceptions, Metal3 ...
-  FAIL clock nets ptk_top: 924 nets above the leaf level, 637 with exceptions
-
+  OK         clknet_0_ring_clk                        depth 1  pins 2   rule clock_double  wires Metal4:1178.95,Metal5:25.30 narrow - stubs Metal1:0.00,Metal2:0.42,Metal3:1.72 (12)
+  OK         delay_line_0_clock                       depth 1  pins 2   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:3.36,Metal3:2.40 (8)
+  EXCEPTION  core_clk                                 depth 0  pins 3   rule clock_double  wires Metal4:1.68,Metal5:17.02 narrow - stubs Metal1:0.00,Metal2:1.92,Metal3:0.32,Metal4:0.67 (17): 12 excep...
+  EXCEPTION  ring_clk                                 depth 0  pins 2   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:0.96,Metal3:1.22,Metal4:0.80 (7): 3 exceptions, Metal3 wire 2.04 u...
+  EXCEPTION  smp_clk                                  depth 0  pins 2   rule clock_double  wires Metal4:23.11 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.24,Metal4:1.05 (7): 2 exceptions, Metal3 ...
+  FAIL clock nets ptk_top: 1520 nets above the leaf level, 1241 with exceptions

@@ -1,15 +1,15 @@
 Release 1.0
 ===========
 
-Release 1.0 of both levels is commit 098b580. On a clean checkout of that commit, with an
+Release 1.0 of both levels is commit 6fdad99. On a clean checkout of that commit, with an
 empty build folder, we ran in order:
 
-1. ``make signoff SIGNOFF_ARGS=--record`` (27 minutes), which builds both levels from RTL to
+1. ``make signoff SIGNOFF_ARGS=--record``, which builds both levels from RTL to
    GDS, runs the whole sign-off of the lane and of the top, renews ``runs/signoff.csv`` and
-   then runs the project's own checks,
+   then runs the project's own checks (32 minutes),
 2. ``signoff run signoff/ptk_lane.toml --release`` and then
-   ``signoff run signoff/ptk_top.toml --release`` on the same build (16 minutes for both),
-3. ``make handoff`` on the same build (26 seconds), and ``make integration-figures``, which
+   ``signoff run signoff/ptk_top.toml --release`` on the same build (14 minutes for both),
+3. ``make handoff`` on the same build, and ``make integration-figures``, which
    wrote the tables that the integration notes include.
 
 Verdicts
@@ -39,26 +39,26 @@ are lane 0, 6, 96 and 102 and top 1, 22 and 95, each explained in "Verification"
      - ``ptk_lane``
      - ``ptk_top``
    * - setup, slow corner, functional mode
-     - +0.256 ns
-     - +0.733 ns
+     - +0.262 ns
+     - +0.559 ns
    * - hold, fast corner
-     - +0.123 ns
-     - +0.116 ns
+     - +0.122 ns
+     - +0.120 ns
    * - setup, slow corner, shift mode
-     - +23.956 ns
-     - +1.751 ns
+     - +23.790 ns
+     - +1.741 ns
    * - clock-pin slew, typical corner
-     - 97 ps
-     - 129 ps
+     - 96 ps
+     - 130 ps
    * - static IR drop
-     - 0.040%
-     - 0.039%
+     - 0.041%
+     - 0.054%
    * - power, typical corner, workload
-     - 21.6 mW
-     - 95.2 mW
+     - 21.7 mW
+     - 96.1 mW
    * - placed cells
-     - 44,396
-     - 33,823
+     - 44,517
+     - 36,257
    * - die area (goal)
      - 2,006,059 um2 (2,010,000)
      - 11,414,915 um2 (11,450,000)
@@ -90,21 +90,21 @@ levels.
        the RTL
    * - flat timing (``make flat-timing``)
      - PASS, 64 items
-     - setup +0.222 ns (func slow) and +3.078 ns (shift slow), hold +0.106 ns (fast, both
-       modes); ``core_clk`` spread 0.317 ns slow and 0.159 ns fast over 20,985 flops;
-       insertion at most 3.053 ns; lane clock pins 0.049 ns apart (slow); top flops within
-       +0.140 ns of trunk and lane latency
+     - setup +0.228 ns (func slow) and +2.924 ns (shift slow), hold +0.109 ns (fast, both
+       modes); ``core_clk`` spread 0.351 ns slow and 0.259 ns fast over 20,985 flops;
+       insertion at most 3.093 ns; lane clock pins 0.053 ns apart (slow); top flops within
+       +0.204 ns of trunk and lane latency
    * - floorplan report (``make floorplan-report``)
      - PASS, 6 items
-     - lane 53.15% at placement (target 52% within 4 points), 56.83% routed; top 79.69%;
+     - lane 53.15% at placement (target 52% within 4 points), 56.88% routed; top 79.87%;
        channels 39.84 um
    * - top view against flat timing (``make top-view-check``)
      - PASS, 336 checks
      - every port of the top's functional Liberty within the derived tolerance at the slow
        and fast corners
    * - clock-net report (``make clock-nets``)
-     - FAIL
-     - lane 227 of 452 and top 637 of 924 nets above the leaves with exceptions; listed in
+     - PASS in the lane, FAIL at the top
+     - lane 0 of 452 and top 1,241 of 1,520 nets above the leaves with exceptions; listed in
        ``signoff/pending`` (run record "Clock nets on Metal4 and Metal5")
 
 Hand-off files
@@ -122,43 +122,44 @@ of these files is committed.
      - ``ptk_lane``
      - ``ptk_top``
    * - ``NAME.gds``
-     - 58,083,986
-     - 113,904,860
+     - 57,688,994
+     - 114,440,528
    * - ``NAME.lef``
-     - 203,128
-     - 81,380
+     - 204,188
+     - 81,934
    * - ``NAME.v``
-     - 7,678,477
-     - 9,512,954
+     - 7,685,600
+     - 9,703,208
    * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
-     - 75,030,937 each (typical 6 bytes less)
-     - 69,772,197 each (typical 6 bytes less)
+     - 74,861,918 each (typical 6 bytes less)
+     - 70,246,557 each (typical 6 bytes less)
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - 174,004 and 174,577
-     - 341,149 and 341,441
+     - 341,065 and 341,371
    * - ``NAME_func_slow.lib``, ``_typ``, ``_fast``
-     - 1,104,268, 1,110,672, 1,107,695
-     - 464,765, 468,614, 472,778
+     - 1,103,059, 1,112,160, 1,109,787
+     - 456,752, 464,413, 468,775
    * - ``NAME_shift_slow.lib``, ``_typ``, ``_fast``
-     - 1,106,056, 1,112,577, 1,109,475
-     - 471,739, 475,557, 479,619
-
-The same files, built in the working tree from the same commit's flow, came out with the
-same sizes.
+     - 1,105,247, 1,114,179, 1,111,419
+     - 463,532, 471,196, 475,575
 
 Closed and open
 ---------------
 
-Closed since the last sign-off of 1d2a031: the top view check, whose one failing arc came
-from ``scan_out[11]`` sharing a net with the input of ``ring_out_valid``'s output buffer
-(fixed in d31e255, see "Own checks across the levels", section "Top view against flat
-timing").
+Closed since the last sign-off of 1d2a031:
+
+- The top view check. Its one failing arc came from ``scan_out[11]`` sharing a net with the
+  input of ``ring_out_valid``'s output buffer, and every ``scan_out`` port now has a buffer
+  of its own (d31e255, see "Own checks across the levels", section "Top view against flat
+  timing").
+- The lane's clock nets above the leaves, which the clock pass now routes on Metal4 and
+  Metal5 alone (b806198): 0 of 452 with exceptions, against 227 before.
 
 Open, with figure and cause:
 
-- Clock-net layers: 227 of 452 lane nets and 637 of 924 top nets above the leaves have pieces
-  on Metal2 or Metal3 beyond the derived reach of 1.95 um, and 298 nets that the top's
-  clock stage makes lack the double rule. Three attempts are recorded in "Clock nets on
-  Metal4 and Metal5". The best, a clock-first route with every edited clock net routed
-  again, reached 0 in the lane and 7 at the top, but broke the top's clock window and 25 of
-  its nets' antenna rule, so it is not in this release.
+- Clock-net layers at the top: 1,241 of 1,520 nets above the leaves have pieces on Metal2 or
+  Metal3 beyond the derived reach of 1.95 um, and 822 nets that the top's clock stage makes
+  lack the double rule. Three attempts are recorded in "Clock nets on Metal4 and Metal5".
+  The best, the clock pass with every edited clock net routed again, left 7 top nets, but
+  the top's flops then ended 0.41 ns after the lanes' flops and 25 nets broke the antenna
+  rule, so the top keeps the ordinary route in this release.

@@ -41,6 +41,7 @@ lane whole sign-off from a clean checkout (SIGNOFF PASS; lane shift ECO round),0
 top whole sign-off from a clean checkout (SIGNOFF PASS; core_clk trunk and clock stage),0.586,0.000,0.107,none short of tracks,0,597222,1d2a031,2026-12-23
 flat timing of the whole block (all 64 items pass; core_clk spread 0.328 ns slow),0.212,0.000,0.065,,,,1d2a031,2026-12-23
 top clock-first route with every edited clock net routed again (working tree; lane 0 and top 7 clock-net exceptions; top clock window missed; not kept),0.498,0.000,0.142,,0,,cfdfed4,2026-12-23
-lane release 1.0 from a clean checkout (SIGNOFF PASS and release PASS; own scan_out buffers),0.256,0.000,0.123,none short of tracks,0,652048,098b580,2026-12-23
-top release 1.0 from a clean checkout (SIGNOFF PASS; own scan_out buffers),0.733,0.000,0.116,none short of tracks,0,593220,098b580,2026-12-23
-flat timing of the whole block at release 1.0 (all 64 items pass; core_clk spread 0.317 ns slow),0.222,0.000,0.106,,,,098b580,2026-12-23
+lane clock-first route in the flow (clock-net report 0 of 452),0.182,0.000,0.122,,0,652923,b806198,2026-12-23
+lane release 1.0 from a clean checkout (SIGNOFF PASS and release PASS; clock nets routed first),0.262,0.000,0.122,none short of tracks,0,652923,6fdad99,2026-12-23
+top release 1.0 from a clean checkout (SIGNOFF PASS and release PASS; own scan_out buffers),0.559,0.000,0.120,none short of tracks,0,613570,6fdad99,2026-12-23
+flat timing of the whole block at release 1.0 (all 64 items pass; core_clk spread 0.351 ns slow),0.228,0.000,0.109,,,,6fdad99,2026-12-23
