@@ -80,10 +80,9 @@ the fast corner. It also writes ``6_place.v`` for the equivalence check.
    and setup are repaired.
 8. Global route with layer adjustments from the block's settings, then setup and hold
    repair on the routed estimates and an incremental route.
-9. Detailed route: in the lane the clock pass first (below), then the global route,
-   antenna repair on the global routes while the rows still have room, plain fill (the
-   kit's decoupling cells break rule M1.b), the detailed route (in the lane around the held
-   clock nets), antenna check, and extraction for the stage's timing report. The DEF is
+9. Detailed route: the clock pass first (below), then the global route, antenna repair on
+   the global routes while the rows still have room, plain fill (the kit's decoupling cells
+   break rule M1.b), the detailed route around the held clock nets, antenna check, and extraction for the stage's timing report. The DEF is
    written ahead of the extraction, which drops the router's patches.
 10. ECO: extraction, the block's edits (``flow/NAME/eco.tcl``), only new cells placed, fill
     again, and an incremental detailed route. The edits size and buffer only, so the
@@ -97,8 +96,8 @@ Clock nets above the leaves
 
 Every net above the leaves carries the double rule and must lie on Metal4 and Metal5
 ("Own checks across the levels", section "Clock-net layers and widths"). Routed together
-with the signals, the router took a few microns of Metal2 and Metal3 at their pins, so in
-the lane (``clock_first_route`` in the block's settings) the procedures in
+with the signals, the router took a few microns of Metal2 and Metal3 at their pins, so at
+both levels (``clock_first_route`` in the block's settings) the procedures in
 ``flow/lib/route_layers.tcl`` route them apart:
 
 - The clock pass routes the nets with the rule alone on Metal4 and Metal5, with every other
@@ -109,14 +108,14 @@ the lane (``clock_first_route`` in the block's settings) the procedures in
   router keeps only the layer's own spacing from a held wire, so a thin keep-out frames each
   double-width piece at the rule's spacing. A last call with every net free only checks the
   route.
-- The ECO stages (``10_eco``, ``11_shift``) take the clock nets' pins before their edits.
-  Afterwards every net above the leaves that lacks the rule gets it, and if a net is new or
-  its pins changed, it gets a clock pass of its own and every signal is routed anew around
-  the held clock nets.
-
-The top keeps its clock nets in the ordinary route. Its clock stage edits the routed tree,
-and with these passes after every edit the top's flops ended 0.41 ns after the lanes' flops
-(run record "Clock nets on Metal4 and Metal5").
+- The stages that edit the routed tree (the top's ``6_clock``, and the ECO stages of both
+  levels) take the clock nets' pins before their edits. Afterwards every net above the
+  leaves that lacks the rule gets it. The nets that are new or whose pins changed get a
+  clock pass of their own, with the unchanged clock nets held and framed, and every signal
+  is routed anew around the held clock nets.
+- Where that pass leaves a net with pieces below Metal4 or narrow, the whole clock network
+  is routed again in one pass. Nets that this pass still leaves so are routed first and
+  alone, and the rest of the network behind them.
 
 Stages 7 to 10 serve both levels: the top runs them on its placed DEF with the lane's LEF
 and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``7_eco`` in
@@ -129,8 +128,9 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
   (``build/lane/11_shift_reports/clock_latency.txt``).
 - ``6_clock``, on the routed top (``flow/lib/clock_balance.tcl``): extraction, the lane
   feeds trimmed to the latest lane pin, the delay line set and leaf drivers sized or given
-  buffers, each edit timed on the extracted wires before it is kept, then an incremental
-  detailed route. Its ``clock_balance.txt`` gives the arrivals before and after.
+  buffers, each edit timed on the extracted wires before it is kept, then the clock passes
+  for the edited nets and the detailed route around them. Its ``clock_balance.txt`` gives
+  the arrivals before and after, the last on the wires routed again.
 - ``8_shift``, after the ECO (``flow/lib/eco_shift.tcl``): the shift mode is timed beside
   the functional mode in one session and hold is repaired in both, so that the reset
   ports' removal checks of the shift mode get their buffers without breaking the
@@ -291,7 +291,3 @@ Known limits
   below them, which run the same way (PDN-0179). Metal5 straps are therefore laid over the
   memories only, and the core is fed from TopMetal1 to Metal1 directly. The lane's static
   drop is 0.02% from its pins all the same (run record "Both levels routed and signed off").
-- At the top the router takes short pieces of the clock nets above the leaves on Metal2 and
-  Metal3 near the cells' pins, some of them longer than the clock-net report allows as pin
-  access (``doc/own_checks.rst``), and the nets that the clock stage adds carry no double
-  rule. The lane's clock pass clears them there, but not yet with the top's clock stage.

@@ -9,6 +9,8 @@ read_sdc $sdc_func
 source $clock_trunk_script
 trunk_recover
 set lane_latency [read_lane_latency $::env(LANE_LATENCY)]
+source flow/lib/route_layers.tcl
+set clock_pins [clock_net_pins]
 
 # BALANCE ON EXTRACTED WIRES
 # The clock nets keep double spacing, and their nominal extraction came within 0.05 ns of
@@ -45,7 +47,11 @@ filler_placement $fill_cells
 source flow/lib/supplies.tcl
 
 # REROUTE
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1
+if {$clock_first_route} {
+  reroute_after_edits $clock_pins $reports/route_drc.rpt
+} else {
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1
+}
 check_antennas -report_file $reports/antenna.rpt
 write_verilog [file rootname $::env(FLOW_OUT)].v
 write_stage

@@ -401,7 +401,8 @@ proc clock_net_faulty {net} {
 # a clock pass of their own. Left to the reroute among the signals, they came out on Metal2
 # and Metal3. Among the signals' wires, held as special nets, the pass found pins shut in and
 # went round the signals' Metal4 and Metal5 on Metal3, so every signal net is routed again
-# behind it, as in the route stage. The unchanged clock nets keep their wires.
+# behind it, as in the route stage. The unchanged clock nets keep their wires, framed as in
+# the signal route, so that the new ones keep the double spacing from them.
 proc reroute_after_edits {routed_pins drc_file} {
   assign_clock_rule
   set changed [changed_clock_nets $routed_pins]
@@ -414,9 +415,11 @@ proc reroute_after_edits {routed_pins drc_file} {
       }
     }
     destroy_wires [concat $changed $signals]
+    set hold [hold_clock_nets [clock_net_pins]]
     route_clock_pass $changed $clock_drc
+    release_clock_nets $hold
 
-    # Where a net still left the clock layers, the fixed clock nets round it were in the way,
+    # Where a net still left the clock layers, the held clock nets round it were in the way,
     # and the whole clock network is routed again in one pass, as in the route stage. A second
     # pass of the faulty nets with the clock nets in their boxes left two long nets on Metal2.
     set faulty [lmap net $changed {expr {[clock_net_faulty $net] ? $net : [continue]}}]
@@ -427,6 +430,20 @@ proc reroute_after_edits {routed_pins drc_file} {
       puts "second clock pass: [llength $faulty] nets off the clock layers\
         ([join [lmap net $faulty {$net getName}] {, }]), every clock net routed again"
       route_clock_pass $changed $clock_drc
+    }
+
+    # Nets that the whole pass still leaves with pieces off the clock layers or narrow are
+    # routed first and alone, with the rest of the network behind them
+    set faulty [lmap net $changed {expr {[clock_net_faulty $net] ? $net : [continue]}}]
+    if {[llength $faulty]} {
+      set others [lmap net $changed {expr {$net in $faulty ? [continue] : $net}}]
+      destroy_wires $changed
+      puts "third clock pass: [llength $faulty] nets first\
+        ([join [lmap net $faulty {$net getName}] {, }]), then the other [llength $others]"
+      route_clock_pass $faulty $clock_drc
+      set hold [hold_clock_nets [clock_net_pins]]
+      route_clock_pass $others $clock_drc
+      release_clock_nets $hold
     }
     set faulty [lmap net $changed {expr {[clock_net_faulty $net] ? $net : [continue]}}]
     puts "clock nets off the clock layers after the clock pass: [llength $faulty] of [llength $changed]\

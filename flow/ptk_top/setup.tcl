@@ -79,9 +79,9 @@ set place_seed 1
 # memories and the lanes, which block Metal1 to Metal5. With the lane's adjustments the global
 # route left 19 edges there with more wires than tracks; with these it leaves none.
 set route_adjustments {Metal1 0.6 Metal2 0.45 Metal3 0.2 Metal4-Metal5 0.05}
-# The clock stage edits the routed tree, and with the clock nets routed first and again after
-# each edit the top's flops missed the lanes' by 0.41 ns, so the top routes them with the rest
-set clock_first_route 0
+# The clock nets are routed first, alone on Metal4 and Metal5, and the clock stage's edits get
+# clock passes of their own
+set clock_first_route 1
 set antenna_diode sg13g2_antennanp
 # The sign-off's antenna check found five nets into lane pins over the ratio (up to 265
 # against 200) that the flow's own check passed at a margin of 10%
