@@ -376,6 +376,18 @@ which is the ``ring_out_valid`` register, and repair then left that port on the 
 ``ring_out_valid``'s arc. Since d31e255 the stitch gives every ``scan_out`` port a buffer of
 its own, and the check passes (336 checks, runs of d31e255 and 6fdad99).
 
+At bf9051e, where the top routes its clock nets first on Metal4 and Metal5, the check fails
+one item, the latest ``core_clk`` arrival at the fast corner: view 1.258 ns, flat 1.338 ns,
+-0.079 ns against 0.068 ns. The other clock tree paths lie within +0.063 ns (slow) and
+-0.062 ns (fast), and every port within 0.138 ns (slow) and 0.097 ns (fast). The kit's
+extraction rules hold one resistance entry for Metal4 and Metal5, at 0.2 um width. The
+flow's extraction, from which the view is written, scales it by the wire's width, and the
+sign-off's, which flat timing reads, does not, so the double-width clock wire has twice the
+resistance in flat timing. That part of the first term of the tolerance was 0.040 ns when
+it was measured and is about 0.098 ns on the latest flops of this layout. The tolerance is
+not measured again after the failure, and the item stands in ``signoff/pending`` (run
+record "Release 1.1").
+
 ``make top-view-check-test`` edits a copy of both views, with the setup arc of
 ``m_axis_tready`` to ``core_clk`` 0.3 ns shorter (``tests/cases/top_view_short_arc.txt``),
 and expects ``FAIL port m_axis_tready func slow``. On this run the port fails with +0.357 ns
@@ -418,16 +430,16 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
-From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 6fdad99 (release
-1.0), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
-passed all 64 items: setup +0.228 ns (func slow) and +2.924 ns (shift slow), hold +0.109 ns
-(fast, both modes); ``core_clk`` spread 0.351 ns slow and 0.259 ns fast; lane clock pins
-0.053 ns and 0.022 ns apart; no top flop beyond 0.25 ns of trunk and lane latency (worst
-+0.204 ns slow). The scan shift passed on all 12 chains (2,528 cycles each) and the
-four-state reset run on the netlists and the RTL. The floorplan report passed (lane 53.15%
-at placement, 56.88% routed). The top view check passed all 336 checks. The clock-net
-report passed in the lane (0 of 452 nets with exceptions) and failed at the top (1,241 of
-1,520) at the reach of 1.95 um. The tables below are those of the earlier run of 58167ed, kept for comparison.
+From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of bf9051e (release
+1.1), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
+passed all 64 items: setup +0.094 ns (func slow) and +2.924 ns (shift slow), hold +0.109 ns
+(fast, both modes); ``core_clk`` spread 0.341 ns slow and 0.266 ns fast; lane clock pins
+0.050 ns and 0.042 ns apart; no top flop beyond 0.25 ns of trunk and lane latency (worst
++0.177 ns slow, +0.184 ns fast). The scan shift passed on all 12 chains (2,528 cycles each)
+and the four-state reset run on the netlists and the RTL. The floorplan report passed (lane
+53.15% at placement, 56.88% routed). The clock-net report passed at both levels (lane 0 of
+452 and top 0 of 1,346 nets with exceptions) at the reach of 1.95 um. The top view check
+failed 1 of its 336 checks (section "Top view against flat timing"). The tables below are those of the earlier run of 58167ed, kept for comparison.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1

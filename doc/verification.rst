@@ -223,6 +223,16 @@ bench in both cases.
      - top
      - 28 of 30
      - 19 of 20
+   * - lane
+     - commit bf9051e (release 1.1), ``signoff run --release``
+     - top, as at a release
+     - 28 of 30
+     - 18 of 20
+   * - top
+     - commit bf9051e (release 1.1), ``signoff run --release``
+     - top
+     - 28 of 30
+     - 19 of 20
 
 The ordinary figures come from ``make mutants``, which runs ``signoff run
 signoff/ptk_lane.toml --only mutants`` and the same for the top. The sign-off command does
@@ -316,8 +326,8 @@ case of lane 96 not by enough to be seen at the top's ports.
 Open items
 ----------
 
-None of the benches' checks is open. At release 1.0 (6fdad99) coverage and mutants pass at
-both levels with each design's own bench alone (run record "Release 1.0"). The pending list
-of the sign-off (``signoff/pending``) holds one item of the project's own reports,
-``clock_nets``, which concerns the layout and not the benches. Its figures are in "Own
-checks across the levels", section "Latest figures".
+None of the benches' checks is open. At release 1.1 (bf9051e) coverage and mutants pass at
+both levels with each design's own bench alone (run record "Release 1.1"). The pending list
+of the sign-off (``signoff/pending``) holds one item of the project's own checks,
+``top_view_check``, which concerns the hand-off views and not the benches. Its figures are
+in "Own checks across the levels", section "Latest figures".

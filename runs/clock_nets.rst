@@ -7,7 +7,9 @@ resets"), it failed: the buffers that the clock stage puts behind leaf drivers m
 nets above the leaves without the double rule, routed among the signals (739 of the top's
 1,295 nets with exceptions, 663 of them such nets), and the rebuilt top's tree came out
 later than the lanes, so the delay line could not be set (no stage at the tree stage). The
-flow keeps the earlier routing, and the report keeps the derived reach of 1.95 um.
+flow keeps the earlier routing, and the report keeps the derived reach of 1.95 um. Since
+bf9051e both levels route their clock nets first, and both pass the report (section "The
+top's clock pass in the flow").
 
 The clock-net report (``make clock-nets``) found short Metal2 and Metal3 pieces on a third
 of the clock nets above the leaves. On the layouts of 4cf2362, 136 of the lane's 451 nets and
@@ -339,3 +341,133 @@ characters.
   EXCEPTION  ring_clk                                 depth 0  pins 2   rule clock_double  wires - narrow - stubs Metal1:0.00,Metal2:0.96,Metal3:1.22,Metal4:0.80 (7): 3 exceptions, Metal3 wire 2.04 u...
   EXCEPTION  smp_clk                                  depth 0  pins 2   rule clock_double  wires Metal4:23.11 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.24,Metal4:1.05 (7): 2 exceptions, Metal3 ...
   FAIL clock nets ptk_top: 1520 nets above the leaf level, 1241 with exceptions
+
+The top's clock pass in the flow
+--------------------------------
+
+With b806198 the lane routed its clock nets first, but the top still routed them among the
+signals, because the clock pass together with a rebuilt top placement had missed the clock
+stage's window (section "The top's clock stage in the clock pass"). We read the top's routed
+tree again before trying once more.
+
+What the tree showed
+~~~~~~~~~~~~~~~~~~~~
+
+On the top's placement of release 1.0 the tree builder's tree has up to 16 levels, with
+``sg13g2_buf_2`` cells driving up to 450 um of Metal5 at its deeper levels. Its flops were
+estimated at 2.170 to 2.405 ns after the tree stage, and read 2.568 to 3.278 ns at the slow
+corner once routed among the signals. Routed first in the clock pass, on the same
+placement, they read 2.607 to 3.162 ns. The clock pass itself therefore does not make the
+top late. The 0.41 ns of the earlier try came with the rebuilt placement and the second
+full routing of every clock net after the edits, which the edits had not been timed on.
+
+Fix
+~~~
+
+- ``flow/ptk_top/setup.tcl`` sets ``clock_first_route`` at the top too, so its route stage
+  runs the clock pass and holds the clock nets as in the lane.
+- ``flow/lib/clock_balance.tcl`` takes the clock nets' pins before its edits and ends with
+  ``reroute_after_edits``, as the ECO stages do, in place of a plain detailed route.
+- In ``flow/lib/route_layers.tcl`` the first pass of ``reroute_after_edits`` now holds the
+  unchanged clock nets with the frames of the signal route, so that new nets keep the double
+  spacing from them. Where the pass of the whole network still leaves a net with a piece
+  below Metal4 or narrow, those nets are routed first and alone, and the others behind them
+  with the first ones held.
+
+Results
+~~~~~~~
+
+The runs of the working tree and the clean build of bf9051e (``make signoff
+SIGNOFF_ARGS=--record``) gave the same figures. "Before" is the top at 3b8844c, built the
+same way, with release 1.0's sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - bf9051e
+   * - top nets above the leaves, with exceptions (``make clock-nets``)
+     - 1,520, 1,241
+     - 1,346, 0
+   * - top clock stage: leaf drivers trimmed, delay line stages
+     - 506, 1
+     - 460, 1
+   * - top flops after the clock stage, routed again, slow (lane flops)
+     - 2.724 to 3.046 ns (2.859 ns)
+     - 2.754 to 3.001 ns (2.868 ns)
+   * - the same, fast
+     - 1.226 to 1.413 ns (1.293 ns)
+     - 1.258 to 1.475 ns (1.317 ns)
+   * - lane pins after the clock stage, slow and fast
+     - 0.053 and 0.021 ns apart
+     - 0.043 and 0.046 ns apart
+   * - clock passes in the clock stage: nets, and nets left off the clock layers
+     - none
+     - 785 changed (12 left), 1,348 (3 left), 3 first and then 1,345
+   * - top ``7_eco``, slow setup and fast hold
+     - 
+     - +0.066, +0.102 ns
+   * - top ``8_shift``, slow setup and fast hold, functional mode
+     - 
+     - +0.428, +0.132 ns
+   * - router markers and antenna violations, top ``6_clock`` to ``8_shift``
+     - 0 and 0
+     - 0 and 0
+   * - other nets' metal within 0.42 um of a double-width clock piece, top ``8_shift``
+     - 
+     - 0 (clock and signal nets)
+   * - top ``6_clock`` run time at 8 threads
+     - about 7 min
+     - 7 min
+   * - sign-off, top: setup func slow, hold at the fast corner (both modes)
+     - +0.559, +0.120 ns
+     - +0.277, +0.122 ns
+   * - flat timing: setup func slow, top flops' worst distance from the lanes' flops
+     - +0.228, +0.204 ns
+     - +0.094, +0.184 ns
+   * - top view against flat timing (``make top-view-check``)
+     - 336 of 336
+     - 335 of 336
+
+The stage's own look at its nets (``clock_net_faulty``) still counts three nets after the
+last pass (``clknet_0__00471_``, ``clknet_0__00473_`` and ``trunk_east_3_clock``). It takes
+every shape of a net, the router's patches on Metal4 and Metal5 among them, for a wire, and
+these three carry only such patches beside their double-width wires. The report reads the
+router's patches as pin access and passes all three with no narrow wire. The spacing figure
+comes from a session that reads the routed DEF and measures, on Metal4 and Metal5, every
+shape of another net against each double-width piece, vias by their own layer's pad. It is
+not part of the flow. The top has 1,346 nets above the leaves against 1,520, since the clock
+stage put 649 buffers behind leaf drivers against 822. Routed first, the tree came to the
+stage with a smaller spread (top flops 2.559 to 3.051 ns against 2.522 to 3.153 ns), so fewer
+drivers needed trimming.
+
+The top's setup margin halved. Its worst path, in the sign-off and in flat timing, leaves
+the merger's FIFO write pointers, which hang on the top's latest leaves (run record
+"Release 1.1"). The top view check now fails on the latest ``core_clk`` arrival at the fast
+corner, 0.079 ns against its tolerance of 0.068 ns. The sign-off's extraction reads the
+clock pass's double-width wire at the resistance of the minimum width, and the flow's, from
+which the view is written, at half of it. That item stands in ``signoff/pending``, with
+its analysis in "Release 1.1".
+
+Report of release 1.1
+---------------------
+
+From ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of bf9051e, the commit of
+release 1.1. Both levels pass. Lines are cut at 200 characters.
+
+::
+
+  Clock nets above the leaf level of ptk_lane in build/lane/11_shift.def
+  clock ports core_clk; allowed layers Metal4 Metal5 at twice the minimum width and spacing
+  OK         core_clk                                 depth 0  pins 2   rule clock_double  wires Metal4:11.64,Metal5:0.96 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.00,Metal4:0.96 (7)
+  OK         clknet_0_core_clk                        depth 1  pins 7   rule clock_double  wires Metal4:696.75,Metal5:566.76 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.03,Metal4:0.21 (37)
+  PASS clock nets ptk_lane: 452 nets above the leaf level, 0 with exceptions
+
+  Clock nets above the leaf level of ptk_top in build/top/pnr/8_shift.def
+  clock ports core_clk ring_clk smp_clk; allowed layers Metal4 Metal5 at twice the minimum width and spacing
+  OK         core_clk                                 depth 0  pins 3   rule clock_double  wires Metal4:34.74,Metal5:5.76 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.00,Metal4:0.96 (11)
+  OK         clknet_0_core_clk                        depth 2  pins 3   rule clock_double  wires Metal4:116.76,Metal5:901.44 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.00 (15)
+  OK         leaf_trim_108_1_clock673                 depth 13 pins 2   rule clock_double  wires Metal5:0.96 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.37,Metal4:0.84 (13)
+  OK         trunk_root_clock                         depth 1  pins 2   rule clock_double  wires Metal4:59.22,Metal5:51.84 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.00,Metal4:0.00 (11)
+  PASS clock nets ptk_top: 1346 nets above the leaf level, 0 with exceptions

@@ -37,9 +37,12 @@ The records:
 - ``rtl_freeze.rst``: the last RTL changes, the frozen outlines and what they give.
 - ``top_clock.rst``: the top's core_clk trunk, delay line and clock stage, the shift-mode
   reset timing, and the repairs against the lanes' derate spread.
-- ``clock_nets.rst``: the clock nets' lower-metal pieces, the clock-first routing tried for
-  them at both levels, the report's pin-access reach, and the report of release 1.0.
+- ``clock_nets.rst``: the clock nets' lower-metal pieces, the clock-first routing at both
+  levels with the top's clock stage, the report's pin-access reach, and the reports of
+  releases 1.0 and 1.1.
 - ``release_1_0.rst``: release 1.0, its verdicts, own checks and hand-off files.
+- ``release_1_1.rst``: release 1.1, with the top's clock nets routed first, and the top view
+  check's one failing item.
 - ``signoff_excerpts.rst``: the check lines of the last whole sign-off of both levels.
 
 ``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)

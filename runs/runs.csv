@@ -45,3 +45,7 @@ lane clock-first route in the flow (clock-net report 0 of 452),0.182,0.000,0.122
 lane release 1.0 from a clean checkout (SIGNOFF PASS and release PASS; clock nets routed first),0.262,0.000,0.122,none short of tracks,0,652923,6fdad99,2026-12-23
 top release 1.0 from a clean checkout (SIGNOFF PASS and release PASS; own scan_out buffers),0.559,0.000,0.120,none short of tracks,0,613570,6fdad99,2026-12-23
 flat timing of the whole block at release 1.0 (all 64 items pass; core_clk spread 0.351 ns slow),0.228,0.000,0.109,,,,6fdad99,2026-12-23
+top clock-first route with clock passes after the clock stage (working tree on 3b8844c; top clock-net report 0 of 1346; top flops -0.114 to +0.133 ns from the lanes' flops after the stage),0.428,0.000,0.132,,0,,3b8844c,2026-12-23
+lane release 1.1 from a clean checkout (SIGNOFF PASS and release PASS; layout as in release 1.0),0.262,0.000,0.122,none short of tracks,0,652923,bf9051e,2026-12-23
+top release 1.1 from a clean checkout (SIGNOFF PASS and release PASS; clock nets routed first; clock-net report 0 of 1346),0.277,0.000,0.122,none short of tracks,0,612961,bf9051e,2026-12-23
+flat timing of the whole block at release 1.1 (all 64 items pass; core_clk spread 0.341 ns slow; top view check 335 of 336),0.094,0.000,0.109,,,,bf9051e,2026-12-23
