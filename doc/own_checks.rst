@@ -386,8 +386,10 @@ sign-off's, which flat timing reads, does not, so the double-width clock wire ha
 resistance in flat timing. That part of the first term of the tolerance was 0.040 ns when
 it was measured and is about 0.098 ns on the latest flops of this layout. The tolerance is
 not measured again after the failure, and the item stands in ``signoff/pending`` (run
-record "Release 1.1"). Run by hand with the hand-off SPEFs of both levels on the flat side,
-the check passes all 336 items, with the fast ``core_clk`` arrival equal on both sides.
+record "Release 1.1") as a fault of the sign-off's extraction. ``make
+top-view-check-handoff`` stands in for it: the same check with the hand-off SPEFs of both
+levels on the flat side, which passes all 336 items at bf9051e, with the fast ``core_clk``
+arrival equal on both sides.
 
 ``make top-view-check-test`` edits a copy of both views, with the setup arc of
 ``m_axis_tready`` to ``core_clk`` 0.3 ns shorter (``tests/cases/top_view_short_arc.txt``),

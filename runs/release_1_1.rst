@@ -149,8 +149,9 @@ net above the leaves on such wire, so this part of the tolerance's first term ("
 across the levels", section "Top view against flat timing") grew from 0.040 ns, when it was
 measured, to about 0.098 ns on the latest flops.
 
-Run by hand with the hand-off SPEFs of both levels on the flat side in place of the
-sign-off's, the same script passes all 336 items, and the fast ``core_clk`` arrival is
+With the hand-off SPEFs of both levels on the flat side in place of the sign-off's (``make
+top-view-check-handoff``, run on the same build after step 3), the same check passes all 336
+items, and the fast ``core_clk`` arrival is
 1.258 ns on both sides (+0.000 ns). The view therefore reproduces flat timing on its own
 parasitics, and the whole difference lies in the extraction. Measuring the tolerance's term
 again on this layout would pass the check, but only by widening its tolerance after a
