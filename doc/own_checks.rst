@@ -388,7 +388,7 @@ it was measured and is about 0.098 ns on the latest flops of this layout. The to
 not measured again after the failure, and the item stands in ``signoff/pending`` (run
 record "Release 1.1") as a fault of the sign-off's extraction. ``make
 top-view-check-handoff`` stands in for it: the same check with the hand-off SPEFs of both
-levels on the flat side, which passes all 336 items at bf9051e, with the fast ``core_clk``
+levels on the flat side, which passes all 336 items at 7d83ddd, with the fast ``core_clk``
 arrival equal on both sides.
 
 ``make top-view-check-test`` edits a copy of both views, with the setup arc of
@@ -433,7 +433,7 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
-From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of bf9051e (release
+From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 7d83ddd (release
 1.1), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
 passed all 64 items: setup +0.094 ns (func slow) and +2.924 ns (shift slow), hold +0.109 ns
 (fast, both modes); ``core_clk`` spread 0.341 ns slow and 0.266 ns fast; lane clock pins
@@ -442,7 +442,7 @@ passed all 64 items: setup +0.094 ns (func slow) and +2.924 ns (shift slow), hol
 and the four-state reset run on the netlists and the RTL. The floorplan report passed (lane
 53.15% at placement, 56.88% routed). The clock-net report passed at both levels (lane 0 of
 452 and top 0 of 1,346 nets with exceptions) at the reach of 1.95 um. The top view check
-failed 1 of its 336 checks (section "Top view against flat timing"). The tables below are those of the earlier run of 58167ed, kept for comparison.
+failed 1 of its 336 checks, and the same check on the hand-off parasitics passed all 336 (section "Top view against flat timing"). The tables below are those of the earlier run of 58167ed, kept for comparison.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1

@@ -224,12 +224,12 @@ bench in both cases.
      - 28 of 30
      - 19 of 20
    * - lane
-     - commit bf9051e (release 1.1), ``signoff run --release``
+     - commit 7d83ddd (release 1.1), ``signoff run --release``
      - top, as at a release
      - 28 of 30
      - 18 of 20
    * - top
-     - commit bf9051e (release 1.1), ``signoff run --release``
+     - commit 7d83ddd (release 1.1), ``signoff run --release``
      - top
      - 28 of 30
      - 19 of 20
@@ -326,7 +326,7 @@ case of lane 96 not by enough to be seen at the top's ports.
 Open items
 ----------
 
-None of the benches' checks is open. At release 1.1 (bf9051e) coverage and mutants pass at
+None of the benches' checks is open. At release 1.1 (7d83ddd) coverage and mutants pass at
 both levels with each design's own bench alone (run record "Release 1.1"). The pending list
 of the sign-off (``signoff/pending``) holds one item of the project's own checks,
 ``top_view_check``, which concerns the hand-off views and not the benches. Its figures are

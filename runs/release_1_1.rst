@@ -1,11 +1,13 @@
 Release 1.1
 ===========
 
-Release 1.1 of both levels is commit bf9051e. It differs from release 1.0 in the top's
-routing only: the top now routes its clock nets first on Metal4 and Metal5, and its clock
-stage gives its edits clock passes of their own (run record "Clock nets on Metal4 and
-Metal5", section "The top's clock pass in the flow"). The lane's layout is the same as in
-release 1.0. On a clean checkout of bf9051e, with an empty build folder, we ran in order:
+Release 1.1 of both levels is commit 7d83ddd. Its layout comes from bf9051e, which differs
+from release 1.0 in the top's routing only: the top now routes its clock nets first on
+Metal4 and Metal5, and its clock stage gives its edits clock passes of their own (run record
+"Clock nets on Metal4 and Metal5", section "The top's clock pass in the flow"). The lane's
+layout is the same as in release 1.0. 7d83ddd adds the own check that stands in for the top
+view check's one failing item (below). On clean checkouts of bf9051e and then of 7d83ddd,
+each with an empty build folder, we ran in order:
 
 1. ``make signoff SIGNOFF_ARGS=--record``, which builds both levels from RTL to GDS, runs
    the whole sign-off of the lane and of the top, renews ``runs/signoff.csv`` and then runs
@@ -15,6 +17,10 @@ release 1.0. On a clean checkout of bf9051e, with an empty build folder, we ran 
 3. ``make handoff`` and ``make pictures`` on the same build, and
    ``scripts/integration_figures.py`` on the reports of step 1, which wrote the tables that
    the integration notes include.
+
+Both checkouts gave the same layouts, verdicts and figures to the last digit, the same
+``runs/signoff.csv`` and hand-off files of the same sizes. The verdicts and the sign-off
+excerpts below are those of 7d83ddd.
 
 Verdicts
 --------
@@ -150,8 +156,8 @@ across the levels", section "Top view against flat timing") grew from 0.040 ns, 
 measured, to about 0.098 ns on the latest flops.
 
 With the hand-off SPEFs of both levels on the flat side in place of the sign-off's (``make
-top-view-check-handoff``, run on the same build after step 3), the same check passes all 336
-items, and the fast ``core_clk`` arrival is
+top-view-check-handoff``, among the own checks of step 1 at 7d83ddd), the same check passes
+all 336 items, and the fast ``core_clk`` arrival is
 1.258 ns on both sides (+0.000 ns). The view therefore reproduces flat timing on its own
 parasitics, and the whole difference lies in the extraction. Measuring the tolerance's term
 again on this layout would pass the check, but only by widening its tolerance after a

@@ -49,3 +49,4 @@ top clock-first route with clock passes after the clock stage (working tree on 3
 lane release 1.1 from a clean checkout (SIGNOFF PASS and release PASS; layout as in release 1.0),0.262,0.000,0.122,none short of tracks,0,652923,bf9051e,2026-12-23
 top release 1.1 from a clean checkout (SIGNOFF PASS and release PASS; clock nets routed first; clock-net report 0 of 1346),0.277,0.000,0.122,none short of tracks,0,612961,bf9051e,2026-12-23
 flat timing of the whole block at release 1.1 (all 64 items pass; core_clk spread 0.341 ns slow; top view check 335 of 336),0.094,0.000,0.109,,,,bf9051e,2026-12-23
+both levels at release 1.1 from a clean checkout of 7d83ddd (the same layouts and figures as bf9051e; top view check on the hand-off parasitics 336 of 336),0.277,0.000,0.122,none short of tracks,0,612961,7d83ddd,2026-12-24
