@@ -122,13 +122,19 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
 ``build/top/pnr``). The top's ``core_clk`` has a trunk and two stages of its own.
 
 - At the tree stage the lanes' clock pins are taken off ``core_clk`` while the tree builder
-  works on the top's own sinks. ``flow/ptk_top/trunk.tcl`` then builds the trunk to the
+  works on the top's own sinks. Its cells stand at most 500 um apart, like the trunk's
+  repeaters, and the smallest is ``sg13g2_buf_4``. The kit's extraction rules hold one
+  width for Metal4 and Metal5. The flow's extraction scales that entry's resistance by the
+  wire's width, and the sign-off's does not, so on double-width clock wire the two differ by
+  a factor of two. Short clock nets keep the share of wire resistance in the top's clock
+  delay small enough that flat timing and the timing views agree (run record "Top clock
+  tree and the sign-off's extraction"). ``flow/ptk_top/trunk.tcl`` then builds the trunk to the
   lanes and puts the tree's root behind a delay line from the trunk's root. The line's
   length is set on estimated wires to the lane's latency from the lane's routed reports
   (``build/lane/11_shift_reports/clock_latency.txt``).
 - ``6_clock``, on the routed top (``flow/lib/clock_balance.tcl``): extraction, the lane
-  feeds trimmed to the latest lane pin, the delay line set and leaf drivers sized or given
-  buffers, each edit timed on the extracted wires before it is kept, then the clock passes
+  feeds trimmed to the latest lane pin, the tree buffers above the latest top flops sized
+  up, the delay line set and leaf drivers sized or given buffers, each edit timed on the extracted wires before it is kept, then the clock passes
   for the edited nets and the detailed route around them. Its ``clock_balance.txt`` gives
   the arrivals before and after, the last on the wires routed again.
 - ``8_shift``, after the ECO (``flow/lib/eco_shift.tcl``): the shift mode is timed beside

@@ -11,10 +11,15 @@ set hardened_blocks {ptk_lane}
 # north edges. The builder counts each lane's own latency from its timing view, so the top's
 # flops come out near the lanes' flops. Leaves hold at most eight sinks for the kit's fanout
 # limit, and the slew aim of 0.25 ns gives about 0.2 ns at the clock pins.
+# Cells of the tree stand at most 500 um apart, as the trunk's repeaters do. Left free, the
+# builder drove up to 2 mm of double-width wire from one cell, and the sign-off's extraction,
+# which gives that wire the minimum width's resistance, put the top's clock 0.08 ns later than
+# the flow's extraction and the timing views. Below 500 um it chose sg13g2_buf_2 for wires of
+# several hundred microns, whose slew reached 0.57 ns, so the tree starts at sg13g2_buf_4.
 set clock_tree_options {
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_sink_slew 0.25
-  -max_skew 0.15 -apply_ndr none
+  -max_skew 0.15 -apply_ndr none -distance_between_buffers 500
 }
 set gate_buffer sg13g2_buf_4
 set gate_feed_buffer sg13g2_buf_2
@@ -60,6 +65,9 @@ set clock_pin_slew 0.2
 # ROUTED BALANCE
 set trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trim_tolerance 0.015
+set late_rounds 8
+set late_window 0.15               ;# ns behind the latest flop, the flops that count as late
+set late_sample_step 20            ;# every 20th flop gives the mean that the late ones are held to
 set trim_stages 6                  ;# buffers behind a driver, about 0.11 ns each at the slow corner
 set window_early 0.10              ;# ns ahead of the lanes' flops, of the 0.25 allowed
 set window_late 0.12

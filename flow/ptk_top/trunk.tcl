@@ -181,9 +181,10 @@ proc delay_line_balance {estimate} {
 
 # ROUTED BALANCE
 # On extracted wires the trunk's branches and the strips' trees come out apart from their
-# estimates. The lanes' feeds are trimmed to the latest lane pin, the delay line is set so that
-# the top's flops centre on the lanes' flops, and leaf drivers whose flops lie far from that
-# centre are sized. Each edit is tried and timed before it is kept.
+# estimates. The lanes' feeds are trimmed to the latest lane pin, the tree buffers above the
+# latest of the top's flops are sized up, the delay line is set so that the top's flops centre
+# on the lanes' flops, and leaf drivers whose flops lie far from that centre are sized. Each
+# edit is tried and timed before it is kept.
 
 # The trunk's cells as the routed database holds them
 proc trunk_recover {} {
@@ -296,6 +297,36 @@ proc leaf_groups {pins} {
   return $groups
 }
 
+# Tree buffers on a pin's clock path, from the pin up to the delay line or the trunk
+proc clock_path_buffers {pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set buffers {}
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {$name in $::trunk_cells} break
+    if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend buffers $name
+      set iterm [$inst findITerm A]
+    } elseif {[$inst findITerm CLK] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+# How far the latest of the late pins lies behind the mean of a sample of the others
+proc late_tail {late sample} {
+  set latest [tcl::mathfunc::max {*}[lmap pin $late {late_arrival $pin slow}]]
+  return [expr {$latest - [mean [lmap pin $sample {late_arrival $pin slow}]]}]
+}
+
 proc trunk_balance {} {
   set block [ord::get_db_block]
   unset_dont_touch [get_cells $::trunk_cells]
@@ -315,6 +346,46 @@ proc trunk_balance {} {
   }
   set pins [lane_pin_arrivals slow]
   lappend summary [format "lane pins after: %s ns" [join [lmap value $pins {format %.3f $value}] {, }]]
+
+  # LATE BRANCHES
+  # The tree buffers above the latest of the top's flops are sized up, one at a time, while
+  # that brings the latest closer to the others. Leaf trimming can only delay early flops.
+  set flops [top_flop_pins]
+  set sample {}
+  for {set index 0} {$index < [llength $flops]} {incr index $::late_sample_step} {
+    lappend sample [lindex $flops $index]
+  }
+  set sized 0
+  lassign [arrival_range $flops slow] earliest latest
+  lappend summary [format "top flops before sizing late branches: %.3f to %.3f ns" $earliest $latest]
+  for {set round 0} {$round < $::late_rounds} {incr round} {
+    set arrivals [lmap pin $flops {list [late_arrival $pin slow] $pin}]
+    set arrivals [lsort -real -decreasing -index 0 $arrivals]
+    set cut [expr {[lindex $arrivals 0 0] - $::late_window}]
+    set late [lmap item $arrivals {expr {[lindex $item 0] >= $cut ? [lindex $item 1] : [break]}}]
+    set improved 0
+    foreach driver [clock_path_buffers [lindex $arrivals 0 1]] {
+      set start [master_of $driver]
+      set best [list $start [late_tail $late $sample]]
+      foreach master [lrange $::trim_cells [expr {[lsearch $::trim_cells $start] + 1}] end] {
+        swap_master $driver $master
+        set value [late_tail $late $sample]
+        # A larger cell is kept only for a gain of 2 ps or more
+        if {$value < [lindex $best 1] - 0.002} {
+          set best [list $master $value]
+        }
+      }
+      swap_master $driver [lindex $best 0]
+      if {[lindex $best 0] ne $start} {
+        lappend ::balance_edits $driver
+        incr sized
+        set improved 1
+      }
+    }
+    if {!$improved} break
+  }
+  lassign [arrival_range $flops slow] earliest latest
+  lappend summary [format "top flops after sizing %d tree buffers: %.3f to %.3f ns" $sized $earliest $latest]
 
   # DELAY LINE
   # The line's length and its last cell put the latest of the top's flops at the top of the
