@@ -774,9 +774,9 @@ TOP_VIEW_CHECK = $(PYTHON) scripts/top_view_check.py --sta "$(FLAT_SESSION)" \
 top-view-check: $(TOP_HANDOFF)/ptk_top_func_slow.lib $(TOP_HANDOFF)/ptk_top_func_fast.lib
 	$(TOP_VIEW_CHECK) --out $(REPORTS)/top_view
 
-# The sign-off's extraction gives double-width wire the resistance of the minimum width, so
-# the top's clock nets read slower in flat timing than in the view. The same check with the
-# hand-off parasitics of both levels on the flat side stands in for that one item.
+# The same check with the hand-off parasitics of both levels on the flat side, the parasitics
+# that the views are written from. The sign-off's extraction gives double-width wire the
+# resistance of the minimum width, and this check shows how much of a difference comes from it.
 .PHONY: top-view-check-handoff
 OWN_CHECKS += top-view-check-handoff
 top-view-check-handoff: TOP_VIEW_SPEFS = --top-spef slow=$(TOP_HANDOFF)/ptk_top_slow.spef \
