@@ -122,8 +122,9 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
 ``build/top/pnr``). The top's ``core_clk`` has a trunk and two stages of its own.
 
 - At the tree stage the lanes' clock pins are taken off ``core_clk`` while the tree builder
-  works on the top's own sinks. Its cells stand at most 500 um apart, like the trunk's
-  repeaters, and the smallest is ``sg13g2_buf_4``. The kit's extraction rules hold one
+  works on the top's own sinks. Its cells are asked to stand at most 500 um apart, like the
+  trunk's repeaters, which the builder keeps where the rows allow (its longest reach is about
+  1,280 um, against 2 mm without the bound), and the smallest is ``sg13g2_buf_4``. The kit's extraction rules hold one
   width for Metal4 and Metal5. The flow's extraction scales that entry's resistance by the
   wire's width, and the sign-off's does not, so on double-width clock wire the two differ by
   a factor of two. Short clock nets keep the share of wire resistance in the top's clock

@@ -11,11 +11,12 @@ set hardened_blocks {ptk_lane}
 # north edges. The builder counts each lane's own latency from its timing view, so the top's
 # flops come out near the lanes' flops. Leaves hold at most eight sinks for the kit's fanout
 # limit, and the slew aim of 0.25 ns gives about 0.2 ns at the clock pins.
-# Cells of the tree stand at most 500 um apart, as the trunk's repeaters do. Left free, the
-# builder drove up to 2 mm of double-width wire from one cell, and the sign-off's extraction,
-# which gives that wire the minimum width's resistance, put the top's clock 0.08 ns later than
-# the flow's extraction and the timing views. Below 500 um it chose sg13g2_buf_2 for wires of
-# several hundred microns, whose slew reached 0.57 ns, so the tree starts at sg13g2_buf_4.
+# Cells of the tree are asked to stand at most 500 um apart, as the trunk's repeaters do, which
+# the builder keeps where the rows allow (its longest reach is about 1,280 um). Left free, it
+# drove up to 2 mm of double-width wire from one cell, which the sign-off's extraction gives the
+# minimum width's resistance, and the top's clock read 0.08 ns later there than in the timing
+# views. With the bound it chose sg13g2_buf_2 for wires of several hundred microns (slew up to
+# 0.57 ns), so the tree starts at sg13g2_buf_4.
 set clock_tree_options {
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_sink_slew 0.25
