@@ -376,20 +376,22 @@ which is the ``ring_out_valid`` register, and repair then left that port on the 
 ``ring_out_valid``'s arc. Since d31e255 the stitch gives every ``scan_out`` port a buffer of
 its own, and the check passes (336 checks, runs of d31e255 and 6fdad99).
 
-At bf9051e, where the top routes its clock nets first on Metal4 and Metal5, the check fails
+At bf9051e, where the top routes its clock nets first on Metal4 and Metal5, the check failed
 one item, the latest ``core_clk`` arrival at the fast corner: view 1.258 ns, flat 1.338 ns,
--0.079 ns against 0.068 ns. The other clock tree paths lie within +0.063 ns (slow) and
--0.062 ns (fast), and every port within 0.138 ns (slow) and 0.097 ns (fast). The kit's
-extraction rules hold one resistance entry for Metal4 and Metal5, at 0.2 um width. The
-flow's extraction, from which the view is written, scales it by the wire's width, and the
-sign-off's, which flat timing reads, does not, so the double-width clock wire has twice the
-resistance in flat timing. That part of the first term of the tolerance was 0.040 ns when
-it was measured and is about 0.098 ns on the latest flops of this layout. The tolerance is
-not measured again after the failure, and the item stands in ``signoff/pending`` (run
-record "Release 1.1") as a fault of the sign-off's extraction. ``make
-top-view-check-handoff`` stands in for it: the same check with the hand-off SPEFs of both
-levels on the flat side, which passes all 336 items at 7d83ddd, with the fast ``core_clk``
-arrival equal on both sides.
+-0.079 ns against 0.068 ns. The kit's extraction rules hold one resistance entry for Metal4
+and Metal5, at 0.2 um width. The flow's extraction, from which the view is written, scales
+it by the wire's width, and the sign-off's, which flat timing reads, does not, so the
+double-width clock wire has twice the resistance in flat timing. On the longest nets of the
+top's tree, up to 2 mm behind one cell, that put the latest flops 0.08 ns later than the view.
+The tolerance was not measured again. Since e388fbe the top's tree cells are at most about
+1,280 um apart, and the check passes all 336 items on the sign-off's parasitics (fast
+``core_clk`` +0.006 ns at the latest flop and -0.020 ns at the earliest, run record
+"Release 1.2").
+
+``make top-view-check-handoff`` runs the same check with the hand-off SPEFs of both levels
+on the flat side, the parasitics that the views are written from. At e388fbe it passes all
+336 items. Where the latest flop is a lane's, it shows the lanes' term of the tolerance
+(-0.061 ns slow, +0.030 ns fast).
 
 ``make top-view-check-test`` edits a copy of both views, with the setup arc of
 ``m_axis_tready`` to ``core_clk`` 0.3 ns shorter (``tests/cases/top_view_short_arc.txt``),
@@ -433,16 +435,17 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
-From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 7d83ddd (release
-1.1), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
-passed all 64 items: setup +0.094 ns (func slow) and +2.924 ns (shift slow), hold +0.109 ns
-(fast, both modes); ``core_clk`` spread 0.341 ns slow and 0.266 ns fast; lane clock pins
-0.050 ns and 0.042 ns apart; no top flop beyond 0.25 ns of trunk and lane latency (worst
-+0.177 ns slow, +0.184 ns fast). The scan shift passed on all 12 chains (2,528 cycles each)
+From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of e388fbe (release
+1.2), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
+passed all 64 items: setup +0.228 ns (func slow) and +2.921 ns (shift slow), hold +0.109 ns
+(fast, both modes); ``core_clk`` spread 0.435 ns slow and 0.219 ns fast; lane clock pins
+0.040 ns and 0.031 ns apart; no top flop beyond 0.25 ns of trunk and lane latency (worst
+-0.246 ns slow, -0.134 ns fast). The scan shift passed on all 12 chains (2,528 cycles each)
 and the four-state reset run on the netlists and the RTL. The floorplan report passed (lane
 53.15% at placement, 56.88% routed). The clock-net report passed at both levels (lane 0 of
-452 and top 0 of 1,346 nets with exceptions) at the reach of 1.95 um. The top view check
-failed 1 of its 336 checks, and the same check on the hand-off parasitics passed all 336 (section "Top view against flat timing"). The tables below are those of the earlier run of 58167ed, kept for comparison.
+452 and top 0 of 605 nets with exceptions) at the reach of 1.95 um. The top view check
+passed all 336 items, on the sign-off's parasitics and on the hand-off ones (section "Top
+view against flat timing"). The tables below are those of the earlier run of 58167ed, kept for comparison.
 
 .. list-table:: Flat timing (ns)
    :header-rows: 1

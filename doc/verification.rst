@@ -233,6 +233,16 @@ bench in both cases.
      - top
      - 28 of 30
      - 19 of 20
+   * - lane
+     - commit e388fbe (release 1.2), ``signoff run --release``
+     - top, as at a release
+     - 28 of 30
+     - 18 of 20
+   * - top
+     - commit e388fbe (release 1.2), ``signoff run --release``
+     - top
+     - 28 of 30
+     - 19 of 20
 
 The ordinary figures come from ``make mutants``, which runs ``signoff run
 signoff/ptk_lane.toml --only mutants`` and the same for the top. The sign-off command does
@@ -326,8 +336,6 @@ case of lane 96 not by enough to be seen at the top's ports.
 Open items
 ----------
 
-None of the benches' checks is open. At release 1.1 (7d83ddd) coverage and mutants pass at
-both levels with each design's own bench alone (run record "Release 1.1"). The pending list
-of the sign-off (``signoff/pending``) holds one item of the project's own checks,
-``top_view_check``, which concerns the hand-off views and not the benches. Its figures are
-in "Own checks across the levels", section "Latest figures".
+None of the benches' checks is open. At release 1.2 (e388fbe) coverage and mutants pass at
+both levels (run record "Release 1.2"), and the pending list of the sign-off
+(``signoff/pending``) is empty.

@@ -471,3 +471,12 @@ release 1.1. Both levels pass. Lines are cut at 200 characters.
   OK         leaf_trim_108_1_clock673                 depth 13 pins 2   rule clock_double  wires Metal5:0.96 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.37,Metal4:0.84 (13)
   OK         trunk_root_clock                         depth 1  pins 2   rule clock_double  wires Metal4:59.22,Metal5:51.84 narrow - stubs Metal1:0.00,Metal2:0.00,Metal3:0.00,Metal4:0.00 (11)
   PASS clock nets ptk_top: 1346 nets above the leaf level, 0 with exceptions
+
+At release 1.2 (e388fbe) the top's tree was built anew, with its cells at most about
+1,280 um apart, and its clock stage trims 48 leaf drivers where release 1.1 trimmed 460
+(run record "Top clock tree and the sign-off's extraction"). The top has 605 clock nets
+above the leaves, against 1,346 at release 1.1, most of the difference being the trim
+buffers. Both levels pass again with no exception::
+
+  PASS clock nets ptk_lane: 452 nets above the leaf level, 0 with exceptions
+  PASS clock nets ptk_top: 605 nets above the leaf level, 0 with exceptions

@@ -43,6 +43,9 @@ The records:
 - ``release_1_0.rst``: release 1.0, its verdicts, own checks and hand-off files.
 - ``release_1_1.rst``: release 1.1, with the top's clock nets routed first, and the top view
   check's one failing item.
+- ``top_clock_extraction.rst``: the sign-off's extraction of double-width wire, and the
+  trials of the top's clock tree that brought the top view check within its tolerance.
+- ``release_1_2.rst``: release 1.2, the signed-off block.
 - ``signoff_excerpts.rst``: the check lines of the last whole sign-off of both levels.
 
 ``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)
