@@ -73,7 +73,7 @@ Trials
      - result
    * - A
      - ``-distance_between_buffers 500`` for the tree builder
-     - The builder reports that it cannot keep the bound everywhere (CTS-0945, cells up to
+     - The builder reports that it cannot keep the bound everywhere (cells up to
        1,277 um apart), and builds 892 buffers in 10 to 13 levels (956 in 12 to 16 before)
        with 189 ps of skew (104 before). View check 336 of 336 (fast ``core_clk`` +0.009
        ns), sign-off setup +0.545 ns. Flat timing fails: 36 of the top's flops lie up to
