@@ -54,7 +54,7 @@ sign-off parasitics of release 1.1 extracted again with sign-off 1.6d (the same 
 top trial A: tree cells at most 500 um apart (not kept beyond 1277 um; 36 top flops up to 0.274 ns late in flat timing; view check 336 of 336),0.545,0.000,0.119,none short of tracks,0,,7d83ddd (trial),2026-12-24
 top trial B: long clock wires buffered after the tree (spread at the tree 1.379 ns; clock stage stopped),,,,,,,7d83ddd (trial),2026-12-24
 top trial C: as A with max_skew 0.35 (72 top flops late in flat timing; 2 data pins over the slew limit),0.714,0.000,0.092,none short of tracks,0,589341,7d83ddd (trial),2026-12-24
-top trial D: as A with the late tree buffers sized (flat 64 of 64; 16 clock pins over 0.4 ns behind sg13g2_buf_2; 2 data pins over the slew limit; 2 clock nets with a narrow piece),0.590,0.000,0.118,none short of tracks,0,591068,7d83ddd (trial),2026-12-24
+top trial D: as A with the late tree buffers sized (flat 64 of 64; 14 clock-net pins over 0.4 ns behind sg13g2_buf_2; 2 data pins over the slew limit; 2 clock nets with a narrow piece),0.590,0.000,0.118,none short of tracks,0,591068,7d83ddd (trial),2026-12-24
 top trial E: as D without sg13g2_buf_2 in the tree (flat 64 of 64; view check 336 of 336; clock-net report 0 of 605),0.400,0.000,0.127,none short of tracks,0,591903,7681072,2026-12-24
 lane release 1.2 from a clean checkout (SIGNOFF PASS and release PASS; layout as in release 1.0),0.262,0.000,0.122,none short of tracks,0,652923,e388fbe,2026-12-24
 top release 1.2 from a clean checkout (SIGNOFF PASS and release PASS; tree cells at most about 1280 um apart; clock-net report 0 of 605),0.400,0.000,0.127,none short of tracks,0,591903,e388fbe,2026-12-24

@@ -75,7 +75,7 @@ Trials
      - ``-distance_between_buffers 500`` for the tree builder
      - The builder reports that it cannot keep the bound everywhere (cells up to
        1,277 um apart), and builds 892 buffers in 10 to 13 levels (956 in 12 to 16 before)
-       with 189 ps of skew (104 before). View check 336 of 336 (fast ``core_clk`` +0.009
+       with 189 ps of skew (104 before). View check 336 of 336 (fast ``core_clk`` +0.008
        ns), sign-off setup +0.545 ns. Flat timing fails: 36 of the top's flops lie up to
        0.274 ns after trunk and lane latency (limit 0.25), the settings memory's read
        registers ``u_set1.read_data`` behind five ``sg13g2_buf_2`` in a row. The clock stage
@@ -95,8 +95,9 @@ Trials
      - as A, and the clock stage sizes up the tree buffers above the latest top flops before
        it sets the delay line
      - Five buffers sized. Top flops 2.711 to 2.961 ns after routing, flat timing 64 of 64,
-       view check 336 of 336. Not taken: the flow's own limit report shows 16 clock pins
-       over the 0.4 ns clock transition (0.57 ns behind ``sg13g2_buf_2``), the sign-off's
+       view check 336 of 336. Not taken: the flow's own limit report shows 14 pins on clock
+       nets over the 0.4 ns clock transition (0.57 ns on the net of
+       ``clkbuf_8_5__f_core_clk``, a ``sg13g2_buf_2``), the sign-off's
        electrical check fails on two data pins (0.981 ns), and two gated clock nets keep a
        narrow Metal4 piece of 11.5 um at the tree's root.
    * - E
