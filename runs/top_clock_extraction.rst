@@ -29,9 +29,9 @@ Where the difference comes from
 -------------------------------
 
 Summing each clock net's resistance and capacitance in both SPEFs of release 1.1 (fast
-corner) shows where the difference lies. The sign-off's extraction gives about 1.5 to 1.9
-times the resistance and about 17% less capacitance. On short nets the two nearly cancel,
-and on long ones the resistance wins. The nets on the failing path are among the longest
+corner) shows where the difference lies. On the longest nets the sign-off's extraction gives
+1.4 to 1.8 times the resistance and 16 to 19% less capacitance. The two work against each
+other, and on long nets the resistance wins. The nets on the failing path are among the longest
 of the tree, each driven by one cell.
 
 .. list-table:: Long clock nets at release 1.1, fast corner (sign-off against flow)
@@ -99,7 +99,7 @@ Trials
        nets over the 0.4 ns clock transition (0.57 ns on the net of
        ``clkbuf_8_5__f_core_clk``, a ``sg13g2_buf_2``), the sign-off's
        electrical check fails on two data pins (0.981 ns), and two gated clock nets keep a
-       narrow Metal4 piece of 11.5 um at the tree's root.
+       narrow Metal4 piece of 11.5 um near the north centre, where the clock port enters.
    * - E
      - as D, with ``sg13g2_buf_2`` taken out of the tree's cells
      - Taken (7681072). Figures below.
