@@ -18,7 +18,10 @@ clean checkout of e388fbe, with an empty build folder, we ran in order:
 A dry run of ``.ci/run`` on a clean clone of e388fbe with an empty home folder passed all
 16 steps in 39 minutes.
 
-The later commits change documents and records only.
+The later commits change documents, records and a comment in the top's clock settings. On
+the same build at bab6432, the top's stages from the tree on gave the same ``8_shift.def``
+to the byte and a GDS whose records differ only in the write times of the library and its
+structures.
 
 Verdicts
 --------
