@@ -222,6 +222,9 @@ build/lane/ptk_lane.gds: $(LANE_FINAL).def scripts/def2gds.py
 # in a session of its own from the lane's routed DEF.
 TOP_BUILD := build/top/pnr
 LANE_VIEWS := build/top/lane_views
+HANDOFF := build/handoff
+LANE_HANDOFF := $(HANDOFF)/ptk_lane
+TOP_HANDOFF := $(HANDOFF)/ptk_top
 TOP_ENV = THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_VIEWS=$(LANE_VIEWS) TOP_NETLIST=build/synth/ptk_top/ptk_top.v \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
 
@@ -230,15 +233,19 @@ LANE_FUNC_VIEWS := $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corne
 LANE_SHIFT_VIEWS := $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_shift_$(corner).lib)
 lane-views: $(LANE_FUNC_VIEWS) $(LANE_SHIFT_VIEWS)
 
-$(LANE_FUNC_VIEWS): $(LANE_VIEWS)/ptk_lane_%.lib: $(LANE_FINAL).def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
+# Each corner's views are timed on that corner's parasitics, the same as the hand-off's
+$(LANE_FUNC_VIEWS): $(LANE_VIEWS)/ptk_lane_%.lib: $(LANE_FINAL).def $(LANE_HANDOFF)/ptk_lane_%.spef flow/ptk_top/lane_views.tcl \
+    $(wildcard constraints/ptk_lane.*)
 	@mkdir -p $(LANE_VIEWS)
-	$(TOP_ENV) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_VIEWS) LANE_DEF=$< \
+	$(TOP_ENV) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_VIEWS) LANE_DEF=$< LANE_SPEF=$(LANE_HANDOFF)/ptk_lane_$*.spef \
 	  LANE_SDC=constraints/ptk_lane.func.sdc $(PNR) flow/ptk_top/lane_views.tcl > $(LANE_VIEWS)/$*.log 2>&1 \
 	  || (tail -30 $(LANE_VIEWS)/$*.log; exit 1)
 
-$(LANE_SHIFT_VIEWS): $(LANE_VIEWS)/ptk_lane_shift_%.lib: $(LANE_FINAL).def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
+$(LANE_SHIFT_VIEWS): $(LANE_VIEWS)/ptk_lane_shift_%.lib: $(LANE_FINAL).def $(LANE_HANDOFF)/ptk_lane_%.spef flow/ptk_top/lane_views.tcl \
+    $(wildcard constraints/ptk_lane.*)
 	@mkdir -p $(LANE_VIEWS)
 	$(TOP_ENV) LANE_VIEW_CORNER=$* LANE_VIEW_MODE=shift LANE_VIEW_DIR=$(LANE_VIEWS) LANE_DEF=$< \
+	  LANE_SPEF=$(LANE_HANDOFF)/ptk_lane_$*.spef \
 	  LANE_SDC=constraints/ptk_lane.shift.sdc $(PNR) flow/ptk_top/lane_views.tcl > $(LANE_VIEWS)/shift_$*.log 2>&1 \
 	  || (tail -30 $(LANE_VIEWS)/shift_$*.log; exit 1)
 
@@ -281,11 +288,29 @@ $(TOP_BUILD)/7_eco.def: STAGE = eco
 $(TOP_BUILD)/8_shift.def: STAGE = eco_shift
 $(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def: override THREADS := 4
 $(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_clock.def $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/8_shift.def: override THREADS := 8
-$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/6_clock.def $(TOP_BUILD)/7_eco.def \
-    $(TOP_BUILD)/8_shift.def:
+$(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def $(TOP_BUILD)/5_route.def $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/8_shift.def:
 	$(PNR_ENV) $(TOP_BLOCK_ENV) FLOW_IN=$< FLOW_OUT=$@ \
 	  $(PNR) flow/lib/$(STAGE).tcl > $(basename $@).log 2>&1 || (tail -30 $(basename $@).log; exit 1)
 	@tail -3 $(basename $@).log
+
+# The routed balance runs in rounds, each a session of its own on the DEF that the round before
+# wrote. A round that finds the top's flops in the window writes nothing, and the last DEF
+# written is the stage's.
+BALANCE_ROUNDS := 1 2 3
+$(TOP_BUILD)/6_clock.def:
+	rm -rf $(basename $@)_round* $(basename $@)_reports
+	input=$<; for round in $(BALANCE_ROUNDS); do \
+	  output=$(basename $@)_round$$round.def; \
+	  $(PNR_ENV) $(TOP_BLOCK_ENV) FLOW_IN=$$input FLOW_OUT=$$output BALANCE_ROUND=$$round \
+	    $(PNR) flow/lib/$(STAGE).tcl > $(basename $@)_round$$round.log 2>&1 \
+	    || { tail -30 $(basename $@)_round$$round.log; exit 1; }; \
+	  cat $(basename $@)_round$$round\_reports/clock_balance.txt >> $(basename $@)_balance.txt; \
+	  [ -f $$output ] || break; \
+	  input=$$output; \
+	done; \
+	cp -r $${input%.def}_reports $(basename $@)_reports && mv $(basename $@)_balance.txt $(basename $@)_reports/clock_balance.txt \
+	  && cp $${input%.def}.v $(basename $@).v && cp $$input $@
+	@cat $(basename $@)_reports/clock_balance.txt
 
 # The top's routed and signed-off layout
 TOP_FINAL := $(TOP_BUILD)/8_shift
@@ -310,10 +335,7 @@ clean-lane:
 # Both levels' views go to build/handoff/NAME from their routed DEFs. Each Liberty comes from
 # a session with one mode and one corner loaded, and the lane's functional ones are copies of
 # those that the top's flow reads.
-HANDOFF := build/handoff
 TOP_FINAL_DEF := $(TOP_FINAL).def
-LANE_HANDOFF := $(HANDOFF)/ptk_lane
-TOP_HANDOFF := $(HANDOFF)/ptk_top
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 cell_lib = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C)).lib

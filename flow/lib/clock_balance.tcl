@@ -16,8 +16,25 @@ set clock_pins [clock_net_pins]
 # The clock nets keep double spacing, and their nominal extraction came within 0.05 ns of
 # the sign-off's flat arrivals, where the corner capacitances put them 0.13 ns late. Only the
 # edited cells may move. Fill comes out first and goes back once they have places.
+# Where an edited net cannot be routed on the clock layers around the held ones, the whole
+# clock network is routed again, and long nets then came out with half or twice their
+# resistance, which moved whole branches by up to 0.13 ns. Each round after the first
+# therefore starts from the wires that the one before left, and centres the top's flops
+# with the delay line where they have left the window.
+set round $::env(BALANCE_ROUND)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+set file [open $reports/clock_balance.txt w]
+if {$round > 1} {
+  set excess [window_excess [top_flop_pins]]
+  if {$excess <= 0.0} {
+    puts $file "round $round: the top's flops are in the window, no edit"
+    close $file
+    puts "round $round: no edit"
+    exit
+  }
+  puts $file [format "round %d: the top's flops reach %.3f ns out of the window" $round $excess]
+}
 remove_fillers
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -27,8 +44,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
-set summary [trunk_balance]
-foreach name [concat $::trunk_cells $::balance_edits] {
+set summary [trunk_balance $round]
+puts $file "round $round, on the routed wires before the edits, with the edits timed in place:"
+foreach line $summary {
+  puts $file "  $line"
+}
+if {$round > 1 && ![llength $::balance_edits]} {
+  puts $file "round $round: no edit improves the balance"
+  close $file
+  puts "round $round: no edit"
+  exit
+}
+# The first round lets the trunk's cells move; later rounds only the cells they edited
+set movable [expr {$round == 1 ? [concat $::trunk_cells $::balance_edits] : $::balance_edits}]
+foreach name $movable {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -47,8 +76,15 @@ filler_placement $fill_cells
 source flow/lib/supplies.tcl
 
 # REROUTE
+# A later round is given up where its nets cannot be routed on the clock layers around the
+# held ones, since routing the whole network again would move every branch once more
 if {$clock_first_route} {
-  reroute_after_edits $clock_pins $reports/route_drc.rpt
+  if {![reroute_after_edits $clock_pins $reports/route_drc.rpt [expr {$round == 1}]]} {
+    puts $file "round $round given up: its nets could not be routed on the clock layers around the held ones"
+    close $file
+    puts "round $round: given up"
+    exit
+  }
 } else {
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1
 }
@@ -58,18 +94,9 @@ write_stage
 
 # RESULT
 extract_parasitics -for_timing -ext_model_file $rules
-set file [open $reports/clock_balance.txt w]
-puts $file "on the routed wires before the balance, with the edits timed in place:"
-foreach line $summary {
+puts $file "round $round, routed again:"
+foreach line [balance_figures [top_flop_pins]] {
   puts $file "  $line"
-}
-puts $file "routed again:"
-foreach corner {slow fast} {
-  set pins [lane_pin_arrivals $corner]
-  set lane [expr {[mean $pins] + [dict get $::lane_latency $corner]}]
-  lassign [arrival_range [top_flop_pins] $corner] earliest latest
-  puts $file [format "  %s: lane pins %.3f to %.3f ns, lane flops at %.3f ns, top flops %.3f to %.3f ns" \
-    $corner [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $lane $earliest $latest]
 }
 close $file
 source flow/lib/route_report.tcl

@@ -402,8 +402,9 @@ proc clock_net_faulty {net} {
 # and Metal3. Among the signals' wires, held as special nets, the pass found pins shut in and
 # went round the signals' Metal4 and Metal5 on Metal3, so every signal net is routed again
 # behind it, as in the route stage. The unchanged clock nets keep their wires, framed as in
-# the signal route, so that the new ones keep the double spacing from them.
-proc reroute_after_edits {routed_pins drc_file} {
+# the signal route, so that the new ones keep the double spacing from them. Without
+# whole_network, a net left off the clock layers ends the reroute, and it returns 0.
+proc reroute_after_edits {routed_pins drc_file {whole_network 1}} {
   assign_clock_rule
   set changed [changed_clock_nets $routed_pins]
   if {[llength $changed]} {
@@ -423,6 +424,11 @@ proc reroute_after_edits {routed_pins drc_file} {
     # and the whole clock network is routed again in one pass, as in the route stage. A second
     # pass of the faulty nets with the clock nets in their boxes left two long nets on Metal2.
     set faulty [lmap net $changed {expr {[clock_net_faulty $net] ? $net : [continue]}}]
+    if {[llength $faulty] && !$whole_network} {
+      puts "clock pass: [llength $faulty] nets off the clock layers\
+        ([join [lmap net $faulty {$net getName}] {, }]), no pass of the whole network"
+      return 0
+    }
     if {[llength $faulty]} {
       set changed [lmap net [[ord::get_db_block] getNets] \
         {expr {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" ? $net : [continue]}}]
@@ -452,4 +458,5 @@ proc reroute_after_edits {routed_pins drc_file} {
     global_route
   }
   route_around_clock_nets [clock_net_pins] $drc_file
+  return 1
 }

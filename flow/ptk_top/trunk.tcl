@@ -327,16 +327,42 @@ proc late_tail {late sample} {
   return [expr {$latest - [mean [lmap pin $sample {late_arrival $pin slow}]]}]
 }
 
-proc trunk_balance {} {
-  set block [ord::get_db_block]
-  unset_dont_touch [get_cells $::trunk_cells]
-  set ::balance_edits {}
-  set summary {}
+# The window that the top's flops are balanced into, around the lanes' flops at the slow corner
+proc balance_window {} {
+  set lane [expr {[mean [lane_pin_arrivals slow]] + [dict get $::lane_latency slow]}]
+  return [list $lane [expr {$lane - $::window_early}] [expr {$lane + $::window_late}]]
+}
 
-  # LANE FEEDS
-  # Every lane's feed is trimmed to the latest lane pin
+# Arrivals of the lane pins, the lanes' flops and the top's flops at both corners
+proc balance_figures {flops} {
+  set lines {}
+  foreach corner {slow fast} {
+    set pins [lane_pin_arrivals $corner]
+    set lane [expr {[mean $pins] + [dict get $::lane_latency $corner]}]
+    lassign [arrival_range $flops $corner] earliest latest
+    lappend lines [format "%s: lane pins %.3f to %.3f ns, lane flops at %.3f ns, top flops %.3f to %.3f ns" \
+      $corner [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $lane $earliest $latest]
+  }
+  return $lines
+}
+
+# How far the top's flops reach out of the window at either corner, in ns
+proc window_excess {flops} {
+  set excess 0.0
+  foreach corner {slow fast} {
+    set lane [expr {[mean [lane_pin_arrivals $corner]] + [dict get $::lane_latency $corner]}]
+    lassign [arrival_range $flops $corner] earliest latest
+    set excess [expr {max($excess, $lane - $::window_early - $earliest, $latest - $lane - $::window_late)}]
+  }
+  return $excess
+}
+
+# LANE FEEDS
+# Every lane's feed is trimmed to the latest lane pin
+proc balance_lane_feeds {} {
+  set block [ord::get_db_block]
   set pins [lane_pin_arrivals slow]
-  lappend summary [format "lane pins before: %s ns" [join [lmap value $pins {format %.3f $value}] {, }]]
+  set summary [list [format "lane pins before: %s ns" [join [lmap value $pins {format %.3f $value}] {, }]]]
   set target [tcl::mathfunc::max {*}$pins]
   for {set index 0} {$index < [llength $pins]} {incr index} {
     set feed [lindex [lsort -dictionary [lmap inst [$block getInsts] \
@@ -346,18 +372,20 @@ proc trunk_balance {} {
   }
   set pins [lane_pin_arrivals slow]
   lappend summary [format "lane pins after: %s ns" [join [lmap value $pins {format %.3f $value}] {, }]]
+  return $summary
+}
 
-  # LATE BRANCHES
-  # The tree buffers above the latest of the top's flops are sized up, one at a time, while
-  # that brings the latest closer to the others. Leaf trimming can only delay early flops.
-  set flops [top_flop_pins]
+# LATE BRANCHES
+# The tree buffers above the latest of the top's flops are sized up, one at a time, while
+# that brings the latest closer to the others. Leaf trimming can only delay early flops.
+proc balance_late_branches {flops} {
   set sample {}
   for {set index 0} {$index < [llength $flops]} {incr index $::late_sample_step} {
     lappend sample [lindex $flops $index]
   }
   set sized 0
   lassign [arrival_range $flops slow] earliest latest
-  lappend summary [format "top flops before sizing late branches: %.3f to %.3f ns" $earliest $latest]
+  set summary [list [format "top flops before sizing late branches: %.3f to %.3f ns" $earliest $latest]]
   for {set round 0} {$round < $::late_rounds} {incr round} {
     set arrivals [lmap pin $flops {list [late_arrival $pin slow] $pin}]
     set arrivals [lsort -real -decreasing -index 0 $arrivals]
@@ -386,19 +414,20 @@ proc trunk_balance {} {
   }
   lassign [arrival_range $flops slow] earliest latest
   lappend summary [format "top flops after sizing %d tree buffers: %.3f to %.3f ns" $sized $earliest $latest]
+  return $summary
+}
 
-  # DELAY LINE
-  # The line's length and its last cell put the latest of the top's flops at the top of the
-  # window around the lanes' flops
-  set flops [top_flop_pins]
-  set lane [expr {[mean $pins] + [dict get $::lane_latency slow]}]
-  set low [expr {$lane - $::window_early}]
-  set high [expr {$lane + $::window_late}]
+# DELAY LINE
+# The line's length and its last cell put the latest of the top's flops at the top of the
+# window around the lanes' flops
+proc balance_delay_line {flops} {
+  lassign [balance_window] lane low high
   lassign [arrival_range $flops slow] earliest latest
-  lappend summary [format "top flops before: %.3f to %.3f ns, lane flops at %.3f ns, delay line %d stages" \
-    $earliest $latest $lane [llength $::delay_line]]
+  set summary [list [format "top flops before: %.3f to %.3f ns, lane flops at %.3f ns, delay line %d stages" \
+    $earliest $latest $lane [llength $::delay_line]]]
   set stages [llength $::delay_line]
-  set best [list $stages [master_of [lindex $::delay_line end]] [expr {abs($latest - $high)}]]
+  set last [master_of [lindex $::delay_line end]]
+  set best [list $stages $last [expr {abs($latest - $high)}]]
   foreach change {-2 -1 0 1 2} {
     if {$stages + $change < 1} continue
     delay_line_stages [expr {$stages + $change}]
@@ -413,32 +442,90 @@ proc trunk_balance {} {
   }
   delay_line_stages [lindex $best 0]
   swap_master [lindex $::delay_line end] [lindex $best 1]
+  if {[lindex $best 0] != $stages || [lindex $best 1] ne $last} {
+    lappend ::balance_edits [lindex $::delay_line end]
+  }
   lassign [arrival_range $flops slow] earliest latest
   lappend summary [format "top flops after the line: %.3f to %.3f ns, delay line %d stages, the last %s" \
     $earliest $latest [llength $::delay_line] [lindex $best 1]]
+  return $summary
+}
 
-  # LEAF DRIVERS
-  # A leaf buffer whose flops reach out of the window is sized, and given buffers behind it
-  # where it is early, as long as its flops' slew stays in the limit
+# LEAF DRIVERS
+# A leaf buffer whose flops reach out of the window is sized, and given buffers behind it
+# where it is early, as long as its flops' slew stays in the limit
+proc balance_leaves {flops prefix} {
+  lassign [balance_window] lane low high
   set trimmed 0
-  set index 0
   dict for {leaf sinks} [leaf_groups $flops] {
     if {![regexp {^sg13g2_buf_[0-9]+$} [master_of $leaf]] || $leaf in $::trunk_cells} continue
     if {[window_miss $sinks $low $high] == 0.0} continue
-    trim_driver $leaf leaf_trim_$index [list window_miss $sinks $low $high]
+    trim_driver $leaf ${prefix}_$trimmed [list window_miss $sinks $low $high]
     incr trimmed
-    incr index
   }
   lassign [arrival_range $flops slow] earliest latest
-  lappend summary [format "top flops after trimming %d leaf drivers: %.3f to %.3f ns, window %.3f to %.3f ns" \
-    $trimmed $earliest $latest $low $high]
+  return [list [format "top flops after trimming %d leaf drivers: %.3f to %.3f ns, window %.3f to %.3f ns" \
+    $trimmed $earliest $latest $low $high]]
+}
+
+# How far the top's flops reach from the lanes' flops, early or late, at either corner
+proc widest_reach {flops} {
+  set reach 0.0
   foreach corner {slow fast} {
-    set pins [lane_pin_arrivals $corner]
-    set lane [expr {[mean $pins] + [dict get $::lane_latency $corner]}]
+    set lane [expr {[mean [lane_pin_arrivals $corner]] + [dict get $::lane_latency $corner]}]
     lassign [arrival_range $flops $corner] earliest latest
-    lappend summary [format "%s: lane pins %.3f to %.3f ns, lane flops at %.3f ns, top flops %.3f to %.3f ns" \
-      $corner [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $lane $earliest $latest]
+    set reach [expr {max($reach, $lane - $earliest, $latest - $lane)}]
   }
+  return $reach
+}
+
+# DELAY LINE CENTRING
+# On the wires routed again the line's length and its last cell centre the top's flops on
+# the lanes' flops at both corners. Only the line's own nets change their pins.
+proc balance_centre {flops} {
+  set stages [llength $::delay_line]
+  set last [master_of [lindex $::delay_line end]]
+  set best [list $stages $last [widest_reach $flops]]
+  set summary [list [format "top flops up to %.3f ns from the lanes' flops, delay line %d stages, the last %s" \
+    [lindex $best 2] $stages $last]]
+  foreach change {-2 -1 0 1 2} {
+    if {$stages + $change < 1} continue
+    delay_line_stages [expr {$stages + $change}]
+    foreach master $::trim_cells {
+      swap_master [lindex $::delay_line end] $master
+      set reach [widest_reach $flops]
+      if {$reach < [lindex $best 2] - 1e-4} {
+        set best [list [expr {$stages + $change}] $master $reach]
+      }
+    }
+    swap_master [lindex $::delay_line end] $::delay_line_cell
+  }
+  delay_line_stages [lindex $best 0]
+  swap_master [lindex $::delay_line end] [lindex $best 1]
+  if {[lindex $best 0] != $stages || [lindex $best 1] ne $last} {
+    lappend ::balance_edits [lindex $::delay_line end]
+  }
+  lappend summary [format "top flops up to %.3f ns from the lanes' flops, delay line %d stages, the last %s" \
+    [lindex $best 2] [lindex $best 0] [lindex $best 1]]
+  return $summary
+}
+
+# The first round sets every part of the tree. Later rounds, on the wires routed again, only
+# centre the top's flops with the delay line, so that no other net changes its pins.
+proc trunk_balance {round} {
+  unset_dont_touch [get_cells $::trunk_cells]
+  set ::balance_edits {}
+  set flops [top_flop_pins]
+  set summary {}
+  if {$round == 1} {
+    lappend summary {*}[balance_lane_feeds]
+    lappend summary {*}[balance_late_branches $flops]
+    lappend summary {*}[balance_delay_line $flops]
+    lappend summary {*}[balance_leaves $flops leaf_trim]
+  } else {
+    lappend summary {*}[balance_centre $flops]
+  }
+  lappend summary {*}[balance_figures $flops]
   set_dont_touch [get_cells $::trunk_cells]
   return $summary
 }
