@@ -1,5 +1,4 @@
 # LANE VIEWS FROM THE ROUTED LANE
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(LANE_VIEW_CORNER)
 set mode [expr {[info exists ::env(LANE_VIEW_MODE)] ? $::env(LANE_VIEW_MODE) : "func"}]
@@ -38,7 +37,9 @@ set_propagated_clock [all_clocks]
 # The top derates the lane's arcs with its own grade, so the views carry none
 unset_timing_derate
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Each corner's parasitics, as the hand-off gives them: the slow corner's wires at maximum RC
+# and the fast corner's at minimum RC
+read_spef $::env(LANE_SPEF)
 write_timing_model -library_name $view -cell_name ptk_lane $out/$view.lib
 
 # The lane routes Metal1 to Metal5 everywhere, so those layers are blocked whole. Its
