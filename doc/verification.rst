@@ -312,6 +312,15 @@ case of lane 96 not by enough to be seen at the top's ports.
      - The register reloads on every clock edge, during the reset as well. Its output is
        taken only by operations that the schedule starts after an issue, and by then it
        holds a fresh value.
+   * - lane 90: bit 17 of ``write`` in column 1's register file stuck at 1 in the load of
+       entry 2
+     - ``write`` holds the three 9-bit port words (enable, entry, source), so bit 17 is the
+       enable of port 1. The mutant loads entry 2 with port 1's data whenever port 1 presents
+       entry 2, enabled or not. ``ptk_schedule_table`` sets the entry and source of a port
+       only in rows that also set its enable, and ``ptk_sequencer`` loads its control word
+       with zero or a table row from reset on. Port 1 of column 1 therefore presents entry 2
+       only in rows 5, 22 and 65, where it is enabled. The same holds for the enable of any
+       port in the load of any entry but 0.
    * - lane 96: stage 1 of the lane's reset synchronizer stuck at 1
      - The lane leaves reset one core cycle early. The top bench sees the end of the sweep
        only through ``s_axis_tready`` after a crossing into the sample domain, whose
@@ -332,6 +341,16 @@ case of lane 96 not by enough to be seen at the top's ports.
        start of an interval, so within it the last entry is the copy's own update. The copy
        comes round again only after two intervals (84 cycles), when its update has retired
        (latency 76).
+
+The sign-off command sets lane 90 aside when its own analysis of the mutant finishes, and
+keeps it as a survivor when that analysis runs out of time on a loaded machine. We checked
+the reason above in two ways. All 128 row codes of ``ptk_schedule_table`` give no port
+with an entry or source but without its enable. A copy of the top bench that probed the
+register file of column 1 in every lane counted 21,494 cycles of port 1 writing entry 2 and
+7,268 of port 0 writing it over the eight runs, and none with port 1 idle at entry 2
+after the reset. That probe reaches inside the lanes, so it cannot stay in the bench. The
+mutant check also replaces the lane by a flat netlist in which the register file's names
+are gone.
 
 Open items
 ----------
