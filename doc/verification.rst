@@ -344,7 +344,8 @@ case of lane 96 not by enough to be seen at the top's ports.
 
 The sign-off command sets lane 90 aside when its own analysis of the mutant finishes, and
 keeps it as a survivor when that analysis runs out of time on a loaded machine. We checked
-the reason above in two ways. All 128 row codes of ``ptk_schedule_table`` give no port
+the reason above in two ways, with scratch benches that are not kept in the repository, so
+their counts cannot be rerun from it. All 128 row codes of ``ptk_schedule_table`` give no port
 with an entry or source but without its enable. A copy of the top bench that probed the
 register file of column 1 in every lane counted 21,494 cycles of port 1 writing entry 2 and
 7,268 of port 0 writing it over the eight runs, and none with port 1 idle at entry 2
