@@ -492,11 +492,26 @@ schedule-check:
 	diff -u doc/schedule_report.txt build/schedule/schedule_report.txt
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := grade-test bench coverage mutants model-check schedule-check place-lane flow-checks flow-checks-test \
-  check-floorplan check-floorplan-test equiv-lane-place early check-settings-reset check-settings-reset-test
+# The steps run side by side on at most CI_CORES cores. Each is STEP:CORES or
+# STEP:CORES:NEEDS, with the count that its tools are pinned to (8 for the equivalence job).
+# ci-builds makes the lane's placement and the top's synthesis once, and the steps that read
+# them wait for it. Steps start in the order given, and one that waits holds back those after
+# it: equivalence starts as soon as ci-builds ends, on the cores that it and the short first
+# steps leave beside the mutant runs.
+CI_CORES := 14
+CI_STEPS = check-tools:1 ci-builds:$(THREADS) mutants-top:$(MUTANTS_TOP_CORES) mutants-lane:$(MUTANTS_LANE_CORES) \
+  model-check:4 grade-test:1 check-floorplan-test:1 check-settings-reset-test:1 \
+  equiv-lane-place:8:ci-builds \
+  coverage-top:$(COVERAGE_CORES) coverage-lane:$(COVERAGE_CORES) bench-lane:$(BENCH_CORES) bench-top:$(BENCH_CORES) \
+  schedule-check:1 early-lane:$(EARLY_CORES):ci-builds early-top:$(EARLY_CORES):ci-builds \
+  flow-checks:$(THREADS):ci-builds flow-checks-test:$(THREADS):ci-builds check-floorplan:1:ci-builds \
+  check-settings-reset:1:ci-builds
+
+.PHONY: ci-builds
+ci-builds: place-lane synth-top
 
 ci:
-	scripts/ci.sh check-tools $(CI_STEPS)
+	CI_CORES=$(CI_CORES) scripts/ci.sh $(CI_STEPS)
 
 # Every command the build uses must be installed; a missing one fails at once
 check-tools:
@@ -640,23 +655,44 @@ build/lane/pictures/ptk_lane_placed.png: build/lane/6_place.def scripts/pictures
 	@ls -l $@
 
 # SIGN-OFF
-bench:
-	signoff run signoff/ptk_lane.toml --only lock,design,bench --out build/signoff/bench_lane
-	signoff run signoff/ptk_top.toml --only lock,design,bench --out build/signoff/bench_top
-
-mutants:
-	signoff run signoff/ptk_lane.toml --only mutants --out build/signoff/mutants_lane
-	signoff run signoff/ptk_top.toml --only mutants --out build/signoff/mutants_top
+# Each level's run has an output folder of its own and a fixed core count, so that the CI
+# steps can run side by side and a run repeats at the same count. The top's mutant runs get
+# the most cores, because a mutant whose analysis does not finish stays a survivor.
+.PHONY: coverage bench-lane bench-top coverage-lane coverage-top mutants-lane mutants-top early-lane early-top
+override BENCH_CORES := 2
+override COVERAGE_CORES := 2
+override MUTANTS_LANE_CORES := 2
+override MUTANTS_TOP_CORES := 4
+override EARLY_CORES := 2
 
 # Both levels run even when the first fails, and the target fails if either does
-.PHONY: coverage
-coverage:
-	signoff run signoff/ptk_lane.toml --only coverage --out build/signoff/coverage_lane; lane=$$?; \
-	signoff run signoff/ptk_top.toml --only coverage --out build/signoff/coverage_top && exit $$lane
+bench coverage mutants early:
+	$(MAKE) --no-print-directory -k $@-lane $@-top
 
-early: build/lane/6_place.def build/synth/ptk_top/ptk_top.v
-	signoff run signoff/ptk_lane.toml --early build/lane/6_place.def
-	signoff run signoff/ptk_top.toml --early $(if $(wildcard $(TOP_BUILD)/2_place.def),$(TOP_BUILD)/2_place.def,build/synth/ptk_top/ptk_top.v)
+bench-lane:
+	signoff run signoff/ptk_lane.toml --only lock,design,bench -j $(BENCH_CORES) --out build/signoff/bench_lane
+
+bench-top:
+	signoff run signoff/ptk_top.toml --only lock,design,bench -j $(BENCH_CORES) --out build/signoff/bench_top
+
+coverage-lane:
+	signoff run signoff/ptk_lane.toml --only coverage -j $(COVERAGE_CORES) --out build/signoff/coverage_lane
+
+coverage-top:
+	signoff run signoff/ptk_top.toml --only coverage -j $(COVERAGE_CORES) --out build/signoff/coverage_top
+
+mutants-lane:
+	signoff run signoff/ptk_lane.toml --only mutants -j $(MUTANTS_LANE_CORES) --out build/signoff/mutants_lane
+
+mutants-top:
+	signoff run signoff/ptk_top.toml --only mutants -j $(MUTANTS_TOP_CORES) --out build/signoff/mutants_top
+
+early-lane: build/lane/6_place.def
+	signoff run signoff/ptk_lane.toml --early build/lane/6_place.def -j $(EARLY_CORES) --out build/signoff/early_lane
+
+early-top: build/synth/ptk_top/ptk_top.v
+	signoff run signoff/ptk_top.toml --early $(if $(wildcard $(TOP_BUILD)/2_place.def),$(TOP_BUILD)/2_place.def,build/synth/ptk_top/ptk_top.v) \
+	  -j $(EARLY_CORES) --out build/signoff/early_top
 
 # Rebuilds both levels to GDS, runs the whole sign-off of each and then the project's own
 # checks. Every one of them runs, and the target fails if any failed.
