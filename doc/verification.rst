@@ -353,6 +353,40 @@ after the reset. That probe reaches inside the lanes, so it cannot stay in the b
 mutant check also replaces the lane by a flat netlist in which the register file's names
 are gone.
 
+Equivalence
+-----------
+
+Two checks compare the lane's netlists with its RTL. Neither compares ``scan_out``. The
+sign-off's check holds ``scan_en`` at 0, and the project's run holds ``scan_en`` and
+``test_mode`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - netlist
+     - result
+     - run
+   * - rtl check of the sign-off command
+     - synthesized
+     - passes: 83 of 83 outputs, 4,459 of 4,543 registers' next states and 852 of 852
+       memory inputs proved, and no difference in 64 random runs of 20,000 cycles
+     - sign-off run of bab6432
+   * - ``make equiv-lane-place``, with the equivalence tool named in ``tools/README.rst``
+     - placed
+     - equivalent from a reset of 4 cycles, by a proof whose certificate the tool's own
+       checker accepted, over 1,211 compare points of the RTL (83 outputs, 276 register
+       inputs and 852 memory pins) with no difference
+     - CI run of f484ea8
+
+The sign-off's check passes with a note that it is not a full proof, in that run and at
+release 1.2 alike. 84 of its 14,564 compare points, the multiplier products ``s1_product``
+in ``u_engine.g_column[0].u_column``, rest on the 20,000 random cycles rather than on a
+proof. The project's own run does not settle those points one by one. Its report gives the
+compare points by count alone and pairs no register of the netlist with one of the RTL, so
+it states nothing of the 84 product bits on their own. What it proves, with no point left
+to simulation, is that the placed lane agrees with the RTL at those 1,211 compare points.
+
 Open items
 ----------
 
