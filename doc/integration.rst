@@ -255,9 +255,8 @@ lane, and chains 8 to 11 through the top's own flops. Every ``scan_out`` port is
 buffer of its own.
 
 ``test_mode`` bypasses the block's reset synchronizers, so in test the reset ports reach the
-flops directly, each port only the flops of its own clock domain. The three resets must be
-held high while the chains shift, or the chains are cleared. A sample reset in test mode
-must come with a core reset, since it no longer flushes the FIFO read sides. The tester drives the three clock ports from one clock and each reset port
+flops directly. The three resets must be held high while the chains shift, or the chains
+are cleared. The tester drives the three clock ports from one clock and each reset port
 like a scan input: it may change the reset between the rising edge and 25% of the shift
 period after it, and the block's shift constraints time recovery and removal at every
 flop against that window. The clock gates are open while ``scan_en`` is 1.

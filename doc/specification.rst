@@ -717,12 +717,10 @@ resets are controlled from the ports during test.
 In shift mode the tester drives all three clock ports from one 25 MHz clock, and drives each
 reset port like its other inputs: a reset changes between the rising edge and a quarter of
 the period after it, and is held high while the chains shift. Each reset then reaches every
-flop of its own domain through the bypass, so it is timed as an input of that clock with its
-recovery and removal checked at each flop. In test mode no reset port reaches a flop of
-another clock tree. The synchronizers that carry one domain's reset into another
-(``u_smp_core_reset``, ``u_core_smp_reset`` and ``u_link_reset``) take that domain's own
-port instead, so a reset port is released near the mean arrival of the tree that it is timed
-against.
+flop of the domains it serves through the bypass, so it is timed as an input of that clock
+with its recovery and removal checked at each flop. Where a reset reaches flops of a later
+tree (``smp_rst_n`` and ``ring_rst_n`` into the core domain's copies), its path carries the
+delay that removal needs there.
 
 Resets
 ------
@@ -750,12 +748,6 @@ synchronizer. The SRAM enable and write registers of the lanes also take the res
 synchronously, so ``A_MEN`` and ``A_WEN`` never move near a clock edge.
 
 No port accepts a transfer while the logic behind it is in reset.
-
-The behaviour below holds in the functional mode. In test mode each reset port clears only
-its own domain's logic: ``smp_rst_n`` does not flush the FIFO read sides, ``core_rst_n``
-does not hold the FIFO write sides, and the ring handshake's core side follows
-``core_rst_n`` alone. A sample reset in test mode must therefore come together with a core
-reset, or the FIFO pointers of the two sides disagree.
 
 ``smp_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~

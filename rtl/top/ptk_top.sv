@@ -146,11 +146,9 @@ module ptk_top
     .rst_out_n (smp_reset_n)
   );
 
-  // In test mode each domain takes only its own reset port, so that no port reaches the
-  // flops of another clock tree through a bypassed synchronizer
   ptk_reset_sync u_smp_core_reset (
     .clk       (smp_clk),
-    .rst_in_n  (test_mode ? smp_rst_n : core_rst_n),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (smp_core_reset_n)
   );
@@ -184,7 +182,7 @@ module ptk_top
   // so the read side never sees a pointer jump that is not Gray-coded.
   ptk_reset_sync u_core_smp_reset (
     .clk       (core_clk),
-    .rst_in_n  (test_mode ? core_rst_n : smp_rst_n),
+    .rst_in_n  (smp_rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_smp_reset_n)
   );
@@ -196,7 +194,7 @@ module ptk_top
   // register file's access logic, so its reset is retimed in the same way.
   ptk_reset_sync u_link_reset (
     .clk       (core_clk),
-    .rst_in_n  (test_mode ? core_rst_n : core_rst_n || ring_rst_n),
+    .rst_in_n  (core_rst_n || ring_rst_n),
     .test_mode (test_mode),
     .rst_out_n (link_reset_n)
   );
