@@ -30,11 +30,9 @@ source build/grade/ptk_top.sdc
 source constraints/ptk_top.crossings.sdc
 
 # RESETS
-# In shift mode the tester drives each reset port like its other inputs, and the bypassed
-# synchronizers pass it to every flop of its domain, so recovery and removal are checked at
-# each of them
-set reset_budget [expr {0.25 * $core_period}]
-foreach {port clock} {core_rst_n core_clk smp_rst_n smp_clk ring_rst_n ring_clk} {
-  set_input_delay {*}[at_mean_arrival $clock] -max $reset_budget [get_ports $port]
-  set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
-}
+# The tester holds the three reset ports high while the chains shift, and asserts and releases
+# them only with scan_en low. Timed as inputs here, ring_rst_n and smp_rst_n reached core_clk
+# flops through the bypassed synchronizers that carry them into the core domain, launched at
+# their own trees' mean arrival (0.40 ns at the fast corner) against core flops clocked at
+# 1.25 ns, and the removal checks took five delay cells on the core reset's path.
+set_case_analysis 1 [get_ports {core_rst_n smp_rst_n ring_rst_n}]

@@ -139,9 +139,9 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
   for the edited nets and the detailed route around them. Its ``clock_balance.txt`` gives
   the arrivals before and after, the last on the wires routed again.
 - ``8_shift``, after the ECO (``flow/lib/eco_shift.tcl``): the shift mode is timed beside
-  the functional mode in one session and hold is repaired in both, so that the reset
-  ports' removal checks of the shift mode get their buffers without breaking the
-  functional bounds on the same paths.
+  the functional mode in one session and hold is repaired in both, so that the shift
+  paths get their buffers without breaking the functional bounds on the paths that the
+  modes share. The reset ports are held high in the shift mode.
 
 The GDS of each level is streamed from its last stage's DEF (``11_shift`` for the lane,
 ``8_shift`` for the top) by ``scripts/def2gds.py`` (KLayout), which puts each cell's layout

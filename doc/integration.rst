@@ -256,10 +256,9 @@ buffer of its own.
 
 ``test_mode`` bypasses the block's reset synchronizers, so in test the reset ports reach the
 flops directly. The three resets must be held high while the chains shift, or the chains
-are cleared. The tester drives the three clock ports from one clock and each reset port
-like a scan input: it may change the reset between the rising edge and 25% of the shift
-period after it, and the block's shift constraints time recovery and removal at every
-flop against that window. The clock gates are open while ``scan_en`` is 1.
+are cleared. The tester drives the three clock ports from one clock, holds the resets high
+in shift mode and changes a reset only with ``scan_en`` low, and the block's shift
+constraints hold the reset ports at 1. The clock gates are open while ``scan_en`` is 1.
 
 Hand-off views
 --------------
@@ -388,7 +387,6 @@ Figures of the signed-off block
 
 In the functional mode the reset ports carry an input delay of 0 against their own clock,
 and the bound that matters is the ``set_max_delay`` of one core period (8.333 ns) from each
-reset port, with the clock latency ignored. In the shift mode they are tester inputs with
-the scan budget.
+reset port, with the clock latency ignored. In the shift mode they are held high.
 
 .. include:: integration_figures.rst

@@ -714,13 +714,13 @@ interface". Clock gates are the kit's ``sg13g2_slgcp_1`` inside ``ptk_clock_gate
 test enable driven by ``scan_en``. ``test_mode`` bypasses the reset synchronizers, so the
 resets are controlled from the ports during test.
 
-In shift mode the tester drives all three clock ports from one 25 MHz clock, and drives each
-reset port like its other inputs: a reset changes between the rising edge and a quarter of
-the period after it, and is held high while the chains shift. Each reset then reaches every
-flop of the domains it serves through the bypass, so it is timed as an input of that clock
-with its recovery and removal checked at each flop. Where a reset reaches flops of a later
-tree (``smp_rst_n`` and ``ring_rst_n`` into the core domain's copies), its path carries the
-delay that removal needs there.
+In shift mode the tester drives all three clock ports from one 25 MHz clock and holds the
+three reset ports high. It asserts and releases a reset only with ``scan_en`` low, so the
+shift constraints hold the reset ports at 1 and time no path from them. Timed as inputs of
+their own clocks, ``ring_rst_n`` and ``smp_rst_n`` would reach ``core_clk`` flops through the
+bypassed synchronizers that carry them into the core domain, from the mean arrival of a tree
+about 0.85 ns earlier than the core tree at the fast corner, and the removal checks there
+would need about 3 ns of delay cells on the shared reset path.
 
 Resets
 ------
@@ -962,8 +962,7 @@ Timing set-up
 
 Crossings between the clock domains are bounded by ``set_max_delay -ignore_clock_latency``
 of one core period (8.333 ns) with ``set_false_path -hold``. In the functional mode the
-reset ports are bounded in the same way. In shift mode they are inputs of the tester's clock
-at 25% of the period, with recovery and removal at every flop. The bound keeps the bits of a
+reset ports are bounded in the same way. In shift mode they are held high by the tester. The bound keeps the bits of a
 Gray pointer within one destination cycle of each other, and keeps held data ahead of the
 synchronized request that qualifies them.
 

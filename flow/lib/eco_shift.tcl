@@ -3,10 +3,9 @@ set reports [file rootname $::env(FLOW_OUT)]_reports
 file mkdir $reports
 
 # BOTH MODES
-# The tester drives the resets against its one clock, so a reset that also reaches flops of
-# another domain is timed there against that domain's tree, and its removal check needs hold
-# repair of its own. The functional mode is timed alongside, so that the repair keeps its
-# bounds: a reset port's path is shared between the modes.
+# The shift paths from each flop to the next one's scan input get hold repair of their own.
+# The functional mode is timed alongside, so that the repair keeps its bounds on the paths
+# that the two modes share.
 source flow/$design_name/clock.tcl
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
