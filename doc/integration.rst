@@ -260,6 +260,17 @@ are cleared. The tester drives the three clock ports from one clock, holds the r
 in shift mode and changes a reset only with ``scan_en`` low, and the block's shift
 constraints hold the reset ports at 1. The clock gates are open while ``scan_en`` is 1.
 
+Fill and density
+----------------
+
+The block carries no fill. Its GDS holds the cells, the lanes and the SRAM macros, their
+wiring and the power grid, and every free site of the standard-cell rows holds a plain
+filler cell, but there are no fill shapes on any layer (Activ, GatPoly, Metal1 to Metal5,
+TopMetal1 and TopMetal2). Fill and the kit's density rules are therefore the chip's: the
+chip's fill step must fill every layer over the block's outline, between the block's shapes,
+and the chip's density check covers the block. The sign-off of both levels runs the kit's
+DRC deck without its density rules (the report notes "density was not checked").
+
 Hand-off views
 --------------
 
@@ -345,8 +356,8 @@ written from its SDC without the ``set_driving_cell`` lines, the top's with idea
   (``build/top/lane_views/ptk_lane_CORNER.lib``), copied under their mode's name. The shift
   views (``ptk_lane_shift_CORNER.lib`` there) come from ``constraints/ptk_lane.shift.sdc``
   and add a hold check on ``lane_rst_n`` and the recovery of every flop through the reset
-  bypass. Both are timed with the nominal extraction at every corner, like the views that
-  the top's flow reads.
+  bypass. Both are timed with the lane's SPEF of their own corner (maximum RC at the slow
+  corner, minimum RC at the fast one), the same SPEFs as the hand-off gives.
 - The top's views are timed with the SPEF of their own corner, with each lane timed by its
   view of the same mode and corner.
 
