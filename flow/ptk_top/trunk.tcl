@@ -200,10 +200,40 @@ proc trunk_recover {} {
   for {set stage 0} {[$block findInst delay_line_$stage] ne "NULL"} {incr stage} {
     lappend ::delay_line delay_line_$stage
   }
-  set last [$block findInst [lindex $::delay_line end]]
-  set ::delay_line_roots [lmap iterm [[[$last findITerm X] getNet] getITerms] \
+  # A line of no stages leaves the tree's roots on the port's net, beside the trunk's root
+  if {[llength $::delay_line]} {
+    set last [$block findInst [lindex $::delay_line end]]
+    set net [[$last findITerm X] getNet]
+  } else {
+    set last [$block findInst trunk_root]
+    set net [[$last findITerm A] getNet]
+  }
+  set ::delay_line_roots [lmap iterm [$net getITerms] \
     {expr {[$iterm getInst] eq $last ? [continue] : [$iterm getInst]}}]
   set ::delay_line_place [lmap value [$last getLocation] {microns $value}]
+}
+
+# The delay line's last cell and its master, empty where the line has no stages
+proc line_end {} {
+  return [lindex $::delay_line end]
+}
+
+proc line_end_master {} {
+  if {![llength $::delay_line]} {
+    return ""
+  }
+  return [master_of [line_end]]
+}
+
+proc set_line_end_master {master} {
+  if {[llength $::delay_line]} {
+    swap_master [line_end] $master
+  }
+}
+
+# The masters that the line's last cell may take at a length
+proc line_end_choices {stages} {
+  return [expr {$stages > 0 ? $::trim_cells : [list ""]}]
 }
 
 proc mean {values} {
@@ -426,24 +456,24 @@ proc balance_delay_line {flops} {
   set summary [list [format "top flops before: %.3f to %.3f ns, lane flops at %.3f ns, delay line %d stages" \
     $earliest $latest $lane [llength $::delay_line]]]
   set stages [llength $::delay_line]
-  set last [master_of [lindex $::delay_line end]]
+  set last [line_end_master]
   set best [list $stages $last [expr {abs($latest - $high)}]]
   foreach change {-2 -1 0 1 2} {
-    if {$stages + $change < 1} continue
+    if {$stages + $change < 0} continue
     delay_line_stages [expr {$stages + $change}]
-    foreach master $::trim_cells {
-      swap_master [lindex $::delay_line end] $master
+    foreach master [line_end_choices [expr {$stages + $change}]] {
+      set_line_end_master $master
       set miss [expr {abs([lindex [arrival_range $flops slow] 1] - $high)}]
       if {$miss < [lindex $best 2]} {
         set best [list [expr {$stages + $change}] $master $miss]
       }
     }
-    swap_master [lindex $::delay_line end] $::delay_line_cell
+    set_line_end_master $::delay_line_cell
   }
   delay_line_stages [lindex $best 0]
-  swap_master [lindex $::delay_line end] [lindex $best 1]
+  set_line_end_master [lindex $best 1]
   if {[lindex $best 0] != $stages || [lindex $best 1] ne $last} {
-    lappend ::balance_edits [lindex $::delay_line end]
+    lappend ::balance_edits [line_end]
   }
   lassign [arrival_range $flops slow] earliest latest
   lappend summary [format "top flops after the line: %.3f to %.3f ns, delay line %d stages, the last %s" \
@@ -484,26 +514,26 @@ proc widest_reach {flops} {
 # the lanes' flops at both corners. Only the line's own nets change their pins.
 proc balance_centre {flops} {
   set stages [llength $::delay_line]
-  set last [master_of [lindex $::delay_line end]]
+  set last [line_end_master]
   set best [list $stages $last [widest_reach $flops]]
   set summary [list [format "top flops up to %.3f ns from the lanes' flops, delay line %d stages, the last %s" \
     [lindex $best 2] $stages $last]]
   foreach change {-2 -1 0 1 2} {
-    if {$stages + $change < 1} continue
+    if {$stages + $change < 0} continue
     delay_line_stages [expr {$stages + $change}]
-    foreach master $::trim_cells {
-      swap_master [lindex $::delay_line end] $master
+    foreach master [line_end_choices [expr {$stages + $change}]] {
+      set_line_end_master $master
       set reach [widest_reach $flops]
       if {$reach < [lindex $best 2] - 1e-4} {
         set best [list [expr {$stages + $change}] $master $reach]
       }
     }
-    swap_master [lindex $::delay_line end] $::delay_line_cell
+    set_line_end_master $::delay_line_cell
   }
   delay_line_stages [lindex $best 0]
-  swap_master [lindex $::delay_line end] [lindex $best 1]
+  set_line_end_master [lindex $best 1]
   if {[lindex $best 0] != $stages || [lindex $best 1] ne $last} {
-    lappend ::balance_edits [lindex $::delay_line end]
+    lappend ::balance_edits [line_end]
   }
   lappend summary [format "top flops up to %.3f ns from the lanes' flops, delay line %d stages, the last %s" \
     [lindex $best 2] [lindex $best 0] [lindex $best 1]]
