@@ -30,9 +30,10 @@ source build/grade/ptk_top.sdc
 source constraints/ptk_top.crossings.sdc
 
 # RESETS
-# The tester holds the three reset ports high while the chains shift, and asserts and releases
-# them only with scan_en low. Timed as inputs here, ring_rst_n and smp_rst_n reached core_clk
-# flops through the bypassed synchronizers that carry them into the core domain, launched at
-# their own trees' mean arrival (0.40 ns at the fast corner) against core flops clocked at
-# 1.25 ns, and the removal checks took five delay cells on the core reset's path.
+# The tester holds the three reset ports high while the chains shift, and asserts and
+# releases them only with scan_en low and the clocks stopped. Timed as inputs here, ring_rst_n
+# and smp_rst_n reached core_clk flops through the bypassed synchronizers that carry them into
+# the core domain, launched at their own trees' mean arrival (0.40 ns at the fast corner)
+# against core flops clocked at 1.25 ns, and the removal checks took five delay cells on the
+# core reset's path.
 set_case_analysis 1 [get_ports {core_rst_n smp_rst_n ring_rst_n}]

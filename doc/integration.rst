@@ -257,8 +257,10 @@ buffer of its own.
 ``test_mode`` bypasses the block's reset synchronizers, so in test the reset ports reach the
 flops directly. The three resets must be held high while the chains shift, or the chains
 are cleared. The tester drives the three clock ports from one clock, holds the resets high
-in shift mode and changes a reset only with ``scan_en`` low, and the block's shift
-constraints hold the reset ports at 1. The clock gates are open while ``scan_en`` is 1.
+in shift mode and changes a reset only with ``scan_en`` low and the clocks stopped, and the
+block's shift constraints hold the reset ports at 1. No recovery or removal check is timed
+from a reset port in test, so a reset must not change within a shift clock period of an
+edge. The clock gates are open while ``scan_en`` is 1.
 
 Fill and density
 ----------------

@@ -715,8 +715,9 @@ test enable driven by ``scan_en``. ``test_mode`` bypasses the reset synchronizer
 resets are controlled from the ports during test.
 
 In shift mode the tester drives all three clock ports from one 25 MHz clock and holds the
-three reset ports high. It asserts and releases a reset only with ``scan_en`` low, so the
-shift constraints hold the reset ports at 1 and time no path from them. Timed as inputs of
+three reset ports high. It asserts and releases a reset only with ``scan_en`` low and the
+clocks stopped, so the shift constraints hold the reset ports at 1 and time no path from
+them. Timed as inputs of
 their own clocks, ``ring_rst_n`` and ``smp_rst_n`` would reach ``core_clk`` flops through the
 bypassed synchronizers that carry them into the core domain, from the mean arrival of a tree
 about 0.85 ns earlier than the core tree at the fast corner, and the removal checks there
@@ -962,9 +963,9 @@ Timing set-up
 
 Crossings between the clock domains are bounded by ``set_max_delay -ignore_clock_latency``
 of one core period (8.333 ns) with ``set_false_path -hold``. In the functional mode the
-reset ports are bounded in the same way. In shift mode they are held high by the tester. The bound keeps the bits of a
-Gray pointer within one destination cycle of each other, and keeps held data ahead of the
-synchronized request that qualifies them.
+reset ports are bounded in the same way. In shift mode they are held high by the tester.
+The bound keeps the bits of a Gray pointer within one destination cycle of each other, and
+keeps held data ahead of the synchronized request that qualifies them.
 
 Lane port budgets are derived from the top's placement, with the dealer and merger
 registers at the far end of every lane port, and kept in the lane's own constraints. Until
