@@ -277,7 +277,7 @@ $(TOP_BUILD)/3_cts.def: $(TOP_BUILD)/2_place.def flow/lib/cts.tcl flow/lib/route
 $(TOP_BUILD)/4_grt.def: $(TOP_BUILD)/3_cts.def flow/lib/global_route.tcl flow/lib/route_layers.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/4_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/6_clock.def: $(TOP_BUILD)/5_route.def flow/lib/clock_balance.tcl flow/lib/route_layers.tcl flow/ptk_top/clock.tcl flow/ptk_top/trunk.tcl \
-  $(LANE_LATENCY) flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
+  $(LANE_LATENCY) flow/lib/route_report.tcl flow/lib/rcx_extract.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/7_eco.def: $(TOP_BUILD)/6_clock.def flow/lib/eco.tcl flow/lib/route_layers.tcl flow/ptk_top/eco.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/8_shift.def: $(TOP_BUILD)/7_eco.def flow/lib/eco_shift.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/3_cts.def: STAGE = cts

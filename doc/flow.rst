@@ -133,11 +133,18 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
   lanes and puts the tree's root behind a delay line from the trunk's root. The line's
   length is set on estimated wires to the lane's latency from the lane's routed reports
   (``build/lane/11_shift_reports/clock_latency.txt``).
-- ``6_clock``, on the routed top (``flow/lib/clock_balance.tcl``): extraction, the lane
-  feeds trimmed to the latest lane pin, the tree buffers above the latest top flops sized
-  up, the delay line set and leaf drivers sized or given buffers, each edit timed on the extracted wires before it is kept, then the clock passes
-  for the edited nets and the detailed route around them. Its ``clock_balance.txt`` gives
-  the arrivals before and after, the last on the wires routed again.
+- ``6_clock``, on the routed top (``flow/lib/clock_balance.tcl``), in up to three rounds,
+  each a session of its own that reads the DEF of the one before. The first round extracts
+  the routed wires, sizes up the tree buffers above the latest top flops, trims the lane
+  feeds to the latest lane pin (or later, where the top's latest flop would otherwise lie
+  more than 0.15 ns behind the lanes' flops), sets the delay line and sizes the leaf drivers
+  or gives them buffers, each edit timed on the extracted wires before it is kept. The
+  edited nets then get their clock pass and the detailed route around them. A later round
+  runs only where the top's flops have left the window of 0.15 ns either side of the lanes'
+  flops at either corner, and changes only the delay line's length and last cell, so that
+  no other net changes its pins. It is given up where its nets cannot be routed on the
+  clock layers around the held ones. ``clock_balance.txt`` gives the arrivals of every round
+  before and after, the last on the wires routed again.
 - ``8_shift``, after the ECO (``flow/lib/eco_shift.tcl``): the shift mode is timed beside
   the functional mode in one session and hold is repaired in both, so that the shift
   paths get their buffers without breaking the functional bounds on the paths that the

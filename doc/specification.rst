@@ -894,8 +894,12 @@ latency behind its pin, about 1.35 + 1.67 = 3.0 ns at the slow corner and 0.63 +
 1.37 ns at the fast corner. The delay line is set to it at the tree stage on estimated
 wires. Once the top is routed, a clock stage trims each lane's feed to the latest lane pin,
 sets the delay line's length, and sizes the leaf drivers whose flops lie more than 0.15 ns
-ahead of that latency or 0.12 ns behind it, giving early ones buffers behind them. Each edit
-is timed on the extracted wires before it is kept, and the top is routed again.
+ahead of that latency or behind it, giving early ones buffers behind them. Where the top's
+latest flop lies more than 0.15 ns behind the lanes' flops with no delay-line stage left,
+the lane feeds are trimmed later instead. Each edit is timed on the extracted wires before
+it is kept, and the top is routed again. The 0.1 ns left of the 0.25 ns bound is for that
+route, which moved arrivals by up to 0.13 ns where it had to route the whole clock network
+again, and a later round then recentres the top's flops with the delay line alone.
 
 .. list-table::
    :header-rows: 1

@@ -13,18 +13,21 @@ source flow/lib/route_layers.tcl
 set clock_pins [clock_net_pins]
 
 # BALANCE ON EXTRACTED WIRES
-# The clock nets keep double spacing, and their nominal extraction came within 0.05 ns of
-# the sign-off's flat arrivals, where the corner capacitances put them 0.13 ns late. Only the
-# edited cells may move. Fill comes out first and goes back once they have places.
+# Edits are timed on this flow's extraction, with each clock pin's difference under the
+# sign-off's extractor added (calibrate_arrivals). Only the edited cells may move. Fill comes
+# out first and goes back once they have places.
 # Where an edited net cannot be routed on the clock layers around the held ones, the whole
 # clock network is routed again, and long nets then came out with half or twice their
 # resistance, which moved whole branches by up to 0.13 ns. Each round after the first
 # therefore starts from the wires that the one before left, and centres the top's flops
-# with the delay line where they have left the window.
+# where they have left the window, with the delay line or, where the line has no stage left,
+# with the cell that drives the trunk's centre.
 set round $::env(BALANCE_ROUND)
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+set calibration [calibrate_arrivals $::env(FLOW_IN) $reports]
 set file [open $reports/clock_balance.txt w]
+foreach line $calibration {
+  puts $file "round $round, $line"
+}
 if {$round > 1} {
   set excess [window_excess [top_flop_pins]]
   if {$excess <= 0.0} {
@@ -93,9 +96,9 @@ write_verilog [file rootname $::env(FLOW_OUT)].v
 write_stage
 
 # RESULT
-extract_parasitics -for_timing -ext_model_file $rules
+set calibration [calibrate_arrivals $::env(FLOW_OUT) $reports]
 puts $file "round $round, routed again:"
-foreach line [balance_figures [top_flop_pins]] {
+foreach line [concat $calibration [balance_figures [top_flop_pins]]] {
   puts $file "  $line"
 }
 close $file

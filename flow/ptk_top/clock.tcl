@@ -70,5 +70,6 @@ set late_rounds 8
 set late_window 0.15               ;# ns behind the latest flop, the flops that count as late
 set late_sample_step 20            ;# every 20th flop gives the mean that the late ones are held to
 set trim_stages 6                  ;# buffers behind a driver, about 0.11 ns each at the slow corner
-set window_early 0.10              ;# ns ahead of the lanes' flops, of the 0.25 allowed
-set window_late 0.12
+set window_early 0.15              ;# ns ahead of the lanes' flops, of the 0.25 allowed
+set window_late 0.15
+set feed_fast_share 0.4            ;# of a feed trim's slow-corner delay, at the fast corner

@@ -131,13 +131,74 @@ proc arrival_balance {corner} {
   set flops {}
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     if {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
-      lappend flops [late_arrival $pin $corner]
+      lappend flops [balanced_arrival $pin $corner]
     }
   }
-  set lanes [lmap pin [lane_clock_pins] {late_arrival [get_pins [[$pin getInst] getName]/core_clk] $corner}]
+  set lanes [lmap pin [lane_clock_pins] {balanced_arrival [get_pins [[$pin getInst] getName]/core_clk] $corner}]
   set top [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
   set lane [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes] + [dict get $::lane_latency $corner]}]
   return [list $top $lane $lanes]
+}
+
+# SIGN-OFF EXTRACTION
+# The sign-off's extractor reads double-width clock wire at the resistance of the minimum
+# width, and put the top's flops up to 0.09 ns later at the slow corner than this flow's
+# extraction did. A round therefore extracts its layout with OpenROAD's extractor and the
+# kit's rules as well, with capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+# one as in the sign-off's SPEF headers, and adds each clock pin's difference to the arrivals
+# that it times its edits with.
+proc calibrate_arrivals {def folder} {
+  set ::arrival_offsets {}
+  set nominal $folder/rcx_nominal.spef
+  exec env RCX_DEF=$def RCX_RULES=$::env(PLATFORM_DIR)/rcx_patterns.rules RCX_SPEF=$nominal \
+    openroad -no_splash -exit flow/lib/rcx_extract.tcl > $folder/rcx_extract.log 2>@1
+  set file [open $nominal]
+  set spef [read $file]
+  close $file
+  set header_end [string first "*NAME_MAP" $spef]
+  set header [string range $spef 0 $header_end-1]
+  if {$header_end < 0 || ![regexp -line {^\*C_UNIT 1 PF$} $header]} {
+    error "calibrate_arrivals: $nominal has no plain C_UNIT line"
+  }
+  set pins [concat [top_flop_pins] [lmap pin [lane_clock_pins] {get_pins [[$pin getInst] getName]/core_clk}]]
+  set reference {}
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    regsub -line {^\*C_UNIT 1 PF$} $header "*C_UNIT $scale PF" scaled
+    set file [open $folder/rcx_$corner.spef w]
+    puts -nonewline $file $scaled
+    puts -nonewline $file [string range $spef $header_end end]
+    close $file
+    read_spef -corner $corner $folder/rcx_$corner.spef
+  }
+  foreach corner {slow fast} {
+    dict set reference $corner [lmap pin $pins {late_arrival $pin $corner}]
+  }
+  unset spef
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set offsets {}
+  foreach corner {slow fast} {
+    foreach pin $pins value [dict get $reference $corner] {
+      dict set offsets $corner [get_full_name $pin] [expr {$value - [late_arrival $pin $corner]}]
+    }
+  }
+  set ::arrival_offsets $offsets
+  file delete $nominal $folder/rcx_slow.spef $folder/rcx_fast.spef
+  set lines {}
+  foreach corner {slow fast} {
+    set values [dict values [dict get $offsets $corner]]
+    lappend lines [format "%s: the sign-off's extraction moves the clock pins by %.3f to %+.3f ns, %+.3f ns on the mean" \
+      $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+  }
+  return $lines
+}
+
+# A clock pin's late arrival, with its difference under the sign-off's extraction once known
+proc balanced_arrival {pin corner} {
+  set late [late_arrival $pin $corner]
+  if {[info exists ::arrival_offsets] && [dict exists $::arrival_offsets $corner [get_full_name $pin]]} {
+    set late [expr {$late + [dict get $::arrival_offsets $corner [get_full_name $pin]]}]
+  }
+  return $late
 }
 
 # The lanes' latency behind their clock pins, from the lane's own routed reports
@@ -249,7 +310,7 @@ proc master_of {name} {
 }
 
 proc lane_pin_arrivals {corner} {
-  return [lmap pin [lane_clock_pins] {late_arrival [get_pins [[$pin getInst] getName]/core_clk] $corner}]
+  return [lmap pin [lane_clock_pins] {balanced_arrival [get_pins [[$pin getInst] getName]/core_clk] $corner}]
 }
 
 # Puts a buffer behind a driver, at the driver's place, and returns its name
@@ -303,7 +364,7 @@ proc top_flop_pins {} {
 
 # Earliest and latest late arrival over pins
 proc arrival_range {pins corner} {
-  set arrivals [lsort -real [lmap pin $pins {late_arrival $pin $corner}]]
+  set arrivals [lsort -real [lmap pin $pins {balanced_arrival $pin $corner}]]
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
@@ -315,7 +376,7 @@ proc window_miss {pins low high} {
 }
 
 proc pin_miss {pin target} {
-  return [expr {abs([late_arrival $pin slow] - $target)}]
+  return [expr {abs([balanced_arrival $pin slow] - $target)}]
 }
 
 proc leaf_groups {pins} {
@@ -353,8 +414,8 @@ proc clock_path_buffers {pin} {
 
 # How far the latest of the late pins lies behind the mean of a sample of the others
 proc late_tail {late sample} {
-  set latest [tcl::mathfunc::max {*}[lmap pin $late {late_arrival $pin slow}]]
-  return [expr {$latest - [mean [lmap pin $sample {late_arrival $pin slow}]]}]
+  set latest [tcl::mathfunc::max {*}[lmap pin $late {balanced_arrival $pin slow}]]
+  return [expr {$latest - [mean [lmap pin $sample {balanced_arrival $pin slow}]]}]
 }
 
 # The window that the top's flops are balanced into, around the lanes' flops at the slow corner
@@ -388,8 +449,10 @@ proc window_excess {flops} {
 }
 
 # LANE FEEDS
-# Every lane's feed is trimmed to the latest lane pin
-proc balance_lane_feeds {} {
+# Every lane's feed is trimmed to the latest lane pin. Where the top's latest flop would still
+# lie beyond the window, the cell that drives the trunk's centre is trimmed to delay all four
+# lanes alike, since the delay line can only delay the top's flops.
+proc balance_lane_feeds {flops} {
   set block [ord::get_db_block]
   set pins [lane_pin_arrivals slow]
   set summary [list [format "lane pins before: %s ns" [join [lmap value $pins {format %.3f $value}] {, }]]]
@@ -400,9 +463,25 @@ proc balance_lane_feeds {} {
     set pin [get_pins [[[lindex [lane_clock_pins] $index] getInst] getName]/core_clk]
     trim_driver $feed trunk_trim_$index [list pin_miss $pin $target]
   }
+  set latest [lindex [arrival_range $flops slow] 1]
+  set centred [expr {$latest - $::window_late - [dict get $::lane_latency slow]}]
+  if {$centred > [mean [lane_pin_arrivals slow]]} {
+    trim_driver [centre_driver] trunk_delay_1 [list lanes_miss $centred]
+  }
   set pins [lane_pin_arrivals slow]
-  lappend summary [format "lane pins after: %s ns" [join [lmap value $pins {format %.3f $value}] {, }]]
+  lappend summary [format "lane pins after, the latest %.3f ns and the centre %.3f ns: %s ns" $target $centred \
+    [join [lmap value $pins {format %.3f $value}] {, }]]
   return $summary
+}
+
+# The cell that drives the trunk's centre buffer, the trunk's root or a buffer behind it
+proc centre_driver {} {
+  set centre [[ord::get_db_block] findInst trunk_centre]
+  return [[[[[$centre findITerm A] getNet] getFirstOutput] getInst] getName]
+}
+
+proc lanes_miss {target} {
+  return [expr {abs([mean [lane_pin_arrivals slow]] - $target)}]
 }
 
 # LATE BRANCHES
@@ -417,7 +496,7 @@ proc balance_late_branches {flops} {
   lassign [arrival_range $flops slow] earliest latest
   set summary [list [format "top flops before sizing late branches: %.3f to %.3f ns" $earliest $latest]]
   for {set round 0} {$round < $::late_rounds} {incr round} {
-    set arrivals [lmap pin $flops {list [late_arrival $pin slow] $pin}]
+    set arrivals [lmap pin $flops {list [balanced_arrival $pin slow] $pin}]
     set arrivals [lsort -real -decreasing -index 0 $arrivals]
     set cut [expr {[lindex $arrivals 0 0] - $::late_window}]
     set late [lmap item $arrivals {expr {[lindex $item 0] >= $cut ? [lindex $item 1] : [break]}}]
@@ -540,6 +619,44 @@ proc balance_centre {flops} {
   return $summary
 }
 
+# FEED CENTRING
+# With no delay-line stage left, top flops that lie late of the lanes' flops are centred by
+# trimming the driver of the trunk's centre. The top's arrivals do not move with it, so the
+# delay is chosen from the arrivals at hand, with the fast corner taking its measured share.
+proc feed_reach {ranges delay} {
+  set reach 0.0
+  foreach corner {slow fast} {
+    lassign [dict get $ranges $corner] lane earliest latest
+    set shift [expr {$corner eq "slow" ? $delay : $::feed_fast_share * $delay}]
+    set reach [expr {max($reach, $lane + $shift - $earliest, $latest - $lane - $shift)}]
+  }
+  return $reach
+}
+
+proc balance_feeds_centre {flops round} {
+  set ranges {}
+  foreach corner {slow fast} {
+    set lane [expr {[mean [lane_pin_arrivals $corner]] + [dict get $::lane_latency $corner]}]
+    dict set ranges $corner [list $lane {*}[arrival_range $flops $corner]]
+  }
+  set best [list 0.0 [feed_reach $ranges 0.0]]
+  for {set step 1} {$step <= 20} {incr step} {
+    set delay [expr {0.01 * $step}]
+    set reach [feed_reach $ranges $delay]
+    if {$reach < [lindex $best 1] - 0.005} {
+      set best [list $delay $reach]
+    }
+  }
+  lassign $best delay reach
+  if {$delay == 0.0} {
+    return [list "lane feeds kept"]
+  }
+  set target [expr {[mean [lane_pin_arrivals slow]] + $delay}]
+  trim_driver [centre_driver] trunk_delay_$round [list lanes_miss $target]
+  return [list [format "lanes %.3f ns later for a reach of %.3f ns: lane pins %s ns, top flops up to %.3f ns from the lanes' flops" \
+    $delay $reach [join [lmap value [lane_pin_arrivals slow] {format %.3f $value}] {, }] [widest_reach $flops]]]
+}
+
 # The first round sets every part of the tree. Later rounds, on the wires routed again, only
 # centre the top's flops with the delay line, so that no other net changes its pins.
 proc trunk_balance {round} {
@@ -548,12 +665,15 @@ proc trunk_balance {round} {
   set flops [top_flop_pins]
   set summary {}
   if {$round == 1} {
-    lappend summary {*}[balance_lane_feeds]
     lappend summary {*}[balance_late_branches $flops]
+    lappend summary {*}[balance_lane_feeds $flops]
     lappend summary {*}[balance_delay_line $flops]
     lappend summary {*}[balance_leaves $flops leaf_trim]
   } else {
     lappend summary {*}[balance_centre $flops]
+    if {![llength $::delay_line]} {
+      lappend summary {*}[balance_feeds_centre $flops $round]
+    }
   }
   lappend summary {*}[balance_figures $flops]
   set_dont_touch [get_cells $::trunk_cells]
