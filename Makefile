@@ -233,6 +233,18 @@ LANE_FUNC_VIEWS := $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corne
 LANE_SHIFT_VIEWS := $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_shift_$(corner).lib)
 lane-views: $(LANE_FUNC_VIEWS) $(LANE_SHIFT_VIEWS)
 
+# The top's own stages, from the floorplan to the shift stage, read views timed on the lane's
+# nominal extraction, on which the top's placement and clock tree were closed. Timed on each
+# corner's parasitics, they moved the top's placement, and the tree builder then built a tree
+# 0.4 ns slower whose long nets the sign-off reads 0.11 ns later than these views (run record
+# "Release 1.3"). The top's sign-off, the top's views and the hand-off read the views below.
+LANE_FLOW_VIEWS := build/top/lane_flow_views
+$(LANE_FLOW_VIEWS)/ptk_lane_%.lib: $(LANE_FINAL).def flow/ptk_top/lane_views.tcl $(wildcard constraints/ptk_lane.*)
+	@mkdir -p $(LANE_FLOW_VIEWS)
+	$(TOP_ENV) LANE_VIEW_CORNER=$* LANE_VIEW_DIR=$(LANE_FLOW_VIEWS) LANE_DEF=$< \
+	  LANE_SDC=constraints/ptk_lane.func.sdc $(PNR) flow/ptk_top/lane_views.tcl > $(LANE_FLOW_VIEWS)/$*.log 2>&1 \
+	  || (tail -30 $(LANE_FLOW_VIEWS)/$*.log; exit 1)
+
 # Each corner's views are timed on that corner's parasitics, the same as the hand-off's
 $(LANE_FUNC_VIEWS): $(LANE_VIEWS)/ptk_lane_%.lib: $(LANE_FINAL).def $(LANE_HANDOFF)/ptk_lane_%.spef flow/ptk_top/lane_views.tcl \
     $(wildcard constraints/ptk_lane.*)
@@ -249,23 +261,24 @@ $(LANE_SHIFT_VIEWS): $(LANE_VIEWS)/ptk_lane_shift_%.lib: $(LANE_FINAL).def $(LAN
 	  LANE_SDC=constraints/ptk_lane.shift.sdc $(PNR) flow/ptk_top/lane_views.tcl > $(LANE_VIEWS)/shift_$*.log 2>&1 \
 	  || (tail -30 $(LANE_VIEWS)/shift_$*.log; exit 1)
 
-$(TOP_BUILD)/1_floorplan.odb: build/synth/ptk_top/ptk_top.v $(foreach corner,slow typ fast,$(LANE_VIEWS)/ptk_lane_$(corner).lib) \
+$(TOP_BUILD)/1_floorplan.odb: build/synth/ptk_top/ptk_top.v $(foreach corner,slow typ fast,$(LANE_FLOW_VIEWS)/ptk_lane_$(corner).lib) \
     flow/ptk_top/setup.tcl flow/ptk_top/session.tcl flow/ptk_top/floorplan.tcl flow/ptk_top/pdn.tcl flow/lib/util.tcl flow/lib/tracks.tcl flow/lib/rc.tcl \
     flow/lib/supplies.tcl scripts/place_pins.tcl scripts/scan_swap.tcl scripts/scan_map.tcl \
     $(wildcard constraints/ptk_top.*) build/grade/ptk_top.sdc
 	@mkdir -p $(TOP_BUILD)
-	$(TOP_ENV) $(PNR) flow/ptk_top/floorplan.tcl > $(TOP_BUILD)/1_floorplan.log 2>&1 \
+	$(TOP_ENV) LANE_VIEWS=$(LANE_FLOW_VIEWS) $(PNR) flow/ptk_top/floorplan.tcl > $(TOP_BUILD)/1_floorplan.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/1_floorplan.log; exit 1)
 
 $(TOP_BUILD)/2_place.def: $(TOP_BUILD)/1_floorplan.odb flow/ptk_top/place.tcl flow/ptk_top/report.tcl scripts/scan_stitch.tcl
-	$(TOP_ENV) $(PNR) flow/ptk_top/place.tcl > $(TOP_BUILD)/2_place.log 2>&1 || (tail -30 $(TOP_BUILD)/2_place.log; exit 1)
+	$(TOP_ENV) LANE_VIEWS=$(LANE_FLOW_VIEWS) $(PNR) flow/ptk_top/place.tcl > $(TOP_BUILD)/2_place.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/2_place.log; exit 1)
 
 place-top: $(TOP_BUILD)/2_place.def
 
 # The clock tree and the routing stages are the lane's, on the top's DEF with the lane's views
-TOP_BLOCK_ENV = FLOW_BLOCK=ptk_top MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/ptk_lane.lef" \
-  SLOW_LIBS="$(SLOW_CELL_LIB) $(call macro_libs,$(TOP_MACROS),slow_1p08V_125C) $(LANE_VIEWS)/ptk_lane_slow.lib" \
-  FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(TOP_MACROS),fast_1p32V_m55C) $(LANE_VIEWS)/ptk_lane_fast.lib" \
+TOP_BLOCK_ENV = FLOW_BLOCK=ptk_top MACRO_LEFS="$(call macro_lefs,$(TOP_MACROS)) $(LANE_FLOW_VIEWS)/ptk_lane.lef" \
+  SLOW_LIBS="$(SLOW_CELL_LIB) $(call macro_libs,$(TOP_MACROS),slow_1p08V_125C) $(LANE_FLOW_VIEWS)/ptk_lane_slow.lib" \
+  FAST_LIBS="$(FAST_CELL_LIB) $(call macro_libs,$(TOP_MACROS),fast_1p32V_m55C) $(LANE_FLOW_VIEWS)/ptk_lane_fast.lib" \
   LANE_LATENCY=$(LANE_LATENCY)
 # The lane's clock latency behind its pin, which the top's delay line is set to
 LANE_LATENCY := $(LANE_FINAL)_reports/clock_latency.txt

@@ -37,9 +37,13 @@ set_propagated_clock [all_clocks]
 # The top derates the lane's arcs with its own grade, so the views carry none
 unset_timing_derate
 
-# Each corner's parasitics, as the hand-off gives them: the slow corner's wires at maximum RC
-# and the fast corner's at minimum RC
-read_spef $::env(LANE_SPEF)
+# Each corner's parasitics, as the hand-off gives them (the slow corner's wires at maximum RC
+# and the fast corner's at minimum RC), or the nominal extraction for the top's own stages
+if {[info exists ::env(LANE_SPEF)]} {
+  read_spef $::env(LANE_SPEF)
+} else {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+}
 write_timing_model -library_name $view -cell_name ptk_lane $out/$view.lib
 
 # The lane routes Metal1 to Metal5 everywhere, so those layers are blocked whole. Its
