@@ -307,22 +307,28 @@ $(TOP_BUILD)/3_cts.def $(TOP_BUILD)/4_grt.def $(TOP_BUILD)/5_route.def $(TOP_BUI
 	@tail -3 $(basename $@).log
 
 # The routed balance runs in rounds, each a session of its own on the DEF that the round before
-# wrote. A round that finds the top's flops in the window writes nothing, and the last DEF
-# written is the stage's.
+# wrote. A round that finds the top's flops in the window, or is given up, writes nothing, and
+# the next round starts from the last DEF written. Of the rounds that wrote a DEF, the one
+# whose top flops reach least far from the lanes' flops is the stage's, since a round's route
+# can also move them further.
 BALANCE_ROUNDS := 1 2 3
 $(TOP_BUILD)/6_clock.def:
 	rm -rf $(basename $@)_round* $(basename $@)_reports
-	input=$<; for round in $(BALANCE_ROUNDS); do \
+	input=$<; best=; for round in $(BALANCE_ROUNDS); do \
 	  output=$(basename $@)_round$$round.def; \
 	  $(PNR_ENV) $(TOP_BLOCK_ENV) FLOW_IN=$$input FLOW_OUT=$$output BALANCE_ROUND=$$round \
 	    $(PNR) flow/lib/$(STAGE).tcl > $(basename $@)_round$$round.log 2>&1 \
 	    || { tail -30 $(basename $@)_round$$round.log; exit 1; }; \
 	  cat $(basename $@)_round$$round\_reports/clock_balance.txt >> $(basename $@)_balance.txt; \
-	  [ -f $$output ] || break; \
+	  [ -f $$output ] || continue; \
+	  reach=$$(cat $(basename $@)_round$$round\_reports/reach.txt); \
+	  if [ -z "$$best" ] || awk "BEGIN { exit !($$reach < $$best_reach) }"; then best=$$output; best_reach=$$reach; fi; \
 	  input=$$output; \
 	done; \
-	cp -r $${input%.def}_reports $(basename $@)_reports && mv $(basename $@)_balance.txt $(basename $@)_reports/clock_balance.txt \
-	  && cp $${input%.def}.v $(basename $@).v && cp $$input $@
+	[ -n "$$best" ] || { echo "6_clock: no round wrote a DEF"; exit 1; }; \
+	echo "kept: $$(basename $$best), top flops up to $$best_reach ns from the lanes' flops" >> $(basename $@)_balance.txt; \
+	cp -r $${best%.def}_reports $(basename $@)_reports && mv $(basename $@)_balance.txt $(basename $@)_reports/clock_balance.txt \
+	  && cp $${best%.def}.v $(basename $@).v && cp $$best $@
 	@cat $(basename $@)_reports/clock_balance.txt
 
 # The top's routed and signed-off layout
@@ -330,7 +336,7 @@ TOP_FINAL := $(TOP_BUILD)/8_shift
 
 build/top/ptk_top.gds: $(TOP_FINAL).def build/lane/ptk_lane.gds scripts/def2gds.py
 	$(PYTHON_EXE) scripts/def2gds.py --def $< --top ptk_top --out $@ --map $(LAYER_MAP) \
-	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/ptk_lane.lef,--lef $(lef)) \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(TOP_MACROS)) $(LANE_FLOW_VIEWS)/ptk_lane.lef,--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS) $(call macro_gds,$(TOP_MACROS)) build/lane/ptk_lane.gds,--gds $(gds))
 
 .PHONY: cts-top grt-top route-top clock-top eco-top gds-top
@@ -562,7 +568,7 @@ check-floorplan: build/lane/6_place.def
 ifneq ($(wildcard $(TOP_BUILD)/2_place.def),)
 	$(PYTHON) scripts/check_floorplan.py --def $(TOP_BUILD)/2_place.def --settings flow/ptk_top/setup.tcl \
 	  --limits signoff/ptk_top.limits.toml --lef $(CELL_LEF) $(foreach lef,$(call macro_lefs,$(TOP_MACROS)),--lef $(lef)) \
-	  --lef $(LANE_VIEWS)/ptk_lane.lef
+	  --lef $(LANE_FLOW_VIEWS)/ptk_lane.lef
 endif
 
 # The check must fail on a floorplan with a turned macro and a pin on the east edge
@@ -808,7 +814,7 @@ CLOCK_NETS = $(PYTHON) scripts/clock_nets.py --lef $(TECH_LEF) --lef $(CELL_LEF)
 clock-nets:
 	status=0; \
 	$(CLOCK_NETS) --def $(LANE_ROUTED_DEF) --level ptk_lane --out $(REPORTS)/clock_nets_ptk_lane.txt || status=1; \
-	$(CLOCK_NETS) --def $(TOP_ROUTED_DEF) --level ptk_top --lef $(LANE_VIEWS)/ptk_lane.lef --block ptk_lane \
+	$(CLOCK_NETS) --def $(TOP_ROUTED_DEF) --level ptk_top --lef $(LANE_FLOW_VIEWS)/ptk_lane.lef --block ptk_lane \
 	  --out $(REPORTS)/clock_nets_ptk_top.txt || status=1; \
 	exit $$status
 

@@ -134,17 +134,24 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
   length is set on estimated wires to the lane's latency from the lane's routed reports
   (``build/lane/11_shift_reports/clock_latency.txt``).
 - ``6_clock``, on the routed top (``flow/lib/clock_balance.tcl``), in up to three rounds,
-  each a session of its own that reads the DEF of the one before. The first round extracts
-  the routed wires, sizes up the tree buffers above the latest top flops, trims the lane
-  feeds to the latest lane pin (or later, where the top's latest flop would otherwise lie
-  more than 0.15 ns behind the lanes' flops), sets the delay line and sizes the leaf drivers
-  or gives them buffers, each edit timed on the extracted wires before it is kept. The
-  edited nets then get their clock pass and the detailed route around them. A later round
-  runs only where the top's flops have left the window of 0.15 ns either side of the lanes'
-  flops at either corner, and changes only the delay line's length and last cell, so that
-  no other net changes its pins. It is given up where its nets cannot be routed on the
-  clock layers around the held ones. ``clock_balance.txt`` gives the arrivals of every round
-  before and after, the last on the wires routed again.
+  each a session of its own that reads the DEF of the one before. Every round extracts its
+  layout twice, with the flow's own extraction and with OpenROAD's extractor and the kit's
+  rules scaled as the sign-off's SPEF headers are (``flow/lib/rcx_extract.tcl``), and adds
+  each clock pin's difference to the arrivals that it times its edits with, since the
+  sign-off reads double-width clock wire at the resistance of the minimum width. The first
+  round sizes up the tree buffers above the latest top flops, trims the lane feeds to the
+  latest lane pin (and trims the driver of the trunk's centre later where the top's latest
+  flop would otherwise lie more than 0.15 ns behind the lanes' flops), sets the delay line
+  and sizes the leaf drivers or gives them buffers. The edited nets then get their clock
+  pass and the detailed route around them. Where that pass had to route the whole clock
+  network again, long nets changed their resistance and whole branches moved, so the second
+  round sizes the tree buffers, the delay line and the leaves once more on the wires that
+  the first left. The third only centres the top's flops with the delay line (or the
+  trunk's centre). A later round runs only where the top's flops have left the window of
+  0.15 ns either side of the lanes' flops at either corner, and is given up where its nets
+  cannot be routed on the clock layers around the held ones. Of the rounds that wrote a
+  DEF, the one whose top flops reach least far from the lanes' flops is kept.
+  ``clock_balance.txt`` gives every round's arrivals before and after, and which was kept.
 - ``8_shift``, after the ECO (``flow/lib/eco_shift.tcl``): the shift mode is timed beside
   the functional mode in one session and hold is repaired in both, so that the shift
   paths get their buffers without breaking the functional bounds on the paths that the
@@ -157,10 +164,18 @@ from the kit, and at the top the lane's GDS, in place of its LEF view.
 Lane views
 ----------
 
-``flow/ptk_top/lane_views.tcl`` reads the lane's ECO DEF, extracts it, and writes its
-Liberty for one corner per session, from the lane's functional SDC without the
-``set_driving_cell`` lines and with no derate, since the top derates the lane's arcs with its
-own grade. With several corners loaded in one session the fast view would take the slow
+``flow/ptk_top/lane_views.tcl`` reads the lane's final DEF and writes its Liberty for one
+corner per session, from the lane's SDC of the mode without the ``set_driving_cell`` lines
+and with no derate, since the top derates the lane's arcs with its own grade. There are two
+sets. The views in ``build/top/lane_views`` read the lane's hand-off SPEF of their corner
+(maximum RC at the slow corner, minimum RC at the fast one), and serve the top's sign-off, the
+top's own views and the hand-off. The views in ``build/top/lane_flow_views`` read the
+lane's nominal extraction at every corner and serve the top's stages from the floorplan to
+the shift stage, whose placement and clock tree were closed on them. Read by those stages,
+the corner views moved the top's placement, and the tree builder then built a ``core_clk``
+tree 0.4 ns slower whose long nets the top view check failed on (run record "Release 1.3").
+The stages' repairs therefore see the lane's arcs up to about 0.13 ns early at the slow
+corner, which the top's sign-off and flat timing, both on each corner's parasitics, cover. With several corners loaded in one session the fast view would take the slow
 corner's clock-to-output and hide hold misses at the top. The slow session also writes the
 LEF abstract, which blocks Metal1 to Metal5 over the lane and carries each pin's antenna
 figures, so the top's antenna repair sees the lane's gates.

@@ -19,9 +19,8 @@ set clock_pins [clock_net_pins]
 # Where an edited net cannot be routed on the clock layers around the held ones, the whole
 # clock network is routed again, and long nets then came out with half or twice their
 # resistance, which moved whole branches by up to 0.13 ns. Each round after the first
-# therefore starts from the wires that the one before left, and centres the top's flops
-# where they have left the window, with the delay line or, where the line has no stage left,
-# with the cell that drives the trunk's centre.
+# therefore starts from the wires that the one before left, runs only where the top's flops
+# have left the window, and routes only its own nets (trunk_balance).
 set round $::env(BALANCE_ROUND)
 set calibration [calibrate_arrivals $::env(FLOW_IN) $reports]
 set file [open $reports/clock_balance.txt w]
@@ -102,5 +101,8 @@ foreach line [concat $calibration [balance_figures [top_flop_pins]]] {
   puts $file "  $line"
 }
 close $file
+set reach_file [open $reports/reach.txt w]
+puts $reach_file [format %.4f [widest_reach [top_flop_pins]]]
+close $reach_file
 source flow/lib/route_report.tcl
 puts [read [open $reports/clock_balance.txt]]

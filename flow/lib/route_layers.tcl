@@ -420,10 +420,26 @@ proc reroute_after_edits {routed_pins drc_file {whole_network 1}} {
     route_clock_pass $changed $clock_drc
     release_clock_nets $hold
 
-    # Where a net still left the clock layers, the held clock nets round it were in the way,
-    # and the whole clock network is routed again in one pass, as in the route stage. A second
-    # pass of the faulty nets with the clock nets in their boxes left two long nets on Metal2.
+    # Where a net still left the clock layers, the held clock nets round it were in the way.
+    # The edited nets are routed once more, the faulty ones first, with the rest of the network
+    # held, since routing the whole network again moves long nets' resistance and whole
+    # branches with it. Only where that fails is the whole clock network routed again in one
+    # pass, as in the route stage. A second pass of the faulty nets with the clock nets in their
+    # boxes left two long nets on Metal2.
     set faulty [lmap net $changed {expr {[clock_net_faulty $net] ? $net : [continue]}}]
+    if {[llength $faulty]} {
+      set others [lmap net $changed {expr {$net in $faulty ? [continue] : $net}}]
+      destroy_wires $changed
+      puts "clock pass again: [llength $faulty] nets first\
+        ([join [lmap net $faulty {$net getName}] {, }]), then the other [llength $others]"
+      set hold [hold_clock_nets [clock_net_pins]]
+      route_clock_pass $faulty $clock_drc
+      release_clock_nets $hold
+      set hold [hold_clock_nets [clock_net_pins]]
+      route_clock_pass $others $clock_drc
+      release_clock_nets $hold
+      set faulty [lmap net $changed {expr {[clock_net_faulty $net] ? $net : [continue]}}]
+    }
     if {[llength $faulty] && !$whole_network} {
       puts "clock pass: [llength $faulty] nets off the clock layers\
         ([join [lmap net $faulty {$net getName}] {, }]), no pass of the whole network"

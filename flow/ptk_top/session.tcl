@@ -7,7 +7,7 @@ foreach {name value} [list \
     TECH_LEF $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
     CELL_LEF $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     TOP_BUILD build/top/pnr \
-    LANE_VIEWS build/top/lane_views \
+    LANE_VIEWS build/top/lane_flow_views \
     TOP_NETLIST build/synth/ptk_top/ptk_top.v \
     THREADS 4] {
   if {![info exists ::env($name)]} {
