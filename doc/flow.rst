@@ -143,11 +143,11 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
   latest lane pin (and trims the driver of the trunk's centre later where the top's latest
   flop would otherwise lie more than 0.15 ns behind the lanes' flops), sets the delay line
   and sizes the leaf drivers or gives them buffers. The edited nets then get their clock
-  pass and the detailed route around them. Where that pass had to route the whole clock
-  network again, long nets changed their resistance and whole branches moved, so the second
-  round sizes the tree buffers, the delay line and the leaves once more on the wires that
-  the first left. The third only centres the top's flops with the delay line (or the
-  trunk's centre). A later round runs only where the top's flops have left the window of
+  pass (faulty nets routed again first, and only then the whole clock network) and the
+  detailed route around them. Routing the whole network again changes long nets'
+  resistance and moves whole branches, so the later rounds centre the top's flops on the
+  wires that the round before left, with the delay line (or the trunk's centre), and route
+  only their own nets. A later round runs only where the top's flops have left the window of
   0.15 ns either side of the lanes' flops at either corner, and is given up where its nets
   cannot be routed on the clock layers around the held ones. Of the rounds that wrote a
   DEF, the one whose top flops reach least far from the lanes' flops is kept.

@@ -657,10 +657,10 @@ proc balance_feeds_centre {flops round} {
     $delay $reach [join [lmap value [lane_pin_arrivals slow] {format %.3f $value}] {, }] [widest_reach $flops]]]
 }
 
-# The first round sets every part of the tree. Where it had to route the whole clock network
-# again, the second round corrects the tree buffers, the delay line and the leaves on the
-# wires that it left, and is kept only if its own nets route on the clock layers around the
-# held ones. Later rounds only centre the top's flops, so that few nets change their pins.
+# The first round sets every part of the tree. Later rounds, on the wires routed again, only
+# centre the top's flops, so that few nets change their pins. A second round that also sized
+# the tree buffers and the leaves left three of its nets off the clock layers, and was given
+# up (run record "Top clock stage in rounds").
 proc trunk_balance {round} {
   unset_dont_touch [get_cells $::trunk_cells]
   set ::balance_edits {}
@@ -671,10 +671,6 @@ proc trunk_balance {round} {
     lappend summary {*}[balance_lane_feeds $flops]
     lappend summary {*}[balance_delay_line $flops]
     lappend summary {*}[balance_leaves $flops leaf_trim]
-  } elseif {$round == 2} {
-    lappend summary {*}[balance_late_branches $flops]
-    lappend summary {*}[balance_delay_line $flops]
-    lappend summary {*}[balance_leaves $flops leaf_trim_again]
   } else {
     lappend summary {*}[balance_centre $flops]
     if {![llength $::delay_line]} {
