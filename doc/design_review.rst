@@ -3,8 +3,8 @@ Design review
 
 Each row is a fault that was shown on the plan with a worked case, with its fix or the
 reason for none and the test or run that covers it. R1 to R15 come from the review of the
-first plan, A1 is a later change of the architecture, and S1 to S5 come from the review of
-the revised plan.
+first plan, A1 is a later change of the architecture, S1 to S5 come from the review of the
+revised plan, and V1 to V6 from the review of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,65 @@ the revised plan.
        46ec3f2), ``test=resets``, ``test=reset_sweep``, the sign-off crossings check's reset
        item
      - passing
+   * - V1
+     - The top's sign-off sets ``extra_rules = false``, so no run had checked the top's GDS
+       against the kit's extra DRC rules, and the block carries no fill.
+     - moderate
+     - A configuration that differs from the top's only in ``extra_rules = true``
+       (``signoff/ptk_top_extra_rules.toml``) runs the top's DRC on the release GDS. Fill
+       and the density rules are the chip's, as the integration notes state.
+     - @@V1RUN@@
+     - @@V1STATE@@
+   * - V2
+     - The earliest top flop sat 0.246 ns ahead of trunk and lane latency against 0.25 ns.
+       The clock stage's route moved the early flops about 0.1 ns from what it had timed,
+       and the stage timed on an extraction that reads the top's long clock nets up to
+       0.09 ns faster than the sign-off's.
+     - moderate
+     - The stage times against the sign-off's extractor, runs in rounds that recentre on the
+       wires routed again, and keeps the best round. The route after the first round still
+       spreads the top's flops, because it routes the whole clock network again.
+     - run record "Top clock stage in rounds", flat timing at release 1.3 (earliest top flop
+       0.240 ns, stage 0.226 ns)
+     - open (0.010 ns to the bound, 0.05 ns asked)
+   * - V3
+     - Five delay cells (3.2 ns) sat on the core reset's recovery path, put there by hold
+       repair for a shift-mode removal check from ``ring_rst_n`` launched at the ring tree's
+       mean arrival against a core flop clocked 0.85 ns later. The tester never releases a
+       reset that way.
+     - moderate
+     - The shift constraints hold the three reset ports at 1, as the tester does, which
+       changes a reset only with ``scan_en`` low and the clocks stopped. A change of the
+       bypass in the RTL was tried and reverted, since it moved the top's placement to 11,112
+       tracks of overflow.
+     - run record "Shift-mode resets and the delay cells on the core reset" (no delay cell on
+       any reset port's path at release 1.3)
+     - passing
+   * - V4
+     - The lane's Liberty views were timed on the nominal extraction at every corner, 0.127
+       ns off at the slow corner in the top view check.
+     - moderate
+     - The views that the top's sign-off, the top's views and the hand-off read are timed on
+       each corner's SPEF. The top's own stages keep views on the nominal extraction, since
+       the corner views moved the top's placement to a tree whose long nets failed the top
+       view check.
+     - top view check at release 1.3 (@@V4FIG@@), run record "Release 1.3"
+     - passing
+   * - V5
+     - CI ran its steps one after another in 39 and 42 minutes against an aim of 20, and the
+       README gave times and an equivalence result without their runs.
+     - minor
+     - The CI steps run side by side on at most 14 cores at fixed thread counts. The README
+       gives measured times with their runs, and what each equivalence run proves of the
+       lane's multiplier products.
+     - CI's run of 872c630 (678 s), dry run of 798806e's content (1,209 s)
+     - passing
+   * - V6
+     - Lane mutant 90 (``u_engine.g_column[1].u_regfile.write[17]`` stuck at 1) survived
+       the top bench in one clean-checkout run, which the release had set aside by rule.
+     - minor
+     - The mutant is equivalent: ``write[17]`` enables port 1 of column 1, and the schedule
+       table sets entry and source only together with it, so no port can show it. The reason
+       is in "Verification", section "Mutants".
+     - two scratch benches described there; the release run's mutant draw
+     - passing (explained)

@@ -59,3 +59,9 @@ top trial E: as D without sg13g2_buf_2 in the tree (flat 64 of 64; view check 33
 lane release 1.2 from a clean checkout (SIGNOFF PASS and release PASS; layout as in release 1.0),0.262,0.000,0.122,none short of tracks,0,652923,e388fbe,2026-12-24
 top release 1.2 from a clean checkout (SIGNOFF PASS and release PASS; tree cells at most about 1280 um apart; clock-net report 0 of 605),0.400,0.000,0.127,none short of tracks,0,591903,e388fbe,2026-12-24
 flat timing and own checks of the whole block at release 1.2 (all 64 items pass; core_clk spread 0.435 ns slow; top view check 336 of 336; pending list empty),0.228,0.000,0.109,,,,e388fbe,2026-12-24
+top trial: test-mode reset selections in the RTL with release 1.2's lane views (core_clk tree 1109 buffers and 0.360 ns skew at the tree stage; stopped after global route),-0.345,-2.194,-0.252,11112 tracks at global route,not routed,,199640f (trial),2026-12-24
+top trial: test-mode reset selections in the RTL with the lanes' corner views (core_clk tree 1026 buffers; route stopped on GRT-0116),-0.592,-11.488,-0.084,10680 tracks at global route,not routed,,9901b62 (trial),2026-12-24
+top trial: release 1.2's RTL with the lanes' corner views read by the top's stages (core_clk tree 2.34 to 2.57 ns; clock stage stopped on a delay line of no stages),-0.271,-1.198,-0.139,1550 tracks at global route,not routed,,872c630 (trial),2026-12-24
+top trial: as before with the line of no stages handled and the lane feeds trimmed later (flat: top flops +0.261 ns at the slow corner; top view check 335 of 336; clock-net report 0 of 1025),0.643,0.000,0.134,none short of tracks,0,602711,fbe310b (trial),2026-12-24
+top trial: the top's stages on the lanes' nominal views; clock stage timed against the sign-off's extraction with later rounds centring (flat: top flops -0.240 and +0.159 ns; top view check 336 of 336; clock-net report 0 of 559),0.336,0.000,0.134,none short of tracks,0,587606,ebda7aa (trial),2026-12-24
+top trial: a second round that also sizes tree buffers and leaves (given up: 3 of 37 nets off the clock layers),,,,,,,e94712c (trial),2026-12-24
