@@ -243,6 +243,16 @@ bench in both cases.
      - top
      - 28 of 30
      - 19 of 20
+   * - lane
+     - commit 44568b1 (release 1.3), ``signoff run --release``
+     - top, as at a release
+     - 28 of 30
+     - 18 of 20
+   * - top
+     - commit 44568b1 (release 1.3), ``signoff run --release``
+     - top
+     - 28 of 30
+     - 19 of 20
 
 The ordinary figures come from ``make mutants``, which runs ``signoff run
 signoff/ptk_lane.toml --only mutants`` and the same for the top. The sign-off command does
@@ -377,10 +387,10 @@ sign-off's check holds ``scan_en`` at 0, and the project's run holds ``scan_en``
      - equivalent from a reset of 4 cycles, by a proof whose certificate the tool's own
        checker accepted, over 1,211 compare points of the RTL (83 outputs, 276 register
        inputs and 852 memory pins) with no difference
-     - CI run of f484ea8
+     - dry run of CI with the content of 798806e
 
 The sign-off's check passes with a note that it is not a full proof, in that run and at
-release 1.2 alike. 84 of its 14,564 compare points, the multiplier products ``s1_product``
+releases 1.2 and 1.3 alike. 84 of its 14,564 compare points, the multiplier products ``s1_product``
 in ``u_engine.g_column[0].u_column``, rest on the 20,000 random cycles rather than on a
 proof. The project's own run does not settle those points one by one. Its report gives the
 compare points by count alone and pairs no register of the netlist with one of the RTL, so
@@ -390,6 +400,6 @@ to simulation, is that the placed lane agrees with the RTL at those 1,211 compar
 Open items
 ----------
 
-None of the benches' checks is open. At release 1.2 (e388fbe) coverage and mutants pass at
-both levels (run record "Release 1.2"), and the pending list of the sign-off
+None of the benches' checks is open. At release 1.3 (44568b1) coverage and mutants pass at
+both levels (run record "Release 1.3"), and the pending list of the sign-off
 (``signoff/pending``) is empty.
