@@ -259,8 +259,9 @@ revised plan, and V1 to V6 from the review of release 1.2.
      - A configuration that differs from the top's only in ``extra_rules = true``
        (``signoff/ptk_top_extra_rules.toml``) runs the top's DRC on the release GDS. Fill
        and the density rules are the chip's, as the integration notes state.
-     - @@V1RUN@@
-     - @@V1STATE@@
+     - ``signoff run signoff/ptk_top_extra_rules.toml --only drc`` on the release 1.3
+       layout: 862 rules, 0 markers (run record "Release 1.3")
+     - passing
    * - V2
      - The earliest top flop sat 0.246 ns ahead of trunk and lane latency against 0.25 ns.
        The clock stage's route moved the early flops about 0.1 ns from what it had timed,
@@ -294,7 +295,8 @@ revised plan, and V1 to V6 from the review of release 1.2.
        each corner's SPEF. The top's own stages keep views on the nominal extraction, since
        the corner views moved the top's placement to a tree whose long nets failed the top
        view check.
-     - top view check at release 1.3 (@@V4FIG@@), run record "Release 1.3"
+     - top view check on the hand-off parasitics at release 1.3 (every port within 0.009 ns, against
+       0.104 ns at release 1.2), run record "Release 1.3"
      - passing
    * - V5
      - CI ran its steps one after another in 39 and 42 minutes against an aim of 20, and the

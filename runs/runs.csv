@@ -65,3 +65,7 @@ top trial: release 1.2's RTL with the lanes' corner views read by the top's stag
 top trial: as before with the line of no stages handled and the lane feeds trimmed later (flat: top flops +0.261 ns at the slow corner; top view check 335 of 336; clock-net report 0 of 1025),0.643,0.000,0.134,none short of tracks,0,602711,fbe310b (trial),2026-12-24
 top trial: the top's stages on the lanes' nominal views; clock stage timed against the sign-off's extraction with later rounds centring (flat: top flops -0.240 and +0.159 ns; top view check 336 of 336; clock-net report 0 of 559),0.336,0.000,0.134,none short of tracks,0,587606,ebda7aa (trial),2026-12-24
 top trial: a second round that also sizes tree buffers and leaves (given up: 3 of 37 nets off the clock layers),,,,,,,e94712c (trial),2026-12-24
+lane release 1.3 from a clean checkout (SIGNOFF PASS and release PASS; layout as in release 1.0),0.262,0.000,0.122,none short of tracks,0,652923,44568b1,2026-12-24
+top release 1.3 from a clean checkout (SIGNOFF PASS and release PASS; clock stage round 3 of 3 kept; clock-net report 0 of 559; no delay cell on a reset port's path),0.302,0.000,0.119,none short of tracks,0,587606,44568b1,2026-12-24
+flat timing and own checks of the whole block at release 1.3 (all 64 items pass; top flops from -0.240 ns slow to +0.159 ns fast; top view check 336 of 336 on both parasitics; pending list empty),0.126,0.000,0.076,,,,44568b1,2026-12-24
+top DRC with the kit's extra rules on the release 1.3 layout (PASS; 862 rules; density not checked; 6088 s),,,,,0,,44568b1,2026-12-24
