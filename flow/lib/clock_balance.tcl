@@ -16,11 +16,11 @@ set clock_pins [clock_net_pins]
 # Edits are timed on this flow's extraction, with each clock pin's difference under the
 # sign-off's extractor added (calibrate_arrivals). Only the edited cells may move. Fill comes
 # out first and goes back once they have places.
-# Where an edited net cannot be routed on the clock layers around the held ones, the whole
-# clock network is routed again, and long nets then came out with half or twice their
-# resistance, which moved whole branches by up to 0.13 ns. Each round after the first
-# therefore starts from the wires that the one before left, runs only where the top's flops
-# have left the window, and routes only its own nets (trunk_balance).
+# Every round routes only its own nets and those held nets beside them that must make room.
+# Routing the whole clock network again gave long nets half or twice their resistance and
+# moved whole branches by up to 0.13 ns, so each round after the first starts from the wires
+# that the one before left, and runs only where the top's flops have left the window
+# (trunk_balance).
 set round $::env(BALANCE_ROUND)
 set calibration [calibrate_arrivals $::env(FLOW_IN) $reports]
 set file [open $reports/clock_balance.txt w]

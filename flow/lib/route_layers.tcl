@@ -344,8 +344,14 @@ proc destroy_wires {nets} {
 }
 
 # Whether a net has a piece below the clock layers, or a narrow one on them, farther than
-# 1.95 um from its pins, the reach that the clock-net report allows for pin access
+# 1.95 um from its pins, the reach that the clock-net report allows for pin access. A narrow
+# piece counts once it is longer than wide, since the report counts a taper of 0.11 um.
 proc clock_net_faulty {net} {
+  return [expr {[llength [clock_net_faults $net 1]] > 0}]
+}
+
+# The boxes of those pieces, up to limit of them (0 for all), or the pins of a net left unrouted
+proc clock_net_faults {net {limit 0}} {
   set reach [dbu 1.95]
   set lowest [[[ord::get_db_tech] findLayer [lindex [split $::clock_layers -] 0]] getRoutingLevel]
   set rule [$net getNonDefaultRule]
@@ -363,8 +369,9 @@ proc clock_net_faulty {net} {
     }
   }
   if {[$net getWire] eq "NULL"} {
-    return [expr {[llength $windows] > 1}]
+    return [expr {[llength $windows] > 1 ? $windows : {}}]
   }
+  set faults {}
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   $shapes begin [$net getWire]
@@ -378,7 +385,7 @@ proc clock_net_faulty {net} {
       if {[$layer getRoutingLevel] >= $lowest} {
         set layer_rule [expr {$rule eq "NULL" ? "NULL" : [$rule getLayerRule $layer]}]
         if {$layer_rule eq "NULL" || min([$box dx], [$box dy]) >= [$layer_rule getWidth] \
-            || max([$box dx], [$box dy]) <= [$layer_rule getWidth]} continue
+            || [$box dx] == [$box dy]} continue
       }
     }
     set near 0
@@ -390,10 +397,41 @@ proc clock_net_faulty {net} {
       }
     }
     if {!$near} {
-      return 1
+      lappend faults [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$limit && [llength $faults] >= $limit} break
     }
   }
-  return 0
+  return $faults
+}
+
+# Routed clock nets with a piece within radius um of a box
+proc clock_nets_near {boxes radius} {
+  set block [ord::get_db_block]
+  set reach [dbu $radius]
+  set near {}
+  set shape [odb::dbShape]
+  foreach name [dict keys [clock_net_pins]] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set found 0
+    while {!$found && [$shapes next $shape]} {
+      set box [$shape getBox]
+      foreach fault $boxes {
+        lassign $fault x0 y0 x1 y1
+        if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach \
+            && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {$found} {
+      lappend near $net
+    }
+  }
+  return $near
 }
 
 # REROUTE AFTER EDITS
@@ -423,9 +461,9 @@ proc reroute_after_edits {routed_pins drc_file {whole_network 1}} {
     # Where a net still left the clock layers, the held clock nets round it were in the way.
     # The edited nets are routed once more, the faulty ones first, with the rest of the network
     # held, since routing the whole network again moves long nets' resistance and whole
-    # branches with it. Only where that fails is the whole clock network routed again in one
-    # pass, as in the route stage. A second pass of the faulty nets with the clock nets in their
-    # boxes left two long nets on Metal2.
+    # branches with it. Only where that and the passes below fail is the whole clock network
+    # routed again in one pass, as in the route stage. A second pass of the faulty nets with
+    # the clock nets in their boxes left two long nets on Metal2.
     set faulty [lmap net $changed {expr {[clock_net_faulty $net] ? $net : [continue]}}]
     if {[llength $faulty]} {
       set others [lmap net $changed {expr {$net in $faulty ? [continue] : $net}}]
@@ -437,6 +475,30 @@ proc reroute_after_edits {routed_pins drc_file {whole_network 1}} {
       release_clock_nets $hold
       set hold [hold_clock_nets [clock_net_pins]]
       route_clock_pass $others $clock_drc
+      release_clock_nets $hold
+      set faulty [lmap net $changed {expr {[clock_net_faulty $net] ? $net : [continue]}}]
+    }
+
+    # The held nets beside the faulty pieces are then let go with their wires, which the
+    # router moves only where the faulty nets need the room, and the faulty nets are routed
+    # again among them. The ring of nets let go grows from 5 um to 400 um round the faults.
+    # At the top's clock stage the first round's 36 nets left the clock layers in four
+    # places beside the held trunk nets, and rings of up to 60 um closed them.
+    foreach radius {5 20 60 150 400} {
+      if {![llength $faulty]} break
+      set boxes {}
+      foreach net $faulty {
+        lappend boxes {*}[clock_net_faults $net]
+      }
+      set near [clock_nets_near $boxes $radius]
+      set near [lmap net $near {expr {$net in $changed ? [continue] : $net}}]
+      puts "clock pass within $radius um: [llength $faulty] faulty nets, [llength $near] held nets let go\
+        ([join [lmap net $near {$net getName}] {, }])"
+      set changed [concat $changed $near]
+      destroy_wires $faulty
+      set free [lmap net $changed {$net getName}]
+      set hold [hold_clock_nets [dict remove [clock_net_pins] {*}$free]]
+      route_clock_pass $changed $clock_drc
       release_clock_nets $hold
       set faulty [lmap net $changed {expr {[clock_net_faulty $net] ? $net : [continue]}}]
     }

@@ -73,3 +73,4 @@ set trim_stages 6                  ;# buffers behind a driver, about 0.11 ns eac
 set window_early 0.15              ;# ns ahead of the lanes' flops, of the 0.25 allowed
 set window_late 0.15
 set feed_fast_share 0.4            ;# of a feed trim's slow-corner delay, at the fast corner
+set full_rounds 2                  ;# rounds that set every part of the tree, before those that only centre

@@ -657,18 +657,22 @@ proc balance_feeds_centre {flops round} {
     $delay $reach [join [lmap value [lane_pin_arrivals slow] {format %.3f $value}] {, }] [widest_reach $flops]]]
 }
 
-# The first round sets every part of the tree. Later rounds, on the wires routed again, only
-# centre the top's flops, so that few nets change their pins. A second round that also sized
-# the tree buffers and the leaves left three of its nets off the clock layers, and was given
-# up (run record "Top clock stage in rounds").
+# The first full_rounds rounds set every part of the tree, the later ones only centre the
+# top's flops with the delay line, so that few nets change their pins. The second full
+# round works on the wires that the first one's route left, which spread the top's flops
+# from 0.30 to 0.41 ns at the slow corner (run record "Top clock stage in rounds").
 proc trunk_balance {round} {
   unset_dont_touch [get_cells $::trunk_cells]
   set ::balance_edits {}
   set flops [top_flop_pins]
   set summary {}
-  if {$round == 1} {
+  if {$round <= $::full_rounds} {
     lappend summary {*}[balance_late_branches $flops]
-    lappend summary {*}[balance_lane_feeds $flops]
+    # Trimmed again on the wires that the first round's route left, a lane feed came out
+    # 0.08 ns from the others, so the feeds are set in the first round only
+    if {$round == 1} {
+      lappend summary {*}[balance_lane_feeds $flops]
+    }
     lappend summary {*}[balance_delay_line $flops]
     lappend summary {*}[balance_leaves $flops leaf_trim]
   } else {
