@@ -24,51 +24,66 @@ foreach corner {slow fast} {
     [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
 }
 
-# REPAIR
+# REPAIR AND REROUTE
 # Only new and resized cells may move. Fill comes out first and goes back once the new
-# cells have places.
-set cells_before [llength [[ord::get_db_block] getInsts]]
-remove_fillers
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
-  }
-}
-global_route -start_incremental
+# cells have places. With the clock nets routed first, they are held as the earlier stages
+# left them, and the nets that the edits made or changed above the leaves get a clock pass
+# of their own.
 source flow/lib/route_layers.tcl
-set clock_pins [clock_net_pins]
-source flow/$design_name/eco.tcl
-detailed_placement
-# The edits may have taken cells out
-foreach name $locked {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
+proc repair_routed {edits drc_file} {
+  set block [ord::get_db_block]
+  set cells_before [llength [$block getInsts]]
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
   }
+  global_route -start_incremental
+  set clock_pins [clock_net_pins]
+  uplevel #0 $edits
+  detailed_placement
+  # The edits may have taken cells out
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+  global_route -end_incremental
+  filler_placement $::fill_cells
+  uplevel #0 {source flow/lib/supplies.tcl}
+  if {$::clock_first_route} {
+    reroute_after_edits $clock_pins $drc_file
+  } else {
+    detailed_route -output_drc $drc_file -droute_end_iter 64 -or_seed 1
+  }
+  return [expr {[llength [$block getInsts]] - $cells_before}]
 }
-check_placement
-global_route -end_incremental
-filler_placement $fill_cells
-source flow/lib/supplies.tcl
-set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+set added [repair_routed {source flow/$design_name/eco.tcl} $reports/route_drc.rpt]
 puts $summary "repair changed the cell count by $added, fill included"
 
-# REROUTE
-# With the clock nets routed first, they are held as the earlier stages left them, and the
-# nets that the edits made or changed above the leaves get a clock pass of their own
-if {$clock_first_route} {
-  reroute_after_edits $clock_pins $reports/route_drc.rpt
-} else {
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1
+# SLEW ON THE ROUTED WIRES
+# The incremental route can take a new net far round congestion. At the top a net between
+# two buffers 175 um apart came out 1 mm long, with 0.83 ns of slew at the slow corner
+# against 0.8. Where a pin comes within a tenth of its slew limit on the extracted wires,
+# the repair runs once more on them, and its edits are routed as before.
+corner_parasitics $reports
+if {[sta::max_slew_check_slack_limit] < 0.1} {
+  puts $summary [format "routed, worst slew %.3f ns against %.3f ns" \
+    [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] [sta::max_slew_check_limit]]
+  set added [repair_routed {repair_design -slew_margin 20 -cap_margin 20} $reports/route_drc.rpt]
+  puts $summary "slew repair on the routed wires changed the cell count by $added, fill included"
+  corner_parasitics $reports
 }
 check_antennas -report_file $reports/antenna.rpt
 write_verilog [file rootname $::env(FLOW_OUT)].v
 write_stage
 
 # RESULT
-corner_parasitics $reports
 foreach corner {slow fast} {
   puts $summary [format "after the repair, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
