@@ -89,7 +89,11 @@ the fast corner. It also writes ``6_place.v`` for the equivalence check.
     logic stays as proved: slew and load with 20% in hand (30% at the top), setup to
     0.1 ns (0.5 ns at the top, where sign-off reads long wires at maximum RC) and hold to
     0.05 ns. At the top they also put a diode beside every signal input of the lanes and
-    give the trees that carry tie cells' constants at least size 4.
+    give the trees that carry tie cells' constants at least size 4. Where a pin comes within
+    10% of its slew limit on the wires extracted after that route, the design repair runs
+    once more on them (20% in hand) and its cells are routed the same way, because the
+    incremental route can take a new net far round congestion (run record "Top clock stage
+    in rounds").
 
 Clock nets above the leaves
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,9 +117,13 @@ both levels (``clock_first_route`` in the block's settings) the procedures in
   leaves that lacks the rule gets it. The nets that are new or whose pins changed get a
   clock pass of their own, with the unchanged clock nets held and framed, and every signal
   is routed anew around the held clock nets.
-- Where that pass leaves a net with pieces below Metal4 or narrow, the whole clock network
-  is routed again in one pass. Nets that this pass still leaves so are routed first and
-  alone, and the rest of the network behind them.
+- Where that pass leaves a net with pieces below Metal4 or narrow (any narrow piece longer
+  than wide), the edited nets are routed again with the faulty ones first. Nets still faulty
+  after that are routed again together with the held clock nets within 5 um of their faulty
+  pieces, which keep their wires and are moved only where room is needed, and the ring grows
+  to 20, 60, 150 and 400 um. Only where that fails too is the whole clock network routed
+  again in one pass. Nets that this pass still leaves so are routed first and alone, and the
+  rest of the network behind them.
 
 Stages 7 to 10 serve both levels: the top runs them on its placed DEF with the lane's LEF
 and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``7_eco`` in
@@ -139,19 +147,18 @@ and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``
   rules scaled as the sign-off's SPEF headers are (``flow/lib/rcx_extract.tcl``), and adds
   each clock pin's difference to the arrivals that it times its edits with, since the
   sign-off reads double-width clock wire at the resistance of the minimum width. The first
-  round sizes up the tree buffers above the latest top flops, trims the lane feeds to the
-  latest lane pin (and trims the driver of the trunk's centre later where the top's latest
-  flop would otherwise lie more than 0.15 ns behind the lanes' flops), sets the delay line
-  and sizes the leaf drivers or gives them buffers. The edited nets then get their clock
-  pass (faulty nets routed again first, and only then the whole clock network) and the
-  detailed route around them. Routing the whole network again changes long nets'
-  resistance and moves whole branches, so the later rounds centre the top's flops on the
-  wires that the round before left, with the delay line (or the trunk's centre), and route
-  only their own nets. A later round runs only where the top's flops have left the window of
-  0.15 ns either side of the lanes' flops at either corner, and is given up where its nets
-  cannot be routed on the clock layers around the held ones. Of the rounds that wrote a
-  DEF, the one whose top flops reach least far from the lanes' flops is kept.
-  ``clock_balance.txt`` gives every round's arrivals before and after, and which was kept.
+  two rounds (``full_rounds``) size up the tree buffers above the latest top flops, set the
+  delay line and size the leaf drivers or give them buffers. The first round also trims the
+  lane feeds to the latest lane pin (and trims the driver of the trunk's centre later where
+  the top's latest flop would otherwise lie more than 0.15 ns behind the lanes' flops). The
+  second round works on the wires that the first one's route left, which spread the top's
+  flops by about 0.1 ns. The third only centres the top's flops with the delay line (or the
+  trunk's centre). A round after the first runs only where the top's flops have left the
+  window of 0.15 ns either side of the lanes' flops at either corner, routes only its own
+  nets and those let go beside them, and is given up where they cannot be routed on the
+  clock layers. Of the rounds that wrote a DEF, the one whose top flops reach least far from
+  the lanes' flops is kept. ``clock_balance.txt`` gives every round's arrivals before and
+  after, and which was kept.
 - ``8_shift``, after the ECO (``flow/lib/eco_shift.tcl``): the shift mode is timed beside
   the functional mode in one session and hold is repaired in both, so that the shift
   paths get their buffers without breaking the functional bounds on the paths that the

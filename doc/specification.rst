@@ -898,8 +898,8 @@ ahead of that latency or behind it, giving early ones buffers behind them. Where
 latest flop lies more than 0.15 ns behind the lanes' flops with no delay-line stage left,
 the lane feeds are trimmed later instead. Each edit is timed on the extracted wires before
 it is kept, and the top is routed again. The 0.1 ns left of the 0.25 ns bound is for that
-route, which moved arrivals by up to 0.13 ns where it had to route the whole clock network
-again, and a later round then recentres the top's flops with the delay line alone.
+route, which spreads the top's flops by about 0.1 ns, so a second round trims the tree again
+on the routed wires, and a third recentres the top's flops with the delay line alone.
 
 .. list-table::
    :header-rows: 1
