@@ -119,17 +119,149 @@ The stage's own figures now hold after the final route: its kept round put the e
 flop 0.226 ns ahead at the slow corner and the latest 0.138 ns behind at the fast corner, and
 flat timing read 0.240 and 0.159 ns. Before this change the gap was up to 0.065 ns.
 
-The margin that the review asked for is not reached. The earliest top flop keeps 0.010 ns to
-the bound of 0.25 ns, against 0.05 ns asked (0.004 ns at release 1.2). The cause is the
-route after the first round: 36 edited nets went into the clock pass, 7 of them left the
+At release 1.3 the margin that the review asked for was not reached. The earliest top flop
+kept 0.010 ns to the bound of 0.25 ns, against 0.05 ns asked (0.004 ns at release 1.2). The
+cause was the route after the first round: 36 edited nets went into the clock pass, 7 of them left the
 clock layers, 4 still did when routed again first, and the whole clock network (560 nets)
 was then routed again. That spread the top's flops from 0.295 to 0.470 ns at the slow
-corner. A later round can only move the top's flops together, and the best of them reached
+corner. A later round could only move the top's flops together, and the best of them reached
 0.235 ns. We tried a second round that also sized the tree buffers and trimmed the leaves
 on the first round's wires (22 leaf drivers, 5 tree buffers, top flops 2.672 to 2.970 ns in
 place): three of its 37 nets stayed off the clock layers after both passes, so it was given
-up. The point stays open. The next step is a clock pass that routes the first round's edits
-without falling back to the whole network.
+up. The point stayed open at release 1.3, and the next section closes it.
+
+Held nets let go, and a second full round
+-----------------------------------------
+
+The four nets that stayed off the clock layers in the first round had narrow jogs, 0.2 um
+wide and 0.4 to 7 um long, on Metal4 or Metal3 beside the held trunk and tree nets at the
+north end of the centre channel, where the trunk's root and centre, the delay line and the
+top tree's root meet. A held net and its keep-out frame leave no double-spaced track there,
+so the router wrote the piece at the minimum width. Two changes followed (ef4dead):
+
+- Where the faulty-first pass still leaves a net off the clock layers, the held clock nets
+  within 5 um of its faulty pieces are let go with their wires and routed with the edited
+  nets, which the router moves only where it needs the room. The ring grows to 20, 60, 150
+  and 400 um until every net closes, and only then is the whole clock network routed again.
+- ``full_rounds`` of the stage set every part of the tree, not the first round alone. The
+  second works on the wires that the first one's route left. It sizes the tree buffers,
+  sets the delay line and trims the leaves, and leaves the lane feeds as the first round set
+  them.
+
+A narrow piece now counts as faulty once it is longer than wide. The first trial, which
+counted only pieces longer than the rule's width, kept a taper of 0.11 um on Metal5
+(``clknet_3_1__f_core_clk``) that the clock-net report failed.
+
+The trials ran the stage on the release 1.3 route (``5_route``, the same DEF to the byte).
+Figures are the stage's own, on arrivals with the sign-off's extraction folded in (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - round 1, routed again: slow top flops
+     - last full round, routed again: slow lane flops, top flops
+     - fast lane flops, top flops
+     - farthest top flop
+   * - release 1.3 (whole network, one full round)
+     - 2.574 to 3.044
+     - 2.820, 2.594 to 3.055
+     - 1.256, 1.123 to 1.394
+     - 0.235
+   * - rings to 60 um, narrow pieces longer than the rule's width
+     - 2.609 to 3.016 (136 nets routed)
+     - 2.804, 2.629 to 2.976
+     - 1.245, 1.149 to 1.376
+     - 0.175
+   * - rings to 60 um, every narrow piece (whole network in round 1)
+     - 2.597 to 3.008
+     - 2.803, 2.658 to 2.983
+     - 1.244, 1.175 to 1.369
+     - 0.180
+   * - rings to 400 um, trunk nets never let go
+     - 2.561 to 3.033 (whole network, 4 nets left off)
+     - round 2 given up
+     -
+     - 0.276
+   * - rings to 400 um, feeds trimmed again in round 2
+     - 2.616 to 3.013 (137 nets routed)
+     - 2.832, 2.629 to 2.967, lane pins 0.086 ns apart
+     - 1.256, 1.151 to 1.370
+     - 0.203
+   * - rings to 400 um, feeds set in round 1 only (committed)
+     - 2.616 to 3.013 (137 nets routed)
+     - 2.802, 2.641 to 2.982, lane pins 0.026 ns apart
+     - 1.243, 1.155 to 1.375
+     - 0.180
+
+The first trial passed flat timing with the earliest top flop 0.186 ns ahead at the slow
+corner and the latest 0.153 ns behind at the fast corner, but failed the clock-net report on
+the taper above and the sign-off's slew limit on one data net (0.83 ns against 0.8), which
+the ECO stage's incremental route had taken 1 mm round the south strip's congestion between
+two buffers 175 um apart. The ECO stage now runs its repair once more on the extracted
+wires where a pin comes within 10% of its slew limit (8e9f24b). The third trial, with the
+whole network routed again in its first round, passed flat timing (0.166 and 0.147 ns), the
+clock-net report and the sign-off's electrical check. So the second full round carries most
+of the gain, whichever way the first round's route closed.
+
+Keeping the trunk's nets held left the first round's nets unclosed at every ring, and the
+whole-network pass then left four nets off the clock layers. Trimming the lane feeds again
+in the second round moved one feed from 1.256 to 1.340 ns in place, past the latest lane pin
+(1.304 ns), and after the route the lane pins lay 0.086 ns apart (budget 0.1 ns). Both were
+dropped.
+
+Release 1.4
+~~~~~~~~~~~
+
+The release 1.4 run (8e9f24b, run record "Release 1.4") placed and routed the top exactly as
+release 1.3 up to ``5_route`` and repeated the committed trial's first two rounds to the
+picosecond. Its rounds (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - slow: lanes' flops, top flops
+     - fast: lanes' flops, top flops
+     - farthest top flop
+   * - 1, edits timed in place
+     - 2.812, 2.663 to 2.958
+     - 1.248, 1.169 to 1.333
+     - 0.149
+   * - 1, routed again (137 nets, 101 of them let go)
+     - 2.795, 2.616 to 3.013
+     - 1.241, 1.150 to 1.368
+     - 0.218
+   * - 2, edits timed in place
+     - 2.802, 2.631 to 2.944
+     - 1.243, 1.144 to 1.360
+     -
+   * - 2, routed again (21 nets, 2 of them let go)
+     - 2.802, 2.641 to 2.982
+     - 1.243, 1.155 to 1.375
+     - 0.180
+   * - 3, routed again (delay line 4 stages, the last ``sg13g2_buf_2``), kept
+     - 2.814, 2.648 to 2.985
+     - 1.248, 1.158 to 1.373
+     - 0.171
+
+No round routed the whole clock network again. Flat timing on the sign-off's parasitics of
+both levels then gave:
+
+::
+
+  PASS top flops func slow: 0 of 2813 more than 0.25 ns from trunk and lane latency (2.827 ns),
+       worst -0.177 ns at u_registers.disp_scale[14]$_DFFE_PP0P_/CLK
+  PASS top flops func fast: 0 of 2813 more than 0.25 ns from trunk and lane latency (1.226 ns),
+       worst +0.147 ns at u_dealer.g_channel[1].fetch_entry[37]$_DFF_P_/CLK
+
+Every top flop now lies within 0.177 ns of trunk and lane latency at the slow corner and
+within 0.147 ns at the fast corner, so it keeps at least 0.073 ns to each bound of the
+window at both corners, where the review asked for 0.05 ns. The stage put the earliest top
+flop 0.166 ns ahead at the slow corner and the latest 0.125 ns behind at the fast corner,
+which flat timing reads 0.011 and 0.022 ns farther out. The ``core_clk`` spread fell from 0.460 to 0.357
+ns at the slow corner, the lane pins lie 0.015 ns apart, and the worst flat setup path is a
+lane's memory read again (+0.228 ns), no longer the merger path of release 1.3 (+0.126 ns).
 
 Trial with the lanes' corner views
 ----------------------------------
