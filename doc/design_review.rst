@@ -268,12 +268,13 @@ revised plan, and V1 to V6 from the review of release 1.2.
        and the stage timed on an extraction that reads the top's long clock nets up to
        0.09 ns faster than the sign-off's.
      - moderate
-     - The stage times against the sign-off's extractor, runs in rounds that recentre on the
-       wires routed again, and keeps the best round. The route after the first round still
-       spreads the top's flops, because it routes the whole clock network again.
-     - run record "Top clock stage in rounds", flat timing at release 1.3 (earliest top flop
-       0.240 ns, stage 0.226 ns)
-     - open (0.010 ns to the bound, 0.05 ns asked)
+     - The stage times against the sign-off's extractor, runs in rounds and keeps the best.
+       Its clock pass lets the held nets beside a fault go with their wires instead of
+       routing the whole clock network again, and a second full round trims the tree on the
+       wires that the first round's route left.
+     - run record "Top clock stage in rounds", flat timing at release 1.4 (top flops within
+       0.177 ns slow and 0.147 ns fast)
+     - passing (0.073 ns to the bound at release 1.4)
    * - V3
      - Five delay cells (3.2 ns) sat on the core reset's recovery path, put there by hold
        repair for a shift-mode removal check from ``ring_rst_n`` launched at the ring tree's

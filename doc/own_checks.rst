@@ -388,14 +388,15 @@ top's tree, up to 2 mm behind one cell, that put the latest flops 0.08 ns later 
 The tolerance was not measured again. Since e388fbe the top's tree cells are at most about
 1,280 um apart, and the check passes all 336 items on the sign-off's parasitics. At release
 1.3 (44568b1) the fast ``core_clk`` arrival reads -0.051 ns at the latest flop and -0.022 ns
-at the earliest, and every port is within 0.133 ns (slow) and 0.064 ns (fast).
+at the earliest, and every port is within 0.133 ns (slow) and 0.064 ns (fast). At release
+1.4 (8e9f24b) those figures are -0.052 and -0.023 ns, and 0.127 and 0.067 ns.
 
 ``make top-view-check-handoff`` runs the same check with the hand-off SPEFs of both levels
 on the flat side, the parasitics that the views are written from. At release 1.2 it passed
 all 336 items, and where the latest flop was a lane's it showed the lanes' term of the
 tolerance (-0.061 ns slow, +0.030 ns fast). At release 1.3 the lanes' views are written with
 each corner's SPEF, and every port agrees within 0.009 ns (slow) and 0.005 ns (fast), the
-clock tree paths within 0.001 ns.
+clock tree paths within 0.001 ns. At release 1.4 the ports agree within 0.010 and 0.004 ns.
 
 ``make top-view-check-test`` edits a copy of both views, with the setup arc of
 ``m_axis_tready`` to ``core_clk`` 0.3 ns shorter (``tests/cases/top_view_short_arc.txt``),
@@ -439,15 +440,15 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
-From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 44568b1 (release
-1.3), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
-passed all 64 items: setup +0.126 ns (func slow) and +2.957 ns (shift slow), hold +0.076 ns
-(fast, both modes); ``core_clk`` spread 0.460 ns slow and 0.270 ns fast; lane clock pins
-0.017 ns and 0.018 ns apart; no top flop beyond 0.25 ns of trunk and lane latency (worst
--0.240 ns slow, +0.159 ns fast). The scan shift passed on all 12 chains (2,528 cycles each)
+From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 8e9f24b (release
+1.4), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
+passed all 64 items: setup +0.228 ns (func slow) and +2.761 ns (shift slow), hold +0.109 ns
+(fast, both modes); ``core_clk`` spread 0.357 ns slow and 0.216 ns fast; lane clock pins
+0.015 ns and 0.012 ns apart; no top flop beyond 0.25 ns of trunk and lane latency (worst
+-0.177 ns slow, +0.147 ns fast). The scan shift passed on all 12 chains (2,528 cycles each)
 and the four-state reset run on the netlists and the RTL. The floorplan report passed (lane
 53.15% at placement, 56.88% routed). The clock-net report passed at both levels (lane 0 of
-452 and top 0 of 559 nets with exceptions) at the reach of 1.95 um. The top view check
+452 and top 0 of 563 nets with exceptions) at the reach of 1.95 um. The top view check
 passed all 336 items, on the sign-off's parasitics and on the hand-off ones (section "Top
 view against flat timing"). The tables below are those of the earlier run of 58167ed, kept for comparison.
 

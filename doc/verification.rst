@@ -253,6 +253,16 @@ bench in both cases.
      - top
      - 28 of 30
      - 19 of 20
+   * - lane
+     - commit 8e9f24b (release 1.4), ``signoff run --release``
+     - top, as at a release
+     - 28 of 30
+     - 18 of 20
+   * - top
+     - commit 8e9f24b (release 1.4), ``signoff run --release``
+     - top
+     - 28 of 30
+     - 19 of 20
 
 The ordinary figures come from ``make mutants``, which runs ``signoff run
 signoff/ptk_lane.toml --only mutants`` and the same for the top. The sign-off command does
@@ -390,7 +400,7 @@ sign-off's check holds ``scan_en`` at 0, and the project's run holds ``scan_en``
      - dry run of CI with the content of 798806e
 
 The sign-off's check passes with a note that it is not a full proof, in that run and at
-releases 1.2 and 1.3 alike. 84 of its 14,564 compare points, the multiplier products ``s1_product``
+releases 1.2 to 1.4 alike. 84 of its 14,564 compare points, the multiplier products ``s1_product``
 in ``u_engine.g_column[0].u_column``, rest on the 20,000 random cycles rather than on a
 proof. The project's own run does not settle those points one by one. Its report gives the
 compare points by count alone and pairs no register of the netlist with one of the RTL, so
@@ -400,6 +410,6 @@ to simulation, is that the placed lane agrees with the RTL at those 1,211 compar
 Open items
 ----------
 
-None of the benches' checks is open. At release 1.3 (44568b1) coverage and mutants pass at
-both levels (run record "Release 1.3"), and the pending list of the sign-off
+None of the benches' checks is open. At release 1.4 (8e9f24b) coverage and mutants pass at
+both levels (run record "Release 1.4"), and the pending list of the sign-off
 (``signoff/pending``) is empty.

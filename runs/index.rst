@@ -49,9 +49,12 @@ The records:
 - ``shift_resets.rst``: the delay cells on the core reset, the shift-mode reset constraint
   and the RTL change that was tried and reverted.
 - ``top_clock_rounds.rst``: the top's clock stage timed against the sign-off's extraction,
-  its rounds, and the margin of the earliest top flop.
+  its rounds, the held clock nets let go beside a fault, and the margin of the earliest top
+  flop.
 - ``release_1_3.rst``: release 1.3, with the outcome of each point of the review of release
   1.2 and the top's DRC with the kit's extra rules.
+- ``release_1_4.rst``: release 1.4, which closes the margin of the earliest top flop, the
+  last open point of that review.
 - ``signoff_excerpts.rst``: the check lines of the last whole sign-off of both levels.
 
 ``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)

@@ -73,6 +73,6 @@ top trial: clock pass lets held nets within 5 to 60 um of a fault go and a secon
 top trial: as before with every narrow piece counted (round 1 routed the whole clock network again; flat: top flops +0.166 and +0.147 ns; clock-net report 0 of 560; electrical 19 of 19),0.228,0.000,0.109,none short of tracks,0,,uncommitted (trial),2026-12-24
 top trial: rings to 400 um with the trunk's nets never let go (round 1 left 4 nets off the clock layers after the whole-network pass; round 2 given up; stage reach 0.276 ns),,,,,,,uncommitted (trial),2026-12-24
 top trial: rings to 400 um with the lane feeds trimmed again in round 2 (lane pins 0.086 ns apart; stage reach 0.203 ns),,,,,,,uncommitted (trial),2026-12-24
-lane release 1.4 from a clean checkout (SIGNOFF PASS; layout as in release 1.0),0.262,0.000,0.122,none short of tracks,0,652923,8e9f24b,2026-12-24
-top release 1.4 from a clean checkout (SIGNOFF PASS; clock stage round 3 of 3 kept, stage reach 0.171 ns; clock-net report 0 of 563),0.484,0.000,0.124,none short of tracks,0,586933,8e9f24b,2026-12-24
+lane release 1.4 from a clean checkout (SIGNOFF PASS and release PASS; layout as in release 1.0),0.262,0.000,0.122,none short of tracks,0,652923,8e9f24b,2026-12-24
+top release 1.4 from a clean checkout (SIGNOFF PASS and release PASS; clock stage round 3 of 3 kept, stage reach 0.171 ns; clock-net report 0 of 563),0.484,0.000,0.124,none short of tracks,0,586933,8e9f24b,2026-12-24
 flat timing and own checks of the whole block at release 1.4 (all 64 items pass; top flops from -0.177 ns slow to +0.147 ns fast; top view check 336 of 336 on both parasitics; pending list empty),0.228,0.000,0.109,,,,8e9f24b,2026-12-24
