@@ -76,3 +76,4 @@ top trial: rings to 400 um with the lane feeds trimmed again in round 2 (lane pi
 lane release 1.4 from a clean checkout (SIGNOFF PASS and release PASS; layout as in release 1.0),0.262,0.000,0.122,none short of tracks,0,652923,8e9f24b,2026-12-24
 top release 1.4 from a clean checkout (SIGNOFF PASS and release PASS; clock stage round 3 of 3 kept, stage reach 0.171 ns; clock-net report 0 of 563),0.484,0.000,0.124,none short of tracks,0,586933,8e9f24b,2026-12-24
 flat timing and own checks of the whole block at release 1.4 (all 64 items pass; top flops from -0.177 ns slow to +0.147 ns fast; top view check 336 of 336 on both parasitics; pending list empty),0.228,0.000,0.109,,,,8e9f24b,2026-12-24
+top DRC with the kit's extra rules on the release 1.4 layout (started beside the release runs; not finished after 2 h 50 min; no result recorded),,,,,,,8e9f24b,2026-12-24
