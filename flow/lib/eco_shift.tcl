@@ -40,7 +40,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 source flow/lib/route_layers.tcl
 set clock_pins [clock_net_pins]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 foreach name $locked {
   set inst [[ord::get_db_block] findInst $name]

@@ -51,9 +51,12 @@ write_slacks $summary "global route"
 # REPAIR ON ROUTED ESTIMATES
 # Wires on the routes take about twice the time that the placement estimate gave on the
 # long paths, so setup is repaired here, and hold after it with the memories' margin.
+if {![info exists route_setup_margin]} {
+  set route_setup_margin 0.0
+}
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 puts $summary "repair added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
 source flow/lib/supplies.tcl

@@ -18,11 +18,19 @@ set gate_buffer sg13g2_buf_4
 set gate_feed_buffer sg13g2_buf_2
 
 # HOLD
-# Detailed routing took up to 0.09 ns of hold from the memories' data pins against the global
-# route's estimate. Paths into blocks' clock pins are therefore repaired against 0.15 ns of
-# hold uncertainty (the specification's 0.05 and 0.1 for routing), the rest against 0.05.
-set hold_margin 0.1
+# Before routing, hold is repaired against the specification's 0.05 ns alone, except at the
+# memories' pins: detailed routing took up to 0.09 ns of hold from their data pins against
+# the global route's estimate, so these keep 0.15 ns. Once routed and extracted, every end is
+# repaired to 0.02 ns more, since that extraction read hold within 0.03 ns of sign-off's.
+set hold_margin 0.0
+set routed_hold_margin 0.02
 set block_hold_uncertainty 0.15
+
+# SETUP ON THE GLOBAL ROUTES
+# The global route's estimate reads the long paths 0.1 to 0.25 ns slower than the extraction
+# after detailed routing, and a repair to zero on it sized up a third of the lane's cells.
+# It therefore stops 0.15 ns short, and the routed repair takes the rest on extracted wires.
+set route_setup_margin -0.15
 
 # LIMITS
 set clock_insertion_limit 2.0

@@ -4,4 +4,4 @@
 # at the slow corner.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $routed_hold_margin

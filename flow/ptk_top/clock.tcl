@@ -49,6 +49,7 @@ set memory_clock_buffer sg13g2_buf_8
 # route's estimate. Paths into blocks' clock pins are therefore repaired against 0.15 ns of
 # hold uncertainty (the specification's 0.05 and 0.1 for routing), the rest against 0.05.
 set hold_margin 0.1
+set routed_hold_margin 0.1
 set block_hold_uncertainty 0.15
 
 # SETUP INTO THE LANES
