@@ -512,6 +512,104 @@ top's total leaves out the four lanes.
      - 489,997
      - 100%
 
+Cells added by the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow adds cells at every stage after synthesis. The tables count standard cells from each
+stage's DEF, without fill and antenna diodes, by the names that the steps give new cells.
+The sign-off's ``cell_area_um2`` of the routed lane (652,923 um2 at release 1.4) leaves out
+the tie cells and is about 5,000 um2 below the last line. Figures come from a rebuild of
+release 1.4 (8e9f24b) from a clean checkout, which gave the released DEFs file for file.
+
+Lane at release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it adds
+     - area after the stage (um2)
+   * - synthesis
+     - 31,106 cells
+     - 471,795
+   * - scan swap
+     - every flop becomes a scan flop, +66,458 um2
+     - 538,253
+   * - placement
+     - 6,569 buffers and inverters (49,872 um2), 621 tie cells (4,507 um2), 602 cells of
+       rebuilt logic; 2,442 cells taken out
+     - 585,761
+   * - clock tree
+     - 1,294 tree cells (15,299 um2), 464 hold cells (5,271 um2)
+     - 603,526
+   * - global route
+     - setup repair on the route estimate: 2,243 buffers, 6,623 cells of rebuilt logic, 4,576
+       taken out, net +42,142 um2
+     - 645,668
+   * - routed repair
+     - 770 hold cells (5,596 um2)
+     - 651,365
+   * - shift repair
+     - 904 hold cells (6,561 um2)
+     - 657,926
+
+The large groups have these causes:
+
+- Scan. Every flop of the lane is a scan flop of 63.5 um2 in place of 49.0 um2, so the 4,543
+  flops take 54% of the scan netlist's area.
+- Fanout and slew. The kit's Liberty limits every net to a fanout of 8. The reset of the
+  lane's flops (the output of the test-mode reset multiplexer) and ``scan_en`` reach all
+  4,543 flops, and their trees take 848 and 787 of the buffers that placement adds. The rest
+  are spread over many nets, none with more than 70.
+- Tie cells. The memory wrappers tie off each macro's BIST port and ``A_DLY``, and placement
+  gives each of those 621 pins a tie cell of its own.
+- Global route. The global route's estimate read the long paths 0.73 ns short, and a repair
+  to zero on it sized up 8,831 cells, most of them on paths that met once routed. The routed
+  extraction reads those paths 0.1 to 0.25 ns better than the estimate.
+- Hold. The 2,230 hold cells were repaired with 0.1 ns beyond the specification's 0.05 ns of
+  hold uncertainty before routing, and 0.05 and 0.1 ns beyond it in the routed and shift
+  repairs. Of their chains, 976 end at a flop's scan input, 328 at a data input and most of
+  the rest at the memories' pins. Sign-off then read +0.122 ns of hold.
+
+The top's own cells at release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it adds
+     - area after the stage (um2)
+   * - synthesis and scan swap
+     - 14,640 cells, scan flops, port buffers
+     - 402,010
+   * - placement
+     - 11,834 buffers and inverters (111,968 um2), 222 tie cells
+     - 512,957
+   * - clock tree
+     - 1,533 tree cells (30,297 um2), 934 buffers, 479 hold cells
+     - 550,564
+   * - global route
+     - 234 buffers, 234 hold cells
+     - 554,238
+   * - routing and clock balance
+     - 24 antenna diodes, 8 trim cells
+     - 554,572
+   * - routed repair
+     - 1,087 hold cells (8,129 um2), 877 tie cells (6,365 um2), 1,068 antenna diodes
+     - 574,872 (580,685 with diodes)
+   * - shift repair
+     - 2,223 hold cells (16,134 um2)
+     - 591,005 with diodes
+
+- Long nets. The dealer buses run up to 3 mm from the south strip's centre to the lanes,
+  and the ``cfg_*``, ring and result buses nearly as far. Under the 0.8 ns slew limit they
+  need a repeater every few hundred microns, which is most of the placement's 11,834 cells.
+- Clock tree. The trunk along the north strip and the branches to the south strip, at twice
+  minimum width and spacing, and the delay line that matches the top's flops to the lanes'
+  latency.
+- Hold. The top's routed and shift repairs aim 0.05 and 0.1 ns beyond the specification's
+  uncertainty, and the shift paths of the top's four chains cross the strips.
+
 Pipeline and latency
 --------------------
 
