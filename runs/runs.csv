@@ -77,3 +77,7 @@ lane release 1.4 from a clean checkout (SIGNOFF PASS and release PASS; layout as
 top release 1.4 from a clean checkout (SIGNOFF PASS and release PASS; clock stage round 3 of 3 kept, stage reach 0.171 ns; clock-net report 0 of 563),0.484,0.000,0.124,none short of tracks,0,586933,8e9f24b,2026-12-24
 flat timing and own checks of the whole block at release 1.4 (all 64 items pass; top flops from -0.177 ns slow to +0.147 ns fast; top view check 336 of 336 on both parasitics; pending list empty),0.228,0.000,0.109,,,,8e9f24b,2026-12-24
 top DRC with the kit's extra rules on the release 1.4 layout (started beside the release runs; not finished after 2 h 50 min; no result recorded),,,,,,,8e9f24b,2026-12-24
+lane trial E1 on release 1.4's netlist: global-route setup repair of a few cells (routed -> shift),0.054,0.000,0.120,,0,618986,3930b2c,2026-12-25
+lane trial E2: E1 and hold repaired to the uncertainty before routing and 0.02 ns after,0.062,0.000,0.079,,0,607819,3930b2c,2026-12-25
+lane trial E3: E2 and a placement repair of a few cells (port path to cov0_wdata left at -0.102 ns),-0.102,-1.700,0.082,,0,609649,3930b2c,2026-12-25
+lane trial E7: E2 with the full global-route repair stopped 0.15 ns short (sign-off slack +0.235 ns and hold +0.092 ns),0.158,0.000,0.079,,0,621294,c733e23,2026-12-25
