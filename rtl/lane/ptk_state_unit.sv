@@ -459,39 +459,51 @@ module ptk_state_unit
   end
 
   // STATE ROWS FOR THE WRITE-BACK
-  logic                    row1_pending;
-  logic [SCHED_COPY_W-1:0] row1_copy;
+  // The write data pins are driven from the state registers with no register in between,
+  // because the macro samples them late in its write cycle. The copy's state holds until
+  // both rows are written.
+  logic                    row0_pending;   // row 0 on the write data pins
+  logic                    row1_pending;   // row 1 on the write data pins
+  logic [SCHED_COPY_W-1:0] row_copy;
   logic                    keep_valid;
-
-  assign keep_valid = empty[write_copy] || !(fault[write_copy] || capped[write_copy]);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_wdata <= '0;
+      row0_pending <= 1'b0;
+      row1_pending <= 1'b0;
+      row_copy <= '0;
+    end else begin
+      row0_pending <= write_load;
+      row1_pending <= row0_pending;
+      if (write_load) begin
+        row_copy <= write_copy;
+      end
+    end
+  end
+
+  assign keep_valid = empty[row_copy] || !(fault[row_copy] || capped[row_copy]);
+
+  always_comb begin
+    if (row1_pending) begin
+      state_wdata = {phase[row_copy], rate[row_copy], 8'd0};
+    end else if (command[row_copy]) begin
+      state_wdata = 64'd0;
+    end else begin
+      state_wdata = {clutter_i[row_copy], clutter_q[row_copy], 15'd0, keep_valid};
+    end
+  end
+
+  // Write requests, which the shell checks against its own pin registers
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       state_write_row0 <= 1'b0;
       state_write_row1 <= 1'b0;
       cov_write <= 1'b0;
-      row1_pending <= 1'b0;
-      row1_copy <= '0;
     end else begin
-      row1_pending <= write_load && copy_valid[write_copy];
-      row1_copy <= write_copy;
-      if (write_load) begin
-        state_wdata <= command[write_copy] ? 64'd0 :
-                       {clutter_i[write_copy], clutter_q[write_copy], 15'd0, keep_valid};
-        state_write_row0 <= copy_valid[write_copy];
-        state_write_row1 <= 1'b0;
-        cov_write <= copy_valid[write_copy] && !command[write_copy];
-      end else if (row1_pending) begin
-        state_wdata <= {phase[row1_copy], rate[row1_copy], 8'd0};
-        state_write_row0 <= 1'b0;
-        state_write_row1 <= !command[row1_copy];
-        cov_write <= !command[row1_copy];
-      end else begin
-        state_write_row0 <= 1'b0;
-        state_write_row1 <= 1'b0;
-        cov_write <= 1'b0;
-      end
+      state_write_row0 <= write_load && copy_valid[write_copy];
+      state_write_row1 <= state_write_row0 && !command[row_copy];
+      cov_write <= (write_load && copy_valid[write_copy] && !command[write_copy])
+                   || (state_write_row0 && !command[row_copy]);
     end
   end
 

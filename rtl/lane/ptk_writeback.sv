@@ -90,10 +90,23 @@ module ptk_writeback
 
   // SOURCE OF THE WRITTEN TERMS
   logic [TERMS:1][23:0]    source;
-  logic [SCHED_COPY_W-1:0] row1_copy;
+  logic                    row0_pending;   // row 0 on the write data pins
+  logic                    row1_pending;   // row 1 on the write data pins
   logic [SCHED_COPY_W-1:0] copy;
 
-  assign copy = write_load ? write_copy : row1_copy;
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row0_pending <= 1'b0;
+      row1_pending <= 1'b0;
+      copy <= '0;
+    end else begin
+      row0_pending <= write_load;
+      row1_pending <= row0_pending;
+      if (write_load) begin
+        copy <= write_copy;
+      end
+    end
+  end
 
   always_comb begin
     source = term;
@@ -137,30 +150,15 @@ module ptk_writeback
   end
 
   // ROWS
+  // The write data pins are driven from the terms through the bounds, with no register in
+  // between, because the macro samples them late in its write cycle. The terms and the copy
+  // hold until both rows are written.
   logic [119:0] cov0_word;
   logic [119:0] cov1_word;
-  logic         row1_pending;
 
   assign cov0_word = {bounded[5], bounded[4], bounded[3], bounded[2], bounded[1]};
   assign cov1_word = {bounded[10], bounded[9], bounded[8], bounded[7], bounded[6]};
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cov0_wdata <= '0;
-      cov1_wdata <= '0;
-      row1_pending <= 1'b0;
-      row1_copy <= '0;
-    end else begin
-      row1_pending <= write_load;
-      row1_copy <= write_copy;
-      if (write_load) begin
-        cov0_wdata <= cov0_word[63:0];
-        cov1_wdata <= cov1_word[63:0];
-      end else if (row1_pending) begin
-        cov0_wdata <= {8'd0, cov0_word[119:64]};
-        cov1_wdata <= {8'd0, cov1_word[119:64]};
-      end
-    end
-  end
+  assign cov0_wdata = row1_pending ? {8'd0, cov0_word[119:64]} : cov0_word[63:0];
+  assign cov1_wdata = row1_pending ? {8'd0, cov1_word[119:64]} : cov1_word[63:0];
 
 endmodule
