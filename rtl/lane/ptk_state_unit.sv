@@ -430,32 +430,37 @@ module ptk_state_unit
   end
 
   // RESULT
+  // The word is formed from the copy's registers in the cycle after the load, as the shell
+  // takes it into out_data. The copy's state and flags hold until its write-back.
   logic [SCHED_COPY_W-1:0] result_copy;
   logic                    result_update;
-
-  assign result_copy = control.result_copy;
-  assign result_update = !command[result_copy] && !empty[result_copy];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      result <= '0;
+      result_copy <= '0;
     end else begin
-      result_valid <= control.result_load && copy_valid[result_copy];
+      result_valid <= control.result_load && copy_valid[control.result_copy];
       if (control.result_load) begin
-        result.flags.command <= command[result_copy];
-        result.flags.last <= context_last[result_copy];
-        result.flags.bank <= context_bank[result_copy];
-        result.flags.fault <= result_update && fault[result_copy];
-        result.flags.capped <= result_update && capped[result_copy];
-        result.flags.init <= !command[result_copy] && empty[result_copy];
-        result.flags.gated <= result_update && gated[result_copy];
-        result.chirp_count <= context_chirp[result_copy];
-        result.bin <= context_bin[result_copy];
-        result.rate <= command[result_copy] ? '0 : rate[result_copy];
-        result.phase <= command[result_copy] ? '0 : phase[result_copy];
+        result_copy <= control.result_copy;
       end
     end
+  end
+
+  assign result_update = !command[result_copy] && !empty[result_copy];
+
+  always_comb begin
+    result.flags.command = command[result_copy];
+    result.flags.last = context_last[result_copy];
+    result.flags.bank = context_bank[result_copy];
+    result.flags.fault = result_update && fault[result_copy];
+    result.flags.capped = result_update && capped[result_copy];
+    result.flags.init = !command[result_copy] && empty[result_copy];
+    result.flags.gated = result_update && gated[result_copy];
+    result.chirp_count = context_chirp[result_copy];
+    result.bin = context_bin[result_copy];
+    result.rate = command[result_copy] ? '0 : rate[result_copy];
+    result.phase = command[result_copy] ? '0 : phase[result_copy];
   end
 
   // STATE ROWS FOR THE WRITE-BACK
