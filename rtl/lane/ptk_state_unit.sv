@@ -44,11 +44,10 @@ module ptk_state_unit
 );
 
   // REGISTER CLOCKS
-  // The issue register and the rows load once an update, so each group has a clock gate
-  // in place of a hold multiplexer on every bit.
+  // The issue register and row 0 load once an update, so each group has a clock gate in
+  // place of a hold multiplexer on every bit.
   logic issue_clk;
   logic row0_clk;
-  logic row1_clk;
 
   ptk_clock_gate u_issue_gate (
     .clk         (core_clk),
@@ -62,13 +61,6 @@ module ptk_state_unit
     .enable      (issue_delayed[2]),
     .test_enable (scan_en),
     .gated_clk   (row0_clk)
-  );
-
-  ptk_clock_gate u_row1_gate (
-    .clk         (core_clk),
-    .enable      (issue_delayed[3]),
-    .test_enable (scan_en),
-    .gated_clk   (row1_clk)
   );
 
   // ISSUE REGISTER, READ UNTIL THE NEXT ISSUE
@@ -85,43 +77,28 @@ module ptk_state_unit
   assign sample_i = entry.i;
   assign sample_q = entry.q;
 
-  // ROW REGISTERS
-  logic [63:0] state_row0;
-  logic [63:0] state_row1;
+  // ROWS
+  // The capture registers at the macro pins hold row 0 at issue + 2 and row 1 from issue + 3
+  // until the next issue's row 0 arrives, two cycles after that issue. Row 0 of the
+  // covariance is kept here for the bus loads, and row 1 is read from the capture registers.
   logic [63:0] cov0_row0;
-  logic [63:0] cov0_row1;
   logic [63:0] cov1_row0;
-  logic [63:0] cov1_row1;
 
   always_ff @(posedge row0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_row0 <= '0;
       cov0_row0 <= '0;
       cov1_row0 <= '0;
     end else begin
-      state_row0 <= state_rdata;
       cov0_row0 <= cov0_rdata;
       cov1_row0 <= cov1_rdata;
-    end
-  end
-
-  always_ff @(posedge row1_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_row1 <= '0;
-      cov0_row1 <= '0;
-      cov1_row1 <= '0;
-    end else begin
-      state_row1 <= state_rdata;
-      cov0_row1 <= cov0_rdata;
-      cov1_row1 <= cov1_rdata;
     end
   end
 
   logic [119:0] cov0_word;
   logic [119:0] cov1_word;
 
-  assign cov0_word = {cov0_row1[55:0], cov0_row0};
-  assign cov1_word = {cov1_row1[55:0], cov1_row0};
+  assign cov0_word = {cov0_rdata[55:0], cov0_row0};
+  assign cov1_word = {cov1_rdata[55:0], cov1_row0};
 
   // PER-UPDATE CONTEXT
   logic [SCHED_COPIES-1:0][BIN_W-1:0]     context_bin;
@@ -143,20 +120,20 @@ module ptk_state_unit
   logic signed [24:0] error_i;
   logic signed [24:0] error_q;
 
-  always_ff @(posedge row1_clk or negedge rst_n) begin
+  always_ff @(posedge row0_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_i <= '0;
       error_q <= '0;
     end else begin
-      error_i <= {entry.i[15], entry.i, 8'd0} - {state_row0[63], state_row0[63:40]};
-      error_q <= {entry.q[15], entry.q, 8'd0} - {state_row0[39], state_row0[39:16]};
+      error_i <= {entry.i[15], entry.i, 8'd0} - {state_rdata[63], state_rdata[63:40]};
+      error_q <= {entry.q[15], entry.q, 8'd0} - {state_rdata[39], state_rdata[39:16]};
     end
   end
 
   // PREDICTION AND CORDIC START
   assign cordic_start = issue_delayed[4];
-  assign cordic_vectoring = !state_row0[0];
-  assign cordic_phase = state_row1[63:32] + {{8{state_row1[31]}}, state_row1[31:8]};
+  assign cordic_vectoring = empty[copy_delayed[4]];
+  assign cordic_phase = state_rdata[63:32] + {{8{state_rdata[31]}}, state_rdata[31:8]};
 
   // STATE BUS SOURCES
   logic [4:0]  qc_exponent;
@@ -303,6 +280,32 @@ module ptk_state_unit
     end
   end
 
+  // SCHEDULE LIMITS
+  // Row 1 is read from the capture registers, which take the next issue's row 0 two cycles
+  // after that issue, and the innovation registers reload one cycle earlier than the bus
+  // loads of the next update could reach them.
+  logic row1_load;
+  logic error_load;
+
+  always_comb begin
+    row1_load = 1'b0;
+    error_load = 1'b0;
+    for (int bus = 0; bus < SCHED_STATE_BUSES; bus++) begin
+      if (int'(control.bus[bus].source) == BUS_P02 || int'(control.bus[bus].source) == BUS_P03
+          || int'(control.bus[bus].source) == BUS_P11 || int'(control.bus[bus].source) == BUS_P22
+          || int'(control.bus[bus].source) == BUS_P23 || int'(control.bus[bus].source) == BUS_P33) begin
+        row1_load = 1'b1;
+      end
+      if (int'(control.bus[bus].source) == BUS_CONVERT && (int'(control.bus[bus].conv) == CONVERT_EI
+          || int'(control.bus[bus].conv) == CONVERT_EQ)) begin
+        error_load = 1'b1;
+      end
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) issue_delayed[2] |-> !row1_load);
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) issue_delayed[3] |-> !error_load);
+
   // INCREMENT: BUS CAPTURE, CONVERSION, THEN THE ADD
   logic [23:0]             tox_value;
   logic [1:0]              tox_target;
@@ -397,14 +400,14 @@ module ptk_state_unit
         gated[issue_copy] <= 1'b0;
         fault[issue_copy] <= 1'b0;
       end
-      if (issue_delayed[3]) begin
-        clutter_i[copy_delayed[3]] <= state_row0[63:40];
-        clutter_q[copy_delayed[3]] <= state_row0[39:16];
-        empty[copy_delayed[3]] <= !state_row0[0];
+      if (issue_delayed[2]) begin
+        clutter_i[copy_delayed[2]] <= state_rdata[63:40];
+        clutter_q[copy_delayed[2]] <= state_rdata[39:16];
+        empty[copy_delayed[2]] <= !state_rdata[0];
       end
       if (issue_delayed[4]) begin
         phase[copy_delayed[4]] <= cordic_phase;
-        rate[copy_delayed[4]] <= state_row1[31:8];
+        rate[copy_delayed[4]] <= state_rdata[31:8];
       end
       if (control.cordic_capture && empty[control.cordic_copy]) begin
         phase[control.cordic_copy] <= {{8{cordic_angle[23]}}, cordic_angle};
