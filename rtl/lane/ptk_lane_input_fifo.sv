@@ -13,7 +13,7 @@ module ptk_lane_input_fifo import ptk_pkg::*; #(
   output logic                          head_ready,   // valid and its bin not in flight
   output logic [BIN_W-1:0]              head_bin,
   output logic                          head_command,
-  output lane_in_t                      issue_entry,  // entry popped at the last edge
+  output lane_in_t                      issue_entry,  // entry popped last, intact until the next pop
   output logic [1:0]                    count
 );
 
@@ -32,7 +32,7 @@ module ptk_lane_input_fifo import ptk_pkg::*; #(
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      issue_pointer <= 1'b0;
+      issue_pointer <= 1'b1;
       entry_valid <= 2'b00;
     end else begin
       if (write) begin
@@ -47,8 +47,9 @@ module ptk_lane_input_fifo import ptk_pkg::*; #(
   end
 
   // ENTRY STORAGE
-  // Each entry is clocked only when it is written. A popped entry stays intact through the
-  // issue cycle, because the next write always goes to the other entry.
+  // Each entry is clocked only when it is written. The engine reads a popped entry until the
+  // next pop. The lane grants no credit while an entry waits, so at most one entry is valid,
+  // and the next write always goes to the other entry.
   assign entry_write[0] = write & ~write_pointer;
   assign entry_write[1] = write & write_pointer;
 
@@ -97,9 +98,12 @@ module ptk_lane_input_fifo import ptk_pkg::*; #(
   assign head_ready = head_valid & ~|bin_busy;
   assign count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
 
-  // Writes are granted by credits, which never exceed the free entries.
+  // Writes are granted by credits, which never exceed the free entries, and never reach the
+  // issued entry. The issue pointer starts on entry 1, so that the first write is to entry 0.
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
                    write |-> !entry_valid[write_pointer]);
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+                   write |-> write_pointer != issue_pointer);
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

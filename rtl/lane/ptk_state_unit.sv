@@ -43,18 +43,10 @@ module ptk_state_unit
   output logic                              cov_write
 );
 
-  // REGISTER CLOCKS
-  // The issue register and row 0 load once an update, so each group has a clock gate in
-  // place of a hold multiplexer on every bit.
-  logic issue_clk;
+  // ROW 0 CLOCK
+  // Row 0 loads once an update, so it has a clock gate in place of a hold multiplexer on
+  // every bit.
   logic row0_clk;
-
-  ptk_clock_gate u_issue_gate (
-    .clk         (core_clk),
-    .enable      (issue),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clk)
-  );
 
   ptk_clock_gate u_row0_gate (
     .clk         (core_clk),
@@ -63,17 +55,12 @@ module ptk_state_unit
     .gated_clk   (row0_clk)
   );
 
-  // ISSUE REGISTER, READ UNTIL THE NEXT ISSUE
+  // ISSUED ENTRY
+  // The input FIFO keeps the popped entry intact until the next pop, so the sample and its
+  // settings are read there and not copied.
   lane_in_t entry;
 
-  always_ff @(posedge issue_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry <= '0;
-    end else begin
-      entry <= issue_entry;
-    end
-  end
-
+  assign entry = issue_entry;
   assign sample_i = entry.i;
   assign sample_q = entry.q;
 
@@ -282,14 +269,16 @@ module ptk_state_unit
 
   // SCHEDULE LIMITS
   // Row 1 is read from the capture registers, which take the next issue's row 0 two cycles
-  // after that issue, and the innovation registers reload one cycle earlier than the bus
-  // loads of the next update could reach them.
+  // after that issue, the innovation registers reload one cycle earlier than the bus loads
+  // of the next update could reach them, and the issued entry changes at the next issue.
   logic row1_load;
   logic error_load;
+  logic settings_load;
 
   always_comb begin
     row1_load = 1'b0;
     error_load = 1'b0;
+    settings_load = 1'b0;
     for (int bus = 0; bus < SCHED_STATE_BUSES; bus++) begin
       if (int'(control.bus[bus].source) == BUS_P02 || int'(control.bus[bus].source) == BUS_P03
           || int'(control.bus[bus].source) == BUS_P11 || int'(control.bus[bus].source) == BUS_P22
@@ -300,10 +289,19 @@ module ptk_state_unit
           || int'(control.bus[bus].conv) == CONVERT_EQ)) begin
         error_load = 1'b1;
       end
+      if (int'(control.bus[bus].source) == BUS_QC || int'(control.bus[bus].source) == BUS_QP
+          || int'(control.bus[bus].source) == BUS_QR) begin
+        settings_load = 1'b1;
+      end
+      if (int'(control.bus[bus].source) == BUS_CONVERT && (int'(control.bus[bus].conv) == CONVERT_A_F
+          || int'(control.bus[bus].conv) == CONVERT_R || int'(control.bus[bus].conv) == CONVERT_GATE)) begin
+        settings_load = 1'b1;
+      end
     end
   end
 
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) issue_delayed[2] |-> !row1_load);
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) issue |-> !settings_load);
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) issue_delayed[3] |-> !error_load);
 
   // INCREMENT: BUS CAPTURE, CONVERSION, THEN THE ADD
