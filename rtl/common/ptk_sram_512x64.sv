@@ -2,6 +2,7 @@
 module ptk_sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -33,6 +34,10 @@ module ptk_sram_512x64 (
   );
 
   // CAPTURE REGISTER
+  // The register is clocked only after a read, through a clock gate, so that no hold
+  // multiplexer sits between the macro outputs and its inputs.
+  logic capture_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -41,10 +46,17 @@ module ptk_sram_512x64 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ptk_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_pending) begin
+    end else begin
       read_data <= macro_dout;
     end
   end

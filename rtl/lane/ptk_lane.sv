@@ -164,6 +164,7 @@ module ptk_lane import ptk_pkg::*; #(
   ptk_sram_512x64 u_state (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (state_enable),
     .write      (state_write),
     .address    (address),
@@ -174,6 +175,7 @@ module ptk_lane import ptk_pkg::*; #(
   ptk_sram_512x64 u_cov0 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (cov_enable),
     .write      (cov_write_pin),
     .address    (address),
@@ -184,6 +186,7 @@ module ptk_lane import ptk_pkg::*; #(
   ptk_sram_512x64 u_cov1 (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (cov_enable),
     .write      (cov_write_pin),
     .address    (address),
