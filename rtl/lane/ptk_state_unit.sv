@@ -355,17 +355,33 @@ module ptk_state_unit
     end
   end
 
-  function automatic logic [23:0] add_saturate(input logic [23:0] base, input logic [31:0] delta);
-    logic signed [25:0] sum;
-    sum = 26'($signed(base)) + 26'($signed(delta[23:0]));
-    if (sum > 26'sd8388607) begin
-      return 24'h7FFFFF;
+  // One adder serves the four targets, since the schedule converts one increment a cycle.
+  // The 24-bit targets and their increments are sign-extended, so the 32-bit sum is exact
+  // before it saturates.
+  logic [31:0] increment_base;
+  logic [31:0] increment_sum;
+  logic [23:0] increment_saturated;
+
+  always_comb begin
+    case (increment_target)
+      2'd0: increment_base = 32'($signed(clutter_i[increment_copy]));
+      2'd1: increment_base = 32'($signed(clutter_q[increment_copy]));
+      2'd2: increment_base = phase[increment_copy];
+      default: increment_base = 32'($signed(rate[increment_copy]));
+    endcase
+  end
+
+  assign increment_sum = increment_base + increment_reg;
+
+  always_comb begin
+    if ($signed(increment_sum) > 32'sd8388607) begin
+      increment_saturated = 24'h7FFFFF;
+    end else if ($signed(increment_sum) < -32'sd8388608) begin
+      increment_saturated = 24'h800000;
+    end else begin
+      increment_saturated = increment_sum[23:0];
     end
-    if (sum < -26'sd8388608) begin
-      return 24'h800000;
-    end
-    return sum[23:0];
-  endfunction
+  end
 
   logic increment_apply;
 
@@ -421,10 +437,10 @@ module ptk_state_unit
       end
       if (increment_apply) begin
         case (increment_target)
-          2'd0: clutter_i[increment_copy] <= add_saturate(clutter_i[increment_copy], increment_reg);
-          2'd1: clutter_q[increment_copy] <= add_saturate(clutter_q[increment_copy], increment_reg);
-          2'd2: phase[increment_copy] <= phase[increment_copy] + increment_reg;
-          default: rate[increment_copy] <= add_saturate(rate[increment_copy], increment_reg);
+          2'd0: clutter_i[increment_copy] <= increment_saturated;
+          2'd1: clutter_q[increment_copy] <= increment_saturated;
+          2'd2: phase[increment_copy] <= increment_sum;
+          default: rate[increment_copy] <= increment_saturated;
         endcase
       end
     end
