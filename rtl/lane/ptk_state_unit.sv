@@ -388,46 +388,19 @@ module ptk_state_unit
   assign increment_apply = increment_valid && !empty[increment_copy] && !command[increment_copy]
                            && !hold[increment_copy];
 
+  // FLAGS
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      context_bin <= '0;
-      context_chirp <= '0;
-      context_last <= '0;
-      context_bank <= '0;
-      command <= '0;
-      gate_enabled <= '0;
       gated <= '0;
       fault <= '0;
       empty <= '0;
-      clutter_i <= '0;
-      clutter_q <= '0;
-      phase <= '0;
-      rate <= '0;
     end else begin
       if (issue) begin
-        context_bin[issue_copy] <= issue_entry.bin;
-        context_chirp[issue_copy] <= issue_entry.chirp_count;
-        context_last[issue_copy] <= issue_entry.last;
-        context_bank[issue_copy] <= issue_entry.bank;
-        command[issue_copy] <= issue_entry.command;
-        gate_enabled[issue_copy] <= issue_entry.settings[63:48] != 16'd0;
         gated[issue_copy] <= 1'b0;
         fault[issue_copy] <= 1'b0;
       end
       if (issue_delayed[2]) begin
-        clutter_i[copy_delayed[2]] <= state_rdata[63:40];
-        clutter_q[copy_delayed[2]] <= state_rdata[39:16];
         empty[copy_delayed[2]] <= !state_rdata[0];
-      end
-      if (issue_delayed[4]) begin
-        phase[copy_delayed[4]] <= cordic_phase;
-        rate[copy_delayed[4]] <= state_rdata[31:8];
-      end
-      if (control.cordic_capture && empty[control.cordic_copy]) begin
-        phase[control.cordic_copy] <= {{8{cordic_angle[23]}}, cordic_angle};
-        rate[control.cordic_copy] <= '0;
-        clutter_i[control.cordic_copy] <= '0;
-        clutter_q[control.cordic_copy] <= '0;
       end
       if (control.flag_g_enable) begin
         gated[control.flag_g_copy] <= gate_enabled[control.flag_g_copy] & column_bus[control.flag_g_column][23];
@@ -435,13 +408,106 @@ module ptk_state_unit
       if (control.flag_stat_enable) begin
         fault[control.flag_stat_copy] <= column_bus[control.flag_stat_column][23];
       end
-      if (increment_apply) begin
-        case (increment_target)
-          2'd0: clutter_i[increment_copy] <= increment_saturated;
-          2'd1: clutter_q[increment_copy] <= increment_saturated;
-          2'd2: phase[increment_copy] <= increment_sum;
-          default: rate[increment_copy] <= increment_saturated;
-        endcase
+    end
+  end
+
+  // CONTEXT AND STATE OF EACH COPY
+  // Each group has a clock gate of its own in place of a hold multiplexer on every bit. The
+  // state is loaded from the rows, set for an empty bin when the CORDIC finishes, and then
+  // takes its increment.
+  for (genvar copy = 0; copy < SCHED_COPIES; copy++) begin : g_copy
+    logic entry_load;
+    logic row0_load;
+    logic row1_load;
+    logic start_load;    // initial state of an empty bin
+    logic add_load;
+    logic [4:0] enable;  // context, clutter I and Q, phase, rate
+    logic [4:0] group_clk;
+
+    assign entry_load = issue && int'(issue_copy) == copy;
+    assign row0_load = issue_delayed[2] && int'(copy_delayed[2]) == copy;
+    assign row1_load = issue_delayed[4] && int'(copy_delayed[4]) == copy;
+    assign start_load = control.cordic_capture && empty[copy] && int'(control.cordic_copy) == copy;
+    assign add_load = increment_apply && int'(increment_copy) == copy;
+
+    assign enable[0] = entry_load;
+    assign enable[1] = row0_load || start_load || (add_load && increment_target == 2'd0);
+    assign enable[2] = row0_load || start_load || (add_load && increment_target == 2'd1);
+    assign enable[3] = row1_load || start_load || (add_load && increment_target == 2'd2);
+    assign enable[4] = row1_load || start_load || (add_load && increment_target == 2'd3);
+
+    for (genvar group = 0; group < 5; group++) begin : g_gate
+      ptk_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (enable[group]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk[group])
+      );
+    end
+
+    always_ff @(posedge group_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        context_bin[copy] <= '0;
+        context_chirp[copy] <= '0;
+        context_last[copy] <= 1'b0;
+        context_bank[copy] <= 1'b0;
+        command[copy] <= 1'b0;
+        gate_enabled[copy] <= 1'b0;
+      end else begin
+        context_bin[copy] <= issue_entry.bin;
+        context_chirp[copy] <= issue_entry.chirp_count;
+        context_last[copy] <= issue_entry.last;
+        context_bank[copy] <= issue_entry.bank;
+        command[copy] <= issue_entry.command;
+        gate_enabled[copy] <= issue_entry.settings[63:48] != 16'd0;
+      end
+    end
+
+    always_ff @(posedge group_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        clutter_i[copy] <= '0;
+      end else if (add_load) begin
+        clutter_i[copy] <= increment_saturated;
+      end else if (start_load) begin
+        clutter_i[copy] <= '0;
+      end else begin
+        clutter_i[copy] <= state_rdata[63:40];
+      end
+    end
+
+    always_ff @(posedge group_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        clutter_q[copy] <= '0;
+      end else if (add_load) begin
+        clutter_q[copy] <= increment_saturated;
+      end else if (start_load) begin
+        clutter_q[copy] <= '0;
+      end else begin
+        clutter_q[copy] <= state_rdata[39:16];
+      end
+    end
+
+    always_ff @(posedge group_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        phase[copy] <= '0;
+      end else if (add_load) begin
+        phase[copy] <= increment_sum;
+      end else if (start_load) begin
+        phase[copy] <= {{8{cordic_angle[23]}}, cordic_angle};
+      end else begin
+        phase[copy] <= cordic_phase;
+      end
+    end
+
+    always_ff @(posedge group_clk[4] or negedge rst_n) begin
+      if (!rst_n) begin
+        rate[copy] <= '0;
+      end else if (add_load) begin
+        rate[copy] <= increment_saturated;
+      end else if (start_load) begin
+        rate[copy] <= '0;
+      end else begin
+        rate[copy] <= state_rdata[31:8];
       end
     end
   end
