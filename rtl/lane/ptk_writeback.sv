@@ -120,23 +120,43 @@ module ptk_writeback
   end
 
   // BOUNDS
-  // A diagonal term at or below zero, or at or above its cap, clears its row and column.
+  // A diagonal term at or below zero, or at or above its cap, clears its row and column. The
+  // four decisions are taken in the cycle before the write-back and held for both rows, so
+  // that the caps and initial values reach the write data pins through selects alone.
   logic [3:0][23:0] diagonal;
   logic [3:0][23:0] cap;
+  logic [3:0]       low_next;
+  logic [3:0]       high_next;
   logic [3:0]       low;
   logic [3:0]       high;
   logic [3:0]       hit;
   logic [TERMS:1][23:0] bounded;
 
-  assign diagonal = {source[10], source[8], source[5], source[1]};
+  assign diagonal = empty[write_copy] ?
+                    {cfg_init_rate_var, cfg_init_phase_var, cfg_init_clutter_var, cfg_init_clutter_var} :
+                    {term[10], term[8], term[5], term[1]};
   assign cap = {cfg_cap_rate, cfg_cap_phase, cfg_cap_clutter, cfg_cap_clutter};
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      low[index] = not_positive(diagonal[index]);
-      high[index] = !low[index] && at_cap(diagonal[index], cap[index]);
-      hit[index] = low[index] || high[index];
+      low_next[index] = not_positive(diagonal[index]);
+      high_next[index] = !low_next[index] && at_cap(diagonal[index], cap[index]);
     end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low <= '0;
+      high <= '0;
+    end else if (write_load) begin
+      low <= low_next;
+      high <= high_next;
+    end
+  end
+
+  assign hit = low | high;
+
+  always_comb begin
     bounded[1] = low[0] ? 24'd0 : high[0] ? cap[0] : source[1];
     bounded[2] = (hit[0] || hit[1]) ? 24'd0 : source[2];
     bounded[3] = (hit[0] || hit[2]) ? 24'd0 : source[3];
