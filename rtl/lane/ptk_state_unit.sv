@@ -43,19 +43,10 @@ module ptk_state_unit
   output logic                              cov_write
 );
 
-  // REGISTER CLOCKS
-  // The issue register and the rows load once an update, so each group has a clock gate
-  // in place of a hold multiplexer on every bit.
-  logic issue_clk;
+  // ROW 0 CLOCK
+  // Row 0 loads once an update, so it has a clock gate in place of a hold multiplexer on
+  // every bit.
   logic row0_clk;
-  logic row1_clk;
-
-  ptk_clock_gate u_issue_gate (
-    .clk         (core_clk),
-    .enable      (issue),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clk)
-  );
 
   ptk_clock_gate u_row0_gate (
     .clk         (core_clk),
@@ -64,64 +55,37 @@ module ptk_state_unit
     .gated_clk   (row0_clk)
   );
 
-  ptk_clock_gate u_row1_gate (
-    .clk         (core_clk),
-    .enable      (issue_delayed[3]),
-    .test_enable (scan_en),
-    .gated_clk   (row1_clk)
-  );
-
-  // ISSUE REGISTER, READ UNTIL THE NEXT ISSUE
+  // ISSUED ENTRY
+  // The input FIFO keeps the popped entry intact until the next pop, so the sample and its
+  // settings are read there and not copied.
   lane_in_t entry;
 
-  always_ff @(posedge issue_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry <= '0;
-    end else begin
-      entry <= issue_entry;
-    end
-  end
-
+  assign entry = issue_entry;
   assign sample_i = entry.i;
   assign sample_q = entry.q;
 
-  // ROW REGISTERS
-  logic [63:0] state_row0;
-  logic [63:0] state_row1;
+  // ROWS
+  // The capture registers at the macro pins hold row 0 at issue + 2 and row 1 from issue + 3
+  // until the next issue's row 0 arrives, two cycles after that issue. Row 0 of the
+  // covariance is kept here for the bus loads, and row 1 is read from the capture registers.
   logic [63:0] cov0_row0;
-  logic [63:0] cov0_row1;
   logic [63:0] cov1_row0;
-  logic [63:0] cov1_row1;
 
   always_ff @(posedge row0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_row0 <= '0;
       cov0_row0 <= '0;
       cov1_row0 <= '0;
     end else begin
-      state_row0 <= state_rdata;
       cov0_row0 <= cov0_rdata;
       cov1_row0 <= cov1_rdata;
-    end
-  end
-
-  always_ff @(posedge row1_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_row1 <= '0;
-      cov0_row1 <= '0;
-      cov1_row1 <= '0;
-    end else begin
-      state_row1 <= state_rdata;
-      cov0_row1 <= cov0_rdata;
-      cov1_row1 <= cov1_rdata;
     end
   end
 
   logic [119:0] cov0_word;
   logic [119:0] cov1_word;
 
-  assign cov0_word = {cov0_row1[55:0], cov0_row0};
-  assign cov1_word = {cov1_row1[55:0], cov1_row0};
+  assign cov0_word = {cov0_rdata[55:0], cov0_row0};
+  assign cov1_word = {cov1_rdata[55:0], cov1_row0};
 
   // PER-UPDATE CONTEXT
   logic [SCHED_COPIES-1:0][BIN_W-1:0]     context_bin;
@@ -143,20 +107,20 @@ module ptk_state_unit
   logic signed [24:0] error_i;
   logic signed [24:0] error_q;
 
-  always_ff @(posedge row1_clk or negedge rst_n) begin
+  always_ff @(posedge row0_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_i <= '0;
       error_q <= '0;
     end else begin
-      error_i <= {entry.i[15], entry.i, 8'd0} - {state_row0[63], state_row0[63:40]};
-      error_q <= {entry.q[15], entry.q, 8'd0} - {state_row0[39], state_row0[39:16]};
+      error_i <= {entry.i[15], entry.i, 8'd0} - {state_rdata[63], state_rdata[63:40]};
+      error_q <= {entry.q[15], entry.q, 8'd0} - {state_rdata[39], state_rdata[39:16]};
     end
   end
 
   // PREDICTION AND CORDIC START
   assign cordic_start = issue_delayed[4];
-  assign cordic_vectoring = !state_row0[0];
-  assign cordic_phase = state_row1[63:32] + {{8{state_row1[31]}}, state_row1[31:8]};
+  assign cordic_vectoring = empty[copy_delayed[4]];
+  assign cordic_phase = state_rdata[63:32] + {{8{state_rdata[31]}}, state_rdata[31:8]};
 
   // STATE BUS SOURCES
   logic [4:0]  qc_exponent;
@@ -303,6 +267,43 @@ module ptk_state_unit
     end
   end
 
+  // SCHEDULE LIMITS
+  // Row 1 is read from the capture registers, which take the next issue's row 0 two cycles
+  // after that issue, the innovation registers reload one cycle earlier than the bus loads
+  // of the next update could reach them, and the issued entry changes at the next issue.
+  logic row1_load;
+  logic error_load;
+  logic settings_load;
+
+  always_comb begin
+    row1_load = 1'b0;
+    error_load = 1'b0;
+    settings_load = 1'b0;
+    for (int bus = 0; bus < SCHED_STATE_BUSES; bus++) begin
+      if (int'(control.bus[bus].source) == BUS_P02 || int'(control.bus[bus].source) == BUS_P03
+          || int'(control.bus[bus].source) == BUS_P11 || int'(control.bus[bus].source) == BUS_P22
+          || int'(control.bus[bus].source) == BUS_P23 || int'(control.bus[bus].source) == BUS_P33) begin
+        row1_load = 1'b1;
+      end
+      if (int'(control.bus[bus].source) == BUS_CONVERT && (int'(control.bus[bus].conv) == CONVERT_EI
+          || int'(control.bus[bus].conv) == CONVERT_EQ)) begin
+        error_load = 1'b1;
+      end
+      if (int'(control.bus[bus].source) == BUS_QC || int'(control.bus[bus].source) == BUS_QP
+          || int'(control.bus[bus].source) == BUS_QR) begin
+        settings_load = 1'b1;
+      end
+      if (int'(control.bus[bus].source) == BUS_CONVERT && (int'(control.bus[bus].conv) == CONVERT_A_F
+          || int'(control.bus[bus].conv) == CONVERT_R || int'(control.bus[bus].conv) == CONVERT_GATE)) begin
+        settings_load = 1'b1;
+      end
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) issue_delayed[2] |-> !row1_load);
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) issue |-> !settings_load);
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) issue_delayed[3] |-> !error_load);
+
   // INCREMENT: BUS CAPTURE, CONVERSION, THEN THE ADD
   logic [23:0]             tox_value;
   logic [1:0]              tox_target;
@@ -354,63 +355,52 @@ module ptk_state_unit
     end
   end
 
-  function automatic logic [23:0] add_saturate(input logic [23:0] base, input logic [31:0] delta);
-    logic signed [25:0] sum;
-    sum = 26'($signed(base)) + 26'($signed(delta[23:0]));
-    if (sum > 26'sd8388607) begin
-      return 24'h7FFFFF;
+  // One adder serves the four targets, since the schedule converts one increment a cycle.
+  // The 24-bit targets and their increments are sign-extended, so the 32-bit sum is exact
+  // before it saturates.
+  logic [31:0] increment_base;
+  logic [31:0] increment_sum;
+  logic [23:0] increment_saturated;
+
+  always_comb begin
+    case (increment_target)
+      2'd0: increment_base = 32'($signed(clutter_i[increment_copy]));
+      2'd1: increment_base = 32'($signed(clutter_q[increment_copy]));
+      2'd2: increment_base = phase[increment_copy];
+      default: increment_base = 32'($signed(rate[increment_copy]));
+    endcase
+  end
+
+  assign increment_sum = increment_base + increment_reg;
+
+  always_comb begin
+    if ($signed(increment_sum) > 32'sd8388607) begin
+      increment_saturated = 24'h7FFFFF;
+    end else if ($signed(increment_sum) < -32'sd8388608) begin
+      increment_saturated = 24'h800000;
+    end else begin
+      increment_saturated = increment_sum[23:0];
     end
-    if (sum < -26'sd8388608) begin
-      return 24'h800000;
-    end
-    return sum[23:0];
-  endfunction
+  end
 
   logic increment_apply;
 
   assign increment_apply = increment_valid && !empty[increment_copy] && !command[increment_copy]
                            && !hold[increment_copy];
 
+  // FLAGS
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      context_bin <= '0;
-      context_chirp <= '0;
-      context_last <= '0;
-      context_bank <= '0;
-      command <= '0;
-      gate_enabled <= '0;
       gated <= '0;
       fault <= '0;
       empty <= '0;
-      clutter_i <= '0;
-      clutter_q <= '0;
-      phase <= '0;
-      rate <= '0;
     end else begin
       if (issue) begin
-        context_bin[issue_copy] <= issue_entry.bin;
-        context_chirp[issue_copy] <= issue_entry.chirp_count;
-        context_last[issue_copy] <= issue_entry.last;
-        context_bank[issue_copy] <= issue_entry.bank;
-        command[issue_copy] <= issue_entry.command;
-        gate_enabled[issue_copy] <= issue_entry.settings[63:48] != 16'd0;
         gated[issue_copy] <= 1'b0;
         fault[issue_copy] <= 1'b0;
       end
-      if (issue_delayed[3]) begin
-        clutter_i[copy_delayed[3]] <= state_row0[63:40];
-        clutter_q[copy_delayed[3]] <= state_row0[39:16];
-        empty[copy_delayed[3]] <= !state_row0[0];
-      end
-      if (issue_delayed[4]) begin
-        phase[copy_delayed[4]] <= cordic_phase;
-        rate[copy_delayed[4]] <= state_row1[31:8];
-      end
-      if (control.cordic_capture && empty[control.cordic_copy]) begin
-        phase[control.cordic_copy] <= {{8{cordic_angle[23]}}, cordic_angle};
-        rate[control.cordic_copy] <= '0;
-        clutter_i[control.cordic_copy] <= '0;
-        clutter_q[control.cordic_copy] <= '0;
+      if (issue_delayed[2]) begin
+        empty[copy_delayed[2]] <= !state_rdata[0];
       end
       if (control.flag_g_enable) begin
         gated[control.flag_g_copy] <= gate_enabled[control.flag_g_copy] & column_bus[control.flag_g_column][23];
@@ -418,80 +408,190 @@ module ptk_state_unit
       if (control.flag_stat_enable) begin
         fault[control.flag_stat_copy] <= column_bus[control.flag_stat_column][23];
       end
-      if (increment_apply) begin
-        case (increment_target)
-          2'd0: clutter_i[increment_copy] <= add_saturate(clutter_i[increment_copy], increment_reg);
-          2'd1: clutter_q[increment_copy] <= add_saturate(clutter_q[increment_copy], increment_reg);
-          2'd2: phase[increment_copy] <= phase[increment_copy] + increment_reg;
-          default: rate[increment_copy] <= add_saturate(rate[increment_copy], increment_reg);
-        endcase
+    end
+  end
+
+  // CONTEXT AND STATE OF EACH COPY
+  // Each group has a clock gate of its own in place of a hold multiplexer on every bit. The
+  // state is loaded from the rows, set for an empty bin when the CORDIC finishes, and then
+  // takes its increment.
+  for (genvar copy = 0; copy < SCHED_COPIES; copy++) begin : g_copy
+    logic entry_load;
+    logic row0_load;
+    logic row1_load;
+    logic start_load;    // initial state of an empty bin
+    logic add_load;
+    logic [4:0] enable;  // context, clutter I and Q, phase, rate
+    logic [4:0] group_clk;
+
+    assign entry_load = issue && int'(issue_copy) == copy;
+    assign row0_load = issue_delayed[2] && int'(copy_delayed[2]) == copy;
+    assign row1_load = issue_delayed[4] && int'(copy_delayed[4]) == copy;
+    assign start_load = control.cordic_capture && empty[copy] && int'(control.cordic_copy) == copy;
+    assign add_load = increment_apply && int'(increment_copy) == copy;
+
+    assign enable[0] = entry_load;
+    assign enable[1] = row0_load || start_load || (add_load && increment_target == 2'd0);
+    assign enable[2] = row0_load || start_load || (add_load && increment_target == 2'd1);
+    assign enable[3] = row1_load || start_load || (add_load && increment_target == 2'd2);
+    assign enable[4] = row1_load || start_load || (add_load && increment_target == 2'd3);
+
+    for (genvar group = 0; group < 5; group++) begin : g_gate
+      ptk_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (enable[group]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk[group])
+      );
+    end
+
+    always_ff @(posedge group_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        context_bin[copy] <= '0;
+        context_chirp[copy] <= '0;
+        context_last[copy] <= 1'b0;
+        context_bank[copy] <= 1'b0;
+        command[copy] <= 1'b0;
+        gate_enabled[copy] <= 1'b0;
+      end else begin
+        context_bin[copy] <= issue_entry.bin;
+        context_chirp[copy] <= issue_entry.chirp_count;
+        context_last[copy] <= issue_entry.last;
+        context_bank[copy] <= issue_entry.bank;
+        command[copy] <= issue_entry.command;
+        gate_enabled[copy] <= issue_entry.settings[63:48] != 16'd0;
+      end
+    end
+
+    always_ff @(posedge group_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        clutter_i[copy] <= '0;
+      end else if (add_load) begin
+        clutter_i[copy] <= increment_saturated;
+      end else if (start_load) begin
+        clutter_i[copy] <= '0;
+      end else begin
+        clutter_i[copy] <= state_rdata[63:40];
+      end
+    end
+
+    always_ff @(posedge group_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        clutter_q[copy] <= '0;
+      end else if (add_load) begin
+        clutter_q[copy] <= increment_saturated;
+      end else if (start_load) begin
+        clutter_q[copy] <= '0;
+      end else begin
+        clutter_q[copy] <= state_rdata[39:16];
+      end
+    end
+
+    always_ff @(posedge group_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        phase[copy] <= '0;
+      end else if (add_load) begin
+        phase[copy] <= increment_sum;
+      end else if (start_load) begin
+        phase[copy] <= {{8{cordic_angle[23]}}, cordic_angle};
+      end else begin
+        phase[copy] <= cordic_phase;
+      end
+    end
+
+    always_ff @(posedge group_clk[4] or negedge rst_n) begin
+      if (!rst_n) begin
+        rate[copy] <= '0;
+      end else if (add_load) begin
+        rate[copy] <= increment_saturated;
+      end else if (start_load) begin
+        rate[copy] <= '0;
+      end else begin
+        rate[copy] <= state_rdata[31:8];
       end
     end
   end
 
   // RESULT
+  // The word is formed from the copy's registers in the cycle after the load, as the shell
+  // takes it into out_data. The copy's state and flags hold until its write-back.
   logic [SCHED_COPY_W-1:0] result_copy;
   logic                    result_update;
-
-  assign result_copy = control.result_copy;
-  assign result_update = !command[result_copy] && !empty[result_copy];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      result <= '0;
+      result_copy <= '0;
     end else begin
-      result_valid <= control.result_load && copy_valid[result_copy];
+      result_valid <= control.result_load && copy_valid[control.result_copy];
       if (control.result_load) begin
-        result.flags.command <= command[result_copy];
-        result.flags.last <= context_last[result_copy];
-        result.flags.bank <= context_bank[result_copy];
-        result.flags.fault <= result_update && fault[result_copy];
-        result.flags.capped <= result_update && capped[result_copy];
-        result.flags.init <= !command[result_copy] && empty[result_copy];
-        result.flags.gated <= result_update && gated[result_copy];
-        result.chirp_count <= context_chirp[result_copy];
-        result.bin <= context_bin[result_copy];
-        result.rate <= command[result_copy] ? '0 : rate[result_copy];
-        result.phase <= command[result_copy] ? '0 : phase[result_copy];
+        result_copy <= control.result_copy;
       end
     end
   end
 
-  // STATE ROWS FOR THE WRITE-BACK
-  logic                    row1_pending;
-  logic [SCHED_COPY_W-1:0] row1_copy;
-  logic                    keep_valid;
+  assign result_update = !command[result_copy] && !empty[result_copy];
 
-  assign keep_valid = empty[write_copy] || !(fault[write_copy] || capped[write_copy]);
+  always_comb begin
+    result.flags.command = command[result_copy];
+    result.flags.last = context_last[result_copy];
+    result.flags.bank = context_bank[result_copy];
+    result.flags.fault = result_update && fault[result_copy];
+    result.flags.capped = result_update && capped[result_copy];
+    result.flags.init = !command[result_copy] && empty[result_copy];
+    result.flags.gated = result_update && gated[result_copy];
+    result.chirp_count = context_chirp[result_copy];
+    result.bin = context_bin[result_copy];
+    result.rate = command[result_copy] ? '0 : rate[result_copy];
+    result.phase = command[result_copy] ? '0 : phase[result_copy];
+  end
+
+  // STATE ROWS FOR THE WRITE-BACK
+  // The write data pins are driven from the state registers with no register in between,
+  // because the macro samples them late in its write cycle. The copy's state holds until
+  // both rows are written.
+  logic                    row0_pending;   // row 0 on the write data pins
+  logic                    row1_pending;   // row 1 on the write data pins
+  logic [SCHED_COPY_W-1:0] row_copy;
+  logic                    keep_valid;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_wdata <= '0;
+      row0_pending <= 1'b0;
+      row1_pending <= 1'b0;
+      row_copy <= '0;
+    end else begin
+      row0_pending <= write_load;
+      row1_pending <= row0_pending;
+      if (write_load) begin
+        row_copy <= write_copy;
+      end
+    end
+  end
+
+  assign keep_valid = empty[row_copy] || !(fault[row_copy] || capped[row_copy]);
+
+  always_comb begin
+    if (row1_pending) begin
+      state_wdata = {phase[row_copy], rate[row_copy], 8'd0};
+    end else if (command[row_copy]) begin
+      state_wdata = 64'd0;
+    end else begin
+      state_wdata = {clutter_i[row_copy], clutter_q[row_copy], 15'd0, keep_valid};
+    end
+  end
+
+  // Write requests, which the shell checks against its own pin registers
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       state_write_row0 <= 1'b0;
       state_write_row1 <= 1'b0;
       cov_write <= 1'b0;
-      row1_pending <= 1'b0;
-      row1_copy <= '0;
     end else begin
-      row1_pending <= write_load && copy_valid[write_copy];
-      row1_copy <= write_copy;
-      if (write_load) begin
-        state_wdata <= command[write_copy] ? 64'd0 :
-                       {clutter_i[write_copy], clutter_q[write_copy], 15'd0, keep_valid};
-        state_write_row0 <= copy_valid[write_copy];
-        state_write_row1 <= 1'b0;
-        cov_write <= copy_valid[write_copy] && !command[write_copy];
-      end else if (row1_pending) begin
-        state_wdata <= {phase[row1_copy], rate[row1_copy], 8'd0};
-        state_write_row0 <= 1'b0;
-        state_write_row1 <= !command[row1_copy];
-        cov_write <= !command[row1_copy];
-      end else begin
-        state_write_row0 <= 1'b0;
-        state_write_row1 <= 1'b0;
-        cov_write <= 1'b0;
-      end
+      state_write_row0 <= write_load && copy_valid[write_copy];
+      state_write_row1 <= state_write_row0 && !command[row_copy];
+      cov_write <= (write_load && copy_valid[write_copy] && !command[write_copy])
+                   || (state_write_row0 && !command[row_copy]);
     end
   end
 
