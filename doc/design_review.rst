@@ -4,7 +4,8 @@ Design review
 Each row is a fault that was shown on the plan with a worked case, with its fix or the
 reason for none and the test or run that covers it. R1 to R15 come from the review of the
 first plan, A1 is a later change of the architecture, S1 to S5 come from the review of the
-revised plan, and V1 to V6 from the review of release 1.2.
+revised plan, V1 to V6 from the review of release 1.2, and W1 onwards from the review of
+the area recovery for release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +318,20 @@ revised plan, and V1 to V6 from the review of release 1.2.
        is in "Verification", section "Mutants".
      - two scratch benches described there; the release run's mutant draw
      - passing (explained)
+   * - W1
+     - A write to ``INIT_*`` or ``CAP_*`` during traffic. With the write-data registers of the
+       memories taken out, the bounds are decided one cycle before the write-back and the
+       caps and initial values are read in the two write cycles. A bin initialized while
+       ``INIT_PHASE_VAR`` and ``INIT_RATE_VAR`` changed at that time had row 1 of ``u_cov1``
+       written as 0, where release 1.4 wrote the new values. Release 1.4 also took the two
+       rows from different cycles, and the interface gave no outcome.
+     - minor
+     - The interface states the outcome: an update whose write-back is under way when such
+       a write lands may take the old value for some terms and the new one for others, and
+       a change for a whole chirp is written while no sample is in flight.
+     - the review's differential simulation of release 1.4's lane against the new one on the
+       same random traffic, kept outside the repository (ports every cycle and memory
+       writes equal over 10 seeds with static settings, 71 to 90 differing writes in 4
+       seeds with settings written at random); the locked benches write these registers
+       only while idle
+     - closed by the interface
