@@ -1,4 +1,4 @@
-// Modulo sequencer: table row counter, registered control word and the updates in flight.
+// Modulo sequencer: table row counter, control word and the updates in flight.
 module ptk_sequencer
   import ptk_schedule_pkg::*;
 (
@@ -19,6 +19,12 @@ module ptk_sequencer
   logic [SCHED_COPIES-1:0] issue_mask;
   logic [SCHED_COPIES-1:0] next_valid;
   sched_control_t next_control;
+  sched_control_t row_control;
+  column_control_t [SCHED_COLUMNS-1:0] column;
+  logic write_load;
+  logic [SCHED_COPY_W-1:0] write_copy;
+  logic retire;
+  logic [SCHED_COPY_W-1:0] retire_copy;
 
   // Rows advance while an update is in flight and rest at zero otherwise, so an issue into an
   // idle engine always starts at row 0 with copy 0.
@@ -28,8 +34,8 @@ module ptk_sequencer
   always_comb begin
     retire_mask = '0;
     issue_mask = '0;
-    if (control.retire) begin
-      retire_mask[control.retire_copy] = 1'b1;
+    if (retire) begin
+      retire_mask[retire_copy] = 1'b1;
     end
     if (issue) begin
       issue_mask[issue_copy] = 1'b1;
@@ -40,21 +46,55 @@ module ptk_sequencer
   assign next_row = (next_valid == '0) ? '0 :
                     (int'(row) == SCHED_ROWS - 1) ? '0 : row + 1'b1;
 
+  // TABLE
+  // The operand fields of the columns and the write-back strobe are registered from the next
+  // row, because they start the longest paths of the lane. The other fields are decoded from
+  // the row register, which holds the same row, and take no registers of their own.
   ptk_schedule_table u_table (
     .row     (next_row),
     .control (next_control)
+  );
+
+  ptk_schedule_table u_row_table (
+    .row     (row),
+    .control (row_control)
   );
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       row <= '0;
       copy_valid <= '0;
-      control <= '0;
+      column <= '0;
+      write_load <= 1'b0;
+      write_copy <= '0;
+      retire <= 1'b0;
+      retire_copy <= '0;
     end else begin
       row <= next_row;
       copy_valid <= next_valid;
-      control <= (next_valid == '0) ? '0 : next_control;
+      if (next_valid == '0) begin
+        column <= '0;
+        write_load <= 1'b0;
+        write_copy <= '0;
+        retire <= 1'b0;
+        retire_copy <= '0;
+      end else begin
+        column <= next_control.column;
+        write_load <= next_control.write_load;
+        write_copy <= next_control.write_copy;
+        retire <= next_control.retire;
+        retire_copy <= next_control.retire_copy;
+      end
     end
+  end
+
+  always_comb begin
+    control = (copy_valid == '0) ? '0 : row_control;
+    control.column = column;
+    control.write_load = write_load;
+    control.write_copy = write_copy;
+    control.retire = retire;
+    control.retire_copy = retire_copy;
   end
 
   // FIXED EVENTS OF THE FIRST CYCLES
