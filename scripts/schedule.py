@@ -446,6 +446,90 @@ class Schedule:
         load = sum(self.table[('column%d' % column, r)] for r in range(self.ii))
         return score * 1000 + load
 
+    # COLUMN CHOICE AFTER PLACEMENT
+    def storage(self):
+        """Peak of the values held by each column's register file, weighted against the operand
+        select codes, and the row-cycles of all values held."""
+        period = self.copies * self.ii
+        steps = [[0] * (period + 1) for _ in range(self.columns)]
+        held = 0
+        writes = defaultdict(set)
+        selects = set()
+        for op in self.ops:
+            bus = self.bus_time(op)
+            last = {}
+            for consumer in self.consumers[op.name]:
+                if consumer.kind == 'fma' and consumer.time > bus and last.get(consumer.unit, 0) < consumer.time:
+                    last[consumer.unit] = consumer.time
+            for column, end in last.items():
+                writes[(column, bus % self.ii)].add(op.name)
+                length = end - bus
+                held += self.copies * length
+                # rows bus + 1 to end of each copy, as steps up and down around the table
+                step = steps[column]
+                for copy in range(self.copies):
+                    first = (bus + 1 + copy * self.ii) % period
+                    step[first] += 1
+                    if first + length <= period:
+                        step[first + length] -= 1
+                    else:
+                        step[period] -= 1
+                        step[0] += 1
+                        step[first + length - period] -= 1
+            # operand select codes that each column decodes, a 24-bit multiplexer input each
+            if op.kind == 'fma':
+                for port, source in enumerate(op.sources):
+                    if source in CONSTANTS:
+                        selects.add((op.unit, port, source))
+                        continue
+                    producer = self.by_name[source]
+                    if self.bus_time(producer) == op.time:
+                        selects.add((op.unit, port, producer.kind == 'fma', producer.unit))
+                    else:
+                        selects.add((op.unit, port, 'entry'))
+        if any(len(values) > WRITE_PORTS for values in writes.values()):
+            return None
+        peak = 0
+        for step in steps:
+            count = 0
+            most = 0
+            for row in range(period):
+                count += step[row]
+                if count > most:
+                    most = count
+            peak += most
+        return (6 * peak + len(selects), held)
+
+    def refine(self):
+        """Moves products to another column at the same time, or swaps two products that share
+        a slot, while the register files then hold fewer values at their peak or in all."""
+        products = [op for op in self.ops if op.kind == 'fma']
+        best = self.storage()
+        improved = True
+        while improved:
+            improved = False
+            for op in products:
+                slot = op.time % self.ii
+                for column in range(self.columns):
+                    if column == op.unit:
+                        continue
+                    other = next((o for o in products if o.unit == column and o.time % self.ii == slot), None)
+                    home = op.unit
+                    op.unit = column
+                    if other is not None:
+                        other.unit = home
+                    trial = self.storage()
+                    if trial is not None and trial < best:
+                        best = trial
+                        improved = True
+                        if other is None:
+                            self.table[('column%d' % home, slot)] -= 1
+                            self.table[('column%d' % column, slot)] += 1
+                        break
+                    op.unit = home
+                    if other is not None:
+                        other.unit = column
+
     # DERIVED OFFSETS
     def derive(self):
         bus = {op.name: self.bus_time(op) for op in self.ops}
@@ -489,9 +573,10 @@ class Schedule:
 
 # REGISTER ALLOCATION
 class Allocation:
-    def __init__(self, schedule):
+    def __init__(self, schedule, exact=False):
         self.s = schedule
         self.period = schedule.copies * schedule.ii
+        self.exact = exact
         self.entry = {}                  # (value, column, copy) -> entry
         self.entries = [0] * schedule.columns
         self.orient()
@@ -536,30 +621,143 @@ class Allocation:
                 pool = ''.join(sorted(ports[column]))
                 for copy in range(s.copies):
                     arcs.append((column, op.name, copy, start + copy * s.ii, end + copy * s.ii, pool))
-        arcs.sort(key=lambda a: (a[0], a[3], a[1], a[2]))
-        busy = defaultdict(set)          # (column, entry) -> rows
         self.sources = defaultdict(set)  # (column, entry) -> result buses that write it
-        self.pool = {}                   # (column, entry) -> operand ports that read it
-        for column, name, copy, start, end, pool in arcs:
-            rows = {t % self.period for t in range(start, end + 1)}
-            source = self.source_code(s.by_name[name])
-            # entries are kept apart by the ports that read them, which keeps the read
-            # multiplexers narrow; an entry that already takes this bus costs no new write path
-            free = [e for e in range(self.entries[column])
-                    if self.pool[(column, e)] == pool and not busy[(column, e)] & rows]
-            same = [e for e in free if source in self.sources[(column, e)]]
-            if same:
-                entry = same[0]
-            elif free:
-                entry = min(free, key=lambda e: (len(self.sources[(column, e)]), e))
+        self.pool = defaultdict(set)     # (column, entry) -> operand ports that read it
+        self.busy = defaultdict(set)     # (column, entry) -> rows
+        for column in range(s.columns):
+            mine = [arc for arc in arcs if arc[0] == column]
+            best = None
+            for cut in self.cuts(mine):
+                for fit in ('best', 'first'):
+                    trial = self.color(mine, cut, fit)
+                    if best is None or trial[0] < best[0]:
+                        best = trial
+            if self.exact and best is not None:
+                for cut in self.cuts(mine):
+                    best = self.search(mine, best, cut)
+            if best is None:
+                continue
+            _, entry_of, busy, sources, pool = best
+            for key, entry in entry_of.items():
+                self.entry[key] = entry
+            for entry in busy:
+                self.busy[(column, entry)] = busy[entry]
+                self.sources[(column, entry)] = sources[entry]
+                self.pool[(column, entry)] = pool[entry]
+            self.entries[column] = len(busy)
+
+    def cuts(self, arcs):
+        """Rows where the fewest values are live, from which a first-fit colouring starts."""
+        live = [0] * self.period
+        for arc in arcs:
+            for t in range(arc[3], arc[4] + 1):
+                live[t % self.period] += 1
+        least = min(live)
+        return [row for row in range(self.period) if live[row] == least]
+
+    def color(self, arcs, cut, fit):
+        """Colouring of the arcs in the order of their start after the cut row, into the first
+        free entry or the one left idle for the shortest time.
+
+        An entry costs far more than a read tap or a write path, so the count of entries
+        comes first; among equally good entries the one that needs no new tap or path is taken.
+        """
+        period = self.period
+
+        # arcs live at the cut row come first, as they hold their entries from the start
+        def begin_of(arc):
+            if (cut - arc[3]) % period <= arc[4] - arc[3]:
+                return 0
+            return (arc[3] - cut) % period
+
+        order = sorted(arcs, key=lambda a: (begin_of(a), a[1], a[2]))
+        busy = []
+        sources = []
+        pool = []
+        ends = []
+        entry_of = {}
+        for column, name, copy, start, end, ports in order:
+            rows = {t % period for t in range(start, end + 1)}
+            begin = begin_of((column, name, copy, start, end))
+            source = self.source_code(self.s.by_name[name])
+            ports = set(ports)
+            free = [e for e in range(len(busy)) if not busy[e] & rows]
+            if free:
+                def rank(e):
+                    extra = len(ports - pool[e]) + (source not in sources[e])
+                    idle = begin - ends[e] if fit == 'best' else 0
+                    return (idle, extra, e)
+                entry = min(free, key=rank)
             else:
-                entry = self.entries[column]
-                self.pool[(column, entry)] = pool
-            busy[(column, entry)] |= rows
-            self.sources[(column, entry)].add(source)
-            self.entry[(name, column, copy)] = entry
-            self.entries[column] = max(self.entries[column], entry + 1)
-        self.busy = busy
+                entry = len(busy)
+                busy.append(set())
+                sources.append(set())
+                pool.append(set())
+                ends.append(0)
+            busy[entry] |= rows
+            sources[entry].add(source)
+            pool[entry] |= ports
+            ends[entry] = max(ends[entry], (end - cut) % period + 1 if begin == 0 else begin + end - start + 1)
+            entry_of[(name, column, copy)] = entry
+        taps = sum(len(p) for p in pool)
+        paths = sum(len(p) for p in sources)
+        key = (len(busy), taps + paths, cut, fit)
+        return (key, entry_of, dict(enumerate(busy)), dict(enumerate(sources)), dict(enumerate(pool)))
+
+    def search(self, arcs, best, cut, limit=20000):
+        """Depth-first search from the cut row for a colouring with fewer entries than the best
+        so far, down to the peak of live values, within a bound on the nodes visited."""
+        period = self.period
+        masks = []
+        for arc in arcs:
+            mask = 0
+            for t in range(arc[3], arc[4] + 1):
+                mask |= 1 << (t % period)
+            masks.append(mask)
+        live = [0] * period
+        for arc in arcs:
+            for t in range(arc[3], arc[4] + 1):
+                live[t % period] += 1
+        order = sorted(range(len(arcs)), key=lambda i: (
+            0 if (cut - arcs[i][3]) % period <= arcs[i][4] - arcs[i][3] else (arcs[i][3] - cut) % period,
+            arcs[i][1], arcs[i][2]))
+        for count in range(max(live), best[0][0]):
+            used = [0] * count
+            choice = [None] * len(arcs)
+            visits = [0]
+
+            def place(depth, opened):
+                if depth == len(order):
+                    return True
+                visits[0] += 1
+                if visits[0] > limit:
+                    return False
+                index = order[depth]
+                for entry in range(min(opened + 1, count)):
+                    if used[entry] & masks[index]:
+                        continue
+                    used[entry] |= masks[index]
+                    choice[index] = entry
+                    if place(depth + 1, max(opened, entry + 1)):
+                        return True
+                    used[entry] &= ~masks[index]
+                return False
+
+            if place(0, 0):
+                busy = defaultdict(set)
+                sources = defaultdict(set)
+                pool = defaultdict(set)
+                entry_of = {}
+                for index, arc in enumerate(arcs):
+                    entry = choice[index]
+                    busy[entry] |= {t % period for t in range(arc[3], arc[4] + 1)}
+                    sources[entry].add(self.source_code(self.s.by_name[arc[1]]))
+                    pool[entry] |= set(arc[5])
+                    entry_of[(arc[1], arc[0], arc[2])] = entry
+                taps = sum(len(p) for p in pool.values())
+                paths = sum(len(p) for p in sources.values())
+                return ((count, taps + paths, cut, 'search'), entry_of, dict(busy), dict(sources), dict(pool))
+        return best
 
     def source_code(self, producer):
         if producer.kind == 'fma':
@@ -980,7 +1178,10 @@ def report_lines(results, chosen):
     lines.append('for a slot in it, because the shell restarts the slot counter when the lane is idle.')
     lines.append('Of the accepted schedules at every II up to the limit, the one with the fewest updates')
     lines.append('in flight and the least register-file storage is kept, since both cost cells. The')
-    lines.append('least II column gives the smallest II that was accepted.')
+    lines.append('best placement of each II has its products moved between columns where that lowers')
+    lines.append('the peak of values held, and its register entries packed down to that peak where a')
+    lines.append('bounded search finds a packing. The least II column gives the smallest II that was')
+    lines.append('accepted.')
     lines.append('')
     header = '%-8s %4s %6s %7s %7s %7s %7s %-18s %6s %6s %6s %s' % (
         'columns', 'II', 'least', 'result', 'write', 'latency', 'copies', 'entries', 'passes', 'util',
@@ -1072,11 +1273,12 @@ def score(item):
 
 
 def storage_cost(allocation, table):
-    """Rough cells of the register files: an entry, a read tap and a write path of 24 bits."""
+    """Rough area of the register files: an entry of 24 scan flops with its clock gate costs
+    about six times a read tap or a write path of 24 bits."""
     entries = sum(allocation.entries)
     taps = sum(len(entries_read) for entries_read in table.operand_entries.values())
     paths = sum(len(ports) for ports in table.entry_ports.values())
-    return 30 * entries + 30 * taps + 12 * paths
+    return 60 * entries + 10 * taps + 10 * paths
 
 
 LEAST_II = {}
@@ -1093,16 +1295,44 @@ def build(columns, trials):
                 break
         if columns in LEAST_II:
             break
-    # from the top down, skipping intervals that would need more updates in flight
+    # from the top down, skipping intervals that would need more updates in flight; the best
+    # placement of each interval then gets its columns chosen again and its entries packed
     best = None
     for ii in range(II_LIMIT, lower - 1, -1):
         if best is not None and math.ceil(best[0].latency / ii) > best[0].copies:
             break
+        found = None
         for seed in range(trials):
             item = attempt(columns, ii, seed)
-            if item is not None and (best is None or score(item) < score(best)):
-                best = item
+            if item is not None and (found is None or score(item) < score(found)):
+                found = item
+        if found is None:
+            continue
+        found = polish(found)
+        if best is None or score(found) < score(best):
+            best = found
     return best or 'no schedule up to II %d' % II_LIMIT
+
+
+def polish(item):
+    """Column choice after placement and the exact packing of the register entries."""
+    schedule, allocation, table = item
+    placed = {op.name: (op.unit, op.time) for op in schedule.ops}
+    offsets = (schedule.result_offset, schedule.write_offset, schedule.latency)
+    schedule.refine()
+    try:
+        schedule.derive()
+        allocation = Allocation(schedule, exact=True)
+        table = Table(schedule, allocation)
+    except RuntimeError:
+        table = None
+    if table is None or table.conflicts or \
+            (schedule.result_offset, schedule.write_offset, schedule.latency) != offsets:
+        for op in schedule.ops:
+            op.unit, op.time = placed[op.name]
+        schedule.derive()
+        return item
+    return schedule, allocation, table
 
 
 def main():

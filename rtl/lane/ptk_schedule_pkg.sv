@@ -3,18 +3,18 @@ package ptk_schedule_pkg;
 
   // OFFSETS FROM THE ISSUE CYCLE
   localparam int SCHED_COLUMNS = 3;
-  localparam int SCHED_II = 42;
+  localparam int SCHED_II = 45;
   localparam int SCHED_READ_OFFSET = 0;
-  localparam int SCHED_WRITE_OFFSET = 74;
+  localparam int SCHED_WRITE_OFFSET = 75;
   localparam int SCHED_RESULT_OFFSET = 74;
-  localparam int SCHED_LATENCY = 76;
+  localparam int SCHED_LATENCY = 77;
 
   // TABLE SHAPE
   localparam int SCHED_COPIES = 2;  // updates in flight, each with its own registers
-  localparam int SCHED_ROWS = 84;
+  localparam int SCHED_ROWS = 90;
   localparam int SCHED_ROW_W = 7;
   localparam int SCHED_COPY_W = 1;
-  localparam int SCHED_ENTRIES = 26;
+  localparam int SCHED_ENTRIES = 20;
   localparam int SCHED_ENTRY_W = 5;
   localparam int SCHED_WRITE_PORTS = 3;
   localparam int SCHED_STATE_BUSES = 2;
@@ -30,17 +30,17 @@ package ptk_schedule_pkg;
   // entry, the result buses of each write port, and the select codes and entries that
   // each operand (a, b, c) reads.
   localparam logic [SCHED_STATE_BUSES-1:0][15:0] SCHED_BUS_SOURCES =
-    32'haa6cd592;
+    32'hae8cd172;
   localparam logic [10:1][SCHED_COLUMNS-1:0] SCHED_TERM_COLUMNS =
-    30'h14851909;
+    30'hc512254;
   localparam logic [SCHED_COLUMNS-1:0][SCHED_ENTRIES-1:0][SCHED_WRITE_PORTS-1:0] SCHED_ENTRY_PORTS =
-    234'h45093ad6e228d44bccd90a50dbebedc90a8eb6409abecd8bb70929cecf;
+    180'hf333ba7e7cf00008cc9b37b45f8d5f5d4f197b7fb;
   localparam logic [SCHED_COLUMNS-1:0][SCHED_WRITE_PORTS-1:0][SCHED_SOURCES-1:0] SCHED_PORT_SOURCES =
-    45'h2a24f9e1249;
+    45'h2a252661151;
   localparam logic [SCHED_COLUMNS-1:0][2:0][15:0] SCHED_OPERAND_SELECTS =
-    144'h15f0597003b0177009f0019004f028f003b;
+    144'h5d01950023014b00170003005d06870017;
   localparam logic [SCHED_COLUMNS-1:0][2:0][SCHED_ENTRIES-1:0] SCHED_OPERAND_ENTRIES =
-    234'h1c007c7c3fd00833c830c003e9cf4700c02fe14702037036442082dfc2;
+    180'h586f007bd07bfd02b3701fef06fbeda0ff9df672ff3f;
 
   // OPERAND SELECT CODES
   localparam int SELECT_ENTRY = 0;
