@@ -530,6 +530,53 @@ class Schedule:
                     if other is not None:
                         other.unit = column
 
+    def retime(self):
+        """Moves an operation that ends no chain to another free cycle between its operands and
+        its first reader, while the register files then hold fewer values."""
+        fixed = {sink.source for sink in self.sinks} | {'det', 'x0'}
+        movable = [op for op in self.ops if op.name not in fixed]
+        best = self.storage()
+        improved = True
+        while improved:
+            improved = False
+            for op in movable:
+                low, high = self.window(op)
+                for source in op.sources:
+                    if source not in CONSTANTS:
+                        low = max(low, self.bus_time(self.by_name[source]))
+                if op.kill:
+                    low = max(low, self.kill_ready)
+                delay = self.bus_time(op) - op.time
+                for consumer in self.consumers[op.name]:
+                    high = min(high, consumer.time - delay)
+                home = op.time
+                resources = self.resources(op)
+                for time in sorted(range(low, high + 1), key=lambda t: (abs(t - home), t)):
+                    if time == home:
+                        continue
+                    if not all(self.table[(name, time % self.ii)] == 0 for name in resources):
+                        continue
+                    self.move(op, time)
+                    trial = self.storage()
+                    if trial is not None and trial < best:
+                        best = trial
+                        improved = True
+                        break
+                    self.move(op, home)
+
+    def resources(self, op):
+        if op.kind == 'fma':
+            return ['column%d' % op.unit]
+        if op.kind == 'conv':
+            return ['statebus%d' % op.unit, 'convert']
+        return ['statebus%d' % op.unit]
+
+    def move(self, op, time):
+        for name in self.resources(op):
+            self.table[(name, op.time % self.ii)] -= 1
+            self.table[(name, time % self.ii)] += 1
+        op.time = time
+
     # DERIVED OFFSETS
     def derive(self):
         bus = {op.name: self.bus_time(op) for op in self.ops}
@@ -1319,6 +1366,7 @@ def polish(item):
     schedule, allocation, table = item
     placed = {op.name: (op.unit, op.time) for op in schedule.ops}
     offsets = (schedule.result_offset, schedule.write_offset, schedule.latency)
+    schedule.retime()
     schedule.refine()
     try:
         schedule.derive()
