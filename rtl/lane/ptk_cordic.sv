@@ -13,7 +13,7 @@ module ptk_cordic (
   output logic [1:0]         quadrant
 );
 
-  localparam logic signed [21:0] GAIN_START = 22'sd159188;  // 2^18 / 1.646760258
+  localparam logic signed [19:0] GAIN_START = 20'sd159188;  // 2^18 / 1.646760258
 
   // ANGLE TABLE
   function automatic logic [23:0] arctangent(input logic [3:0] index);
@@ -39,33 +39,42 @@ module ptk_cordic (
 
   // START VALUES
   logic [23:0]        turn;
-  logic signed [21:0] vector_x;
-  logic signed [21:0] vector_y;
+  logic signed [19:0] vector_x;
+  logic signed [19:0] vector_y;
 
   assign turn = phase[23:0] + 24'h200000;
-  assign vector_x = 22'(sample_i) <<< 2;
-  assign vector_y = 22'(sample_q) <<< 2;
+  assign vector_x = 20'(sample_i) <<< 2;
+  assign vector_y = 20'(sample_q) <<< 2;
+
+  // DATAPATH WIDTH
+  // x and y never exceed 305,250 in magnitude, a full-scale sample times the CORDIC gain, so
+  // 20 bits hold them exactly. The ports keep 22 bits.
+  logic signed [19:0] x_state;
+  logic signed [19:0] y_state;
+
+  assign x = 22'(x_state);
+  assign y = 22'(y_state);
 
   // MICRO-ROTATIONS
   logic [2:0]         step;
   logic               running;
   logic               mode_vector;
-  logic signed [21:0] x_mid;
-  logic signed [21:0] y_mid;
+  logic signed [19:0] x_mid;
+  logic signed [19:0] y_mid;
   logic [23:0]        z_mid;
-  logic signed [21:0] x_next;
-  logic signed [21:0] y_next;
+  logic signed [19:0] x_next;
+  logic signed [19:0] y_next;
   logic [23:0]        z_next;
 
   // Rotation turns toward z = 0 and vectoring toward y = 0; both share one datapath.
-  function automatic logic [67:0] rotate(input logic signed [21:0] x_in, input logic signed [21:0] y_in,
+  function automatic logic [63:0] rotate(input logic signed [19:0] x_in, input logic signed [19:0] y_in,
                                          input logic [23:0] z_in, input logic [3:0] index,
                                          input logic vector_mode);
     logic toward;
-    logic signed [21:0] x_out;
-    logic signed [21:0] y_out;
+    logic signed [19:0] x_out;
+    logic signed [19:0] y_out;
     logic [23:0] z_out;
-    toward = vector_mode ? y_in[21] : !z_in[23];
+    toward = vector_mode ? y_in[19] : !z_in[23];
     if (toward) begin
       x_out = x_in - (y_in >>> index);
       y_out = y_in + (x_in >>> index);
@@ -84,21 +93,21 @@ module ptk_cordic (
   logic [23:0] z_toward;
   logic [23:0] z_away;
 
-  assign {x_mid, y_mid, z_mid} = rotate(x, y, angle, {step, 1'b0}, mode_vector);
+  assign {x_mid, y_mid, z_mid} = rotate(x_state, y_state, angle, {step, 1'b0}, mode_vector);
   assign {x_next, y_next, z_unused} = rotate(x_mid, y_mid, z_mid, {step, 1'b1}, mode_vector);
 
   // The angle after both steps is formed from the register in one sum for each second
   // direction, so that the sign of z_mid only selects and is not followed by another add.
-  assign second_toward = mode_vector ? y_mid[21] : !z_mid[23];
-  assign first_angle = (mode_vector ? y[21] : !angle[23]) ? -arctangent({step, 1'b0}) : arctangent({step, 1'b0});
+  assign second_toward = mode_vector ? y_mid[19] : !z_mid[23];
+  assign first_angle = (mode_vector ? y_state[19] : !angle[23]) ? -arctangent({step, 1'b0}) : arctangent({step, 1'b0});
   assign z_toward = angle + first_angle - arctangent({step, 1'b1});
   assign z_away = angle + first_angle + arctangent({step, 1'b1});
   assign z_next = second_toward ? z_toward : z_away;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      x <= '0;
-      y <= '0;
+      x_state <= '0;
+      y_state <= '0;
       angle <= '0;
       quadrant <= '0;
       step <= '0;
@@ -111,25 +120,25 @@ module ptk_cordic (
       if (vectoring) begin
         quadrant <= 2'd0;
         if (vector_x < 0) begin
-          x <= -vector_x;
-          y <= -vector_y;
+          x_state <= -vector_x;
+          y_state <= -vector_y;
           angle <= 24'h800000;
         end else begin
-          x <= vector_x;
-          y <= vector_y;
+          x_state <= vector_x;
+          y_state <= vector_y;
           angle <= 24'd0;
         end
       end else begin
         quadrant <= turn[23:22];
-        x <= GAIN_START;
-        y <= '0;
+        x_state <= GAIN_START;
+        y_state <= '0;
         angle <= {2'b00, turn[21:0]} - 24'h200000;
       end
     end else if (running) begin
       step <= step + 3'd1;
       running <= step != 3'd7;
-      x <= x_next;
-      y <= y_next;
+      x_state <= x_next;
+      y_state <= y_next;
       angle <= z_next;
     end
   end
