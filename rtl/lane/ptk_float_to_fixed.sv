@@ -10,43 +10,43 @@ module ptk_float_to_fixed (
   logic        zero;
   logic [16:0] mantissa;
   logic signed [8:0] shift;                    // value times 2^frac is mantissa times 2^shift
-  logic [48:0] shifted;
+  logic        beyond;
   logic [17:0] rounded;
-  logic [48:0] magnitude;
-  logic [48:0] limit;
-  logic signed [49:0] signed_value;
+  logic [31:0] magnitude;
+  logic [31:0] limit;
 
   assign sign = value[23];
   assign zero = value[22:16] == 7'd0;
   assign mantissa = {1'b1, value[15:0]};
   assign shift = 9'({2'b00, value[22:16]}) - 9'sd80 + 9'({4'd0, fraction_bits});
-  assign limit = wide ? 49'h0_0000_7FFF_FFFF : 49'h0_0000_007F_FFFF;
+  assign limit = wide ? 32'h7FFF_FFFF : 32'h007F_FFFF;
 
+  // A shift of 16 or more gives 2^32 or more, past both limits, so the magnitude needs 32 bits.
   always_comb begin
-    shifted = 49'd0;
+    beyond = 1'b0;
     rounded = 18'd0;
-    if (shift >= 0) begin
-      shifted = (shift > 9'sd31) ? {49{1'b1}} : {32'd0, mantissa} << shift[4:0];
-      magnitude = shifted;
+    if (shift > 9'sd15) begin
+      beyond = 1'b1;
+      magnitude = 32'd0;
+    end else if (shift >= 0) begin
+      magnitude = {15'd0, mantissa} << shift[3:0];
     end else if (shift < -9'sd17) begin
-      magnitude = 49'd0;
+      magnitude = 32'd0;
     end else begin
       rounded = ({1'b0, mantissa} + (18'd1 << (6'(-shift) - 6'd1))) >> 6'(-shift);
-      magnitude = {31'd0, rounded};
+      magnitude = {14'd0, rounded};
     end
   end
 
   // Saturate by magnitude; the negative limit is one more than the positive one.
   always_comb begin
     if (zero) begin
-      signed_value = 50'sd0;
+      result = 32'sd0;
     end else if (!sign) begin
-      signed_value = (magnitude > limit) ? $signed({1'b0, limit}) : $signed({1'b0, magnitude});
+      result = (beyond || magnitude > limit) ? $signed(limit) : $signed(magnitude);
     end else begin
-      signed_value = (magnitude > limit + 49'd1) ? -$signed({1'b0, limit + 49'd1}) : -$signed({1'b0, magnitude});
+      result = (beyond || magnitude > limit + 32'd1) ? -$signed(limit + 32'd1) : -$signed(magnitude);
     end
   end
-
-  assign result = 32'(signed_value);
 
 endmodule
