@@ -876,12 +876,13 @@ class Table:
                     self.put(op.time, copy, prefix + 'kill', op.kill, owner(op.name))
                     if op.kill:
                         self.put(op.time, copy, prefix + 'kill_copy', copy, owner(op.name))
+                    # each operand has one code, a select code or an entry after the last of them
                     for port, source in zip('abc', op.sources):
                         select, entry = self.operand(op, source, copy)
-                        self.put(op.time, copy, prefix + port + '_select', select, owner(op.name))
+                        code = select if select else entry_code(s.columns) + entry
+                        self.put(op.time, copy, prefix + port + '_operand', code, owner(op.name))
                         self.operand_selects[(op.unit, port)].add(select)
                         if select == 0:
-                            self.put(op.time, copy, prefix + port + '_entry', entry, owner(op.name))
                             self.operand_entries[(op.unit, port)].add(entry)
                 else:
                     prefix = 'state.bus%d.' % op.unit
@@ -991,12 +992,18 @@ def clog2(n):
     return max(1, (n - 1).bit_length())
 
 
+def entry_code(columns):
+    """Operand code of entry 0, after the select codes of the buses and constants."""
+    return columns + STATE_BUSES + 1 + len(CONSTANTS)
+
+
 def struct_fields(schedule, allocation):
     columns = schedule.columns
     widths = dict(
         copy=clog2(schedule.copies),
         entry=clog2(max(allocation.entries)),
-        select=clog2(columns + STATE_BUSES + 1 + len(CONSTANTS)),
+        select=clog2(entry_code(columns)),
+        operand=clog2(entry_code(columns) + max(allocation.entries)),
         source=clog2(columns + STATE_BUSES),
         column=clog2(columns),
     )
@@ -1029,7 +1036,7 @@ def emit_package(path, schedule, allocation, table, widths):
     add('  localparam int SCHED_STATE_BUSES = %d;' % STATE_BUSES)
     add('  localparam int SCHED_SOURCES = %d;  // column result buses, then state buses' % (s.columns + STATE_BUSES))
     add('  localparam int SCHED_SOURCE_W = %d;' % widths['source'])
-    add('  localparam int SCHED_SELECT_W = %d;' % widths['select'])
+    add('  localparam int SCHED_OPERAND_W = %d;' % widths['operand'])
     add('  localparam int SCHED_COLUMN_W = %d;' % widths['column'])
     add('  localparam int SCHED_CORDIC_START = %d;' % CORDIC_START)
     add('')
@@ -1076,11 +1083,11 @@ def emit_package(path, schedule, allocation, table, widths):
         add("    %d'h%x;" % (bits, value))
     add('')
     add('  // OPERAND SELECT CODES')
-    add('  localparam int SELECT_ENTRY = 0;')
     add('  localparam int SELECT_COLUMN = 1;  // plus the column index')
     add('  localparam int SELECT_STATE = %d;  // plus the state bus index' % (1 + s.columns))
     for index, name in enumerate(CONSTANTS):
         add('  localparam int SELECT_%s = %d;' % (name, s.columns + STATE_BUSES + 1 + index))
+    add('  localparam int SELECT_ENTRY = %d;  // plus the entry index' % entry_code(s.columns))
     add('')
     add('  // STATE BUS SOURCE CODES')
     add('  localparam int BUS_IDLE = 0;')
@@ -1104,9 +1111,7 @@ def emit_package(path, schedule, allocation, table, widths):
     add('    logic kill;                          // clear operand a when the update holds its state')
     add('    logic [SCHED_COPY_W-1:0] kill_copy;')
     for port in 'abc':
-        add('    logic [SCHED_SELECT_W-1:0] %s_select;' % port)
-    for port in 'abc':
-        add('    logic [SCHED_ENTRY_W-1:0] %s_entry;' % port)
+        add('    logic [SCHED_OPERAND_W-1:0] %s_operand;' % port)
     add('  } column_control_t;')
     add('')
     add('  typedef struct packed {')

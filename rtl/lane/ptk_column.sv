@@ -20,8 +20,9 @@ module ptk_column
   localparam int SOURCES = COLUMNS + SCHED_STATE_BUSES;
 
   // OPERAND SELECT
-  // Only the select codes that the schedule gives this operand are decoded.
-  function automatic logic [23:0] pick(input logic [SCHED_SELECT_W-1:0] select, input int operand,
+  // Only the select codes that the schedule gives this operand are decoded. An entry code
+  // matches none of them and takes the register file's word.
+  function automatic logic [23:0] pick(input logic [SCHED_OPERAND_W-1:0] select, input int operand,
                                        input logic [23:0] entry,
                                        input logic [SOURCES-1:0][23:0] buses);
     logic [23:0] value;
@@ -54,9 +55,9 @@ module ptk_column
   logic [23:0] operand_b;
   logic [23:0] operand_c;
 
-  assign operand_a = kill ? F24_ZERO : pick(control.a_select, 0, entry_a, sources);
-  assign operand_b = pick(control.b_select, 1, entry_b, sources);
-  assign operand_c = pick(control.c_select, 2, entry_c, sources);
+  assign operand_a = kill ? F24_ZERO : pick(control.a_operand, 0, entry_a, sources);
+  assign operand_b = pick(control.b_operand, 1, entry_b, sources);
+  assign operand_c = pick(control.c_operand, 2, entry_c, sources);
 
   // STAGE 1: PRODUCT AND ADDEND ALIGNMENT
   // The product exponent is known before the product, so the addend is aligned here in

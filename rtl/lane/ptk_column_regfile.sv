@@ -10,9 +10,9 @@ module ptk_column_regfile
   input  logic                                scan_en,
   input  write_control_t [SCHED_WRITE_PORTS-1:0] write,
   input  logic [SOURCES-1:0][23:0]            sources,
-  input  logic [SCHED_ENTRY_W-1:0]            read_a,
-  input  logic [SCHED_ENTRY_W-1:0]            read_b,
-  input  logic [SCHED_ENTRY_W-1:0]            read_c,
+  input  logic [SCHED_OPERAND_W-1:0]          read_a,      // operand codes, entries from SELECT_ENTRY
+  input  logic [SCHED_OPERAND_W-1:0]          read_b,
+  input  logic [SCHED_OPERAND_W-1:0]          read_c,
   output logic [23:0]                         data_a,
   output logic [23:0]                         data_b,
   output logic [23:0]                         data_c
@@ -73,12 +73,12 @@ module ptk_column_regfile
   end
 
   // READ PORTS
-  function automatic logic [23:0] read(input logic [SCHED_ENTRY_W-1:0] address, input int operand,
+  function automatic logic [23:0] read(input logic [SCHED_OPERAND_W-1:0] address, input int operand,
                                        input logic [SCHED_ENTRIES-1:0][23:0] values);
     logic [23:0] value;
     value = '0;
     for (int entry = 0; entry < SCHED_ENTRIES; entry++) begin
-      if (SCHED_OPERAND_ENTRIES[COLUMN][operand][entry] && int'(address) == entry) begin
+      if (SCHED_OPERAND_ENTRIES[COLUMN][operand][entry] && int'(address) == SELECT_ENTRY + entry) begin
         value = values[entry];
       end
     end

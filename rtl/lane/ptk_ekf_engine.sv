@@ -83,9 +83,9 @@ module ptk_ekf_engine
       .scan_en  (scan_en),
       .write    (control.write[column]),
       .sources  (sources),
-      .read_a   (control.column[column].a_entry),
-      .read_b   (control.column[column].b_entry),
-      .read_c   (control.column[column].c_entry),
+      .read_a   (control.column[column].a_operand),
+      .read_b   (control.column[column].b_operand),
+      .read_c   (control.column[column].c_operand),
       .data_a   (entry_a),
       .data_b   (entry_b),
       .data_c   (entry_c)

@@ -20,7 +20,7 @@ package ptk_schedule_pkg;
   localparam int SCHED_STATE_BUSES = 2;
   localparam int SCHED_SOURCES = 5;  // column result buses, then state buses
   localparam int SCHED_SOURCE_W = 3;
-  localparam int SCHED_SELECT_W = 4;
+  localparam int SCHED_OPERAND_W = 5;
   localparam int SCHED_COLUMN_W = 2;
   localparam int SCHED_CORDIC_START = 4;
 
@@ -43,7 +43,6 @@ package ptk_schedule_pkg;
     180'h743c04feb077fb0016f001fb001fb7d1bf2bbfdf7e73;
 
   // OPERAND SELECT CODES
-  localparam int SELECT_ENTRY = 0;
   localparam int SELECT_COLUMN = 1;  // plus the column index
   localparam int SELECT_STATE = 4;  // plus the state bus index
   localparam int SELECT_ZERO = 6;
@@ -51,6 +50,7 @@ package ptk_schedule_pkg;
   localparam int SELECT_TWO = 8;
   localparam int SELECT_TWO_PI = 9;
   localparam int SELECT_FLOOR = 10;
+  localparam int SELECT_ENTRY = 11;  // plus the entry index
 
   // STATE BUS SOURCE CODES
   localparam int BUS_IDLE = 0;
@@ -86,12 +86,9 @@ package ptk_schedule_pkg;
     logic clamp;
     logic kill;                          // clear operand a when the update holds its state
     logic [SCHED_COPY_W-1:0] kill_copy;
-    logic [SCHED_SELECT_W-1:0] a_select;
-    logic [SCHED_SELECT_W-1:0] b_select;
-    logic [SCHED_SELECT_W-1:0] c_select;
-    logic [SCHED_ENTRY_W-1:0] a_entry;
-    logic [SCHED_ENTRY_W-1:0] b_entry;
-    logic [SCHED_ENTRY_W-1:0] c_entry;
+    logic [SCHED_OPERAND_W-1:0] a_operand;
+    logic [SCHED_OPERAND_W-1:0] b_operand;
+    logic [SCHED_OPERAND_W-1:0] c_operand;
   } column_control_t;
 
   typedef struct packed {

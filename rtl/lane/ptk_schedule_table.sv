@@ -10,19 +10,19 @@ module ptk_schedule_table
     control = '0;
     case (row)
       7'd0: begin
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 5;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 16;
         control.column[1].busy = 1;
-        control.column[1].c_select = 3;
+        control.column[1].c_operand = 3;
         control.write[0][1].enable = 1;
         control.write[0][1].entry = 1;
         control.write[0][1].source = 1;
       end
       7'd1: begin
-        control.column[1].a_entry = 1;
-        control.column[1].b_select = 1;
+        control.column[1].a_operand = 12;
+        control.column[1].b_operand = 1;
         control.column[1].busy = 1;
-        control.column[1].c_select = 8;
+        control.column[1].c_operand = 8;
         control.column[1].neg = 1;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 4;
@@ -44,10 +44,10 @@ module ptk_schedule_table
         control.write[2][1].entry = 11;
       end
       7'd3: begin
-        control.column[0].a_select = 2;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 2;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 1;
+        control.column[0].c_operand = 12;
         control.column[0].neg = 1;
         control.state.bus[0].source = 6;
         control.state.bus[1].source = 7;
@@ -62,14 +62,14 @@ module ptk_schedule_table
         control.write[2][0].source = 3;
       end
       7'd4: begin
-        control.column[0].a_entry = 4;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 15;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[2].a_entry = 12;
-        control.column[2].b_select = 9;
+        control.column[0].c_operand = 6;
+        control.column[2].a_operand = 23;
+        control.column[2].b_operand = 9;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[0].source = 8;
         control.state.bus[1].source = 9;
         control.write[0][0].enable = 1;
@@ -80,41 +80,42 @@ module ptk_schedule_table
         control.write[0][1].source = 3;
       end
       7'd5: begin
-        control.column[0].a_entry = 4;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 15;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 1;
-        control.column[2].a_select = 5;
-        control.column[2].b_select = 8;
+        control.column[0].c_operand = 12;
+        control.column[2].a_operand = 5;
+        control.column[2].b_operand = 8;
         control.column[2].busy = 1;
-        control.column[2].c_select = 4;
+        control.column[2].c_operand = 4;
         control.state.bus[0].source = 1;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 18;
         control.write[0][0].source = 4;
       end
       7'd6: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_select = 4;
+        control.column[0].c_operand = 4;
         control.state.bus[0].source = 5;
         control.state.bus[1].source = 3;
         control.state.flag_g_copy = 1;
         control.state.flag_g_enable = 1;
       end
       7'd7: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_select = 4;
-        control.column[1].a_entry = 6;
-        control.column[1].b_select = 1;
+        control.column[0].c_operand = 4;
+        control.column[1].a_operand = 17;
+        control.column[1].b_operand = 1;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].b_select = 1;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 11;
+        control.column[2].b_operand = 1;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[0].source = 4;
         control.state.bus[1].source = 10;
         control.write[0][0].enable = 1;
@@ -130,18 +131,18 @@ module ptk_schedule_table
         control.write[2][1].enable = 1;
       end
       7'd8: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_entry = 3;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 14;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_select = 4;
-        control.column[1].b_select = 7;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 4;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 5;
-        control.column[2].a_select = 5;
-        control.column[2].b_select = 7;
+        control.column[1].c_operand = 16;
+        control.column[2].a_operand = 5;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_select = 3;
+        control.column[2].c_operand = 3;
         control.state.bus[1].source = 13;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 19;
@@ -158,37 +159,38 @@ module ptk_schedule_table
         control.write[2][1].source = 4;
       end
       7'd9: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_entry = 12;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 23;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 4;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 11;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_select = 5;
-        control.column[2].b_select = 7;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 5;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 14;
+        control.column[2].c_operand = 25;
         control.state.bus[0].source = 12;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 1;
       end
       7'd10: begin
-        control.column[0].a_entry = 6;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 17;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 16;
+        control.column[0].c_operand = 27;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 8;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 19;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 6;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 17;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 3;
+        control.column[2].c_operand = 14;
         control.column[2].kill = 1;
         control.column[2].kill_copy = 1;
         control.column[2].neg = 1;
@@ -208,21 +210,21 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd11: begin
-        control.column[0].a_entry = 5;
-        control.column[0].b_select = 1;
+        control.column[0].a_operand = 16;
+        control.column[0].b_operand = 1;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 15;
+        control.column[0].c_operand = 26;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 8;
-        control.column[1].b_select = 7;
+        control.column[1].a_operand = 19;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_select = 3;
-        control.column[2].a_entry = 7;
-        control.column[2].b_select = 1;
+        control.column[1].c_operand = 3;
+        control.column[2].a_operand = 18;
+        control.column[2].b_operand = 1;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 2;
+        control.column[2].c_operand = 13;
         control.column[2].kill = 1;
         control.column[2].kill_copy = 1;
         control.column[2].neg = 1;
@@ -239,22 +241,24 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd12: begin
-        control.column[0].a_entry = 6;
-        control.column[0].b_entry = 5;
+        control.column[0].a_operand = 17;
+        control.column[0].b_operand = 16;
         control.column[0].busy = 1;
+        control.column[0].c_operand = 11;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 3;
-        control.column[1].b_select = 2;
+        control.column[1].a_operand = 14;
+        control.column[1].b_operand = 2;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 2;
+        control.column[1].c_operand = 13;
         control.column[1].kill = 1;
         control.column[1].kill_copy = 1;
         control.column[1].neg = 1;
-        control.column[2].b_entry = 10;
+        control.column[2].a_operand = 11;
+        control.column[2].b_operand = 21;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 15;
         control.write[1][1].enable = 1;
@@ -262,17 +266,17 @@ module ptk_schedule_table
         control.write[1][1].source = 2;
       end
       7'd13: begin
-        control.column[0].a_entry = 6;
-        control.column[0].b_entry = 12;
+        control.column[0].a_operand = 17;
+        control.column[0].b_operand = 23;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 2;
+        control.column[0].c_operand = 13;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[2].a_entry = 7;
-        control.column[2].b_entry = 6;
+        control.column[2].a_operand = 18;
+        control.column[2].b_operand = 17;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 4;
+        control.column[2].c_operand = 15;
         control.column[2].kill = 1;
         control.column[2].kill_copy = 1;
         control.column[2].neg = 1;
@@ -294,21 +298,21 @@ module ptk_schedule_table
         control.write[2][1].entry = 4;
       end
       7'd14: begin
-        control.column[0].a_entry = 5;
-        control.column[0].b_entry = 11;
+        control.column[0].a_operand = 16;
+        control.column[0].b_operand = 22;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 8;
+        control.column[0].c_operand = 19;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 6;
-        control.column[1].b_select = 4;
+        control.column[1].a_operand = 17;
+        control.column[1].b_operand = 4;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 12;
-        control.column[2].b_select = 4;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 23;
+        control.column[2].b_operand = 4;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[0].conv = 3;
         control.state.bus[0].source = 15;
         control.state.cordic_read = 1;
@@ -328,19 +332,19 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd15: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_entry = 9;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 20;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 6;
-        control.column[1].b_select = 4;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 17;
+        control.column[1].b_operand = 4;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
+        control.column[1].c_operand = 6;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 12;
-        control.column[2].b_select = 4;
+        control.column[2].a_operand = 23;
+        control.column[2].b_operand = 4;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[1].source = 2;
         control.state.tox_column = 2;
         control.state.tox_copy = 1;
@@ -352,20 +356,21 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd16: begin
-        control.column[0].a_entry = 17;
+        control.column[0].a_operand = 28;
+        control.column[0].b_operand = 11;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
+        control.column[0].c_operand = 3;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 1;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 7;
-        control.column[2].b_entry = 3;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 18;
+        control.column[2].b_operand = 14;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 5;
+        control.column[2].c_operand = 16;
         control.column[2].kill = 1;
         control.column[2].kill_copy = 1;
         control.column[2].neg = 1;
@@ -379,18 +384,18 @@ module ptk_schedule_table
         control.write[1][0].source = 4;
       end
       7'd17: begin
-        control.column[0].a_entry = 6;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 17;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 7;
-        control.column[1].a_entry = 8;
-        control.column[1].b_select = 2;
+        control.column[0].c_operand = 18;
+        control.column[1].a_operand = 19;
+        control.column[1].b_operand = 2;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 1;
-        control.column[2].a_entry = 13;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 12;
+        control.column[2].a_operand = 24;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 14;
+        control.column[2].c_operand = 25;
         control.write[0][1].enable = 1;
         control.write[0][1].entry = 11;
         control.write[0][1].source = 1;
@@ -404,14 +409,14 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd18: begin
-        control.column[0].a_entry = 16;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 27;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 1;
-        control.column[1].a_entry = 3;
-        control.column[1].b_select = 2;
+        control.column[0].c_operand = 12;
+        control.column[1].a_operand = 14;
+        control.column[1].b_operand = 2;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 8;
+        control.column[1].c_operand = 19;
         control.write[0][0].enable = 1;
         control.write[0][1].enable = 1;
         control.write[0][1].entry = 16;
@@ -426,13 +431,14 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd19: begin
-        control.column[0].a_entry = 19;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 30;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 18;
-        control.column[2].b_entry = 1;
+        control.column[0].c_operand = 29;
+        control.column[2].a_operand = 11;
+        control.column[2].b_operand = 12;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.tox_column = 1;
         control.state.tox_copy = 1;
         control.state.tox_enable = 1;
@@ -444,18 +450,18 @@ module ptk_schedule_table
         control.writeback.term[0] = 6;
       end
       7'd20: begin
-        control.column[0].a_entry = 16;
-        control.column[0].b_entry = 7;
+        control.column[0].a_operand = 27;
+        control.column[0].b_operand = 18;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 2;
-        control.column[1].a_entry = 6;
-        control.column[1].b_select = 1;
+        control.column[0].c_operand = 13;
+        control.column[1].a_operand = 17;
+        control.column[1].b_operand = 1;
         control.column[1].busy = 1;
-        control.column[1].c_select = 2;
-        control.column[2].a_entry = 7;
-        control.column[2].b_select = 1;
+        control.column[1].c_operand = 2;
+        control.column[2].a_operand = 18;
+        control.column[2].b_operand = 1;
         control.column[2].busy = 1;
-        control.column[2].c_select = 3;
+        control.column[2].c_operand = 3;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 9;
         control.write[0][1].enable = 1;
@@ -471,19 +477,21 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd21: begin
-        control.column[0].b_entry = 13;
+        control.column[0].a_operand = 11;
+        control.column[0].b_operand = 24;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 5;
+        control.column[0].c_operand = 16;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 6;
-        control.column[1].b_select = 2;
+        control.column[1].a_operand = 17;
+        control.column[1].b_operand = 2;
         control.column[1].busy = 1;
-        control.column[1].c_select = 1;
-        control.column[2].b_entry = 9;
+        control.column[1].c_operand = 1;
+        control.column[2].a_operand = 11;
+        control.column[2].b_operand = 20;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 6;
         control.write[2][0].enable = 1;
@@ -491,44 +499,48 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd22: begin
-        control.column[0].a_entry = 17;
+        control.column[0].a_operand = 28;
+        control.column[0].b_operand = 11;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 12;
+        control.column[0].c_operand = 23;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 7;
-        control.column[1].b_entry = 8;
+        control.column[1].a_operand = 18;
+        control.column[1].b_operand = 19;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 1;
+        control.column[1].c_operand = 12;
         control.column[1].kill = 1;
         control.column[1].kill_copy = 1;
         control.column[1].neg = 1;
-        control.column[2].b_entry = 11;
+        control.column[2].a_operand = 11;
+        control.column[2].b_operand = 22;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 5;
         control.write[2][2].enable = 1;
         control.write[2][2].source = 2;
       end
       7'd23: begin
-        control.column[0].a_entry = 10;
+        control.column[0].a_operand = 21;
+        control.column[0].b_operand = 11;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 8;
+        control.column[0].c_operand = 19;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 7;
+        control.column[1].a_operand = 18;
+        control.column[1].b_operand = 11;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 5;
+        control.column[1].c_operand = 16;
         control.column[1].kill = 1;
         control.column[1].kill_copy = 1;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 8;
-        control.column[2].b_entry = 6;
+        control.column[2].a_operand = 19;
+        control.column[2].b_operand = 17;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 4;
+        control.column[2].c_operand = 15;
         control.column[2].kill = 1;
         control.column[2].kill_copy = 1;
         control.column[2].neg = 1;
@@ -551,22 +563,22 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd24: begin
-        control.column[0].a_entry = 17;
-        control.column[0].b_entry = 15;
+        control.column[0].a_operand = 28;
+        control.column[0].b_operand = 26;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 18;
+        control.column[0].c_operand = 29;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[1].a_select = 2;
-        control.column[1].b_select = 7;
+        control.column[1].a_operand = 2;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 1;
+        control.column[1].c_operand = 12;
         control.column[1].clamp = 1;
-        control.column[2].a_entry = 4;
-        control.column[2].b_select = 2;
+        control.column[2].a_operand = 15;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.tox_column = 2;
         control.state.tox_copy = 1;
         control.state.tox_enable = 1;
@@ -578,16 +590,17 @@ module ptk_schedule_table
         control.writeback.term[0] = 1;
       end
       7'd25: begin
-        control.column[0].a_entry = 10;
-        control.column[0].b_entry = 15;
+        control.column[0].a_operand = 21;
+        control.column[0].b_operand = 26;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 14;
+        control.column[0].c_operand = 25;
         control.column[0].kill = 1;
         control.column[0].kill_copy = 1;
         control.column[0].neg = 1;
-        control.column[2].a_entry = 8;
+        control.column[2].a_operand = 19;
+        control.column[2].b_operand = 11;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 12;
+        control.column[2].c_operand = 23;
         control.column[2].kill = 1;
         control.column[2].kill_copy = 1;
         control.column[2].neg = 1;
@@ -602,10 +615,10 @@ module ptk_schedule_table
         control.writeback.term[1] = 2;
       end
       7'd26: begin
-        control.column[0].a_entry = 11;
-        control.column[0].b_entry = 5;
+        control.column[0].a_operand = 22;
+        control.column[0].b_operand = 16;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 4;
+        control.column[0].c_operand = 15;
         control.write[1][0].enable = 1;
         control.write[1][0].entry = 6;
         control.write[1][0].source = 4;
@@ -615,14 +628,16 @@ module ptk_schedule_table
         control.writeback.term[2] = 7;
       end
       7'd27: begin
+        control.column[0].a_operand = 11;
+        control.column[0].b_operand = 11;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
+        control.column[0].c_operand = 3;
         control.column[0].clamp = 1;
         control.column[0].neg = 1;
-        control.column[1].a_select = 2;
-        control.column[1].b_select = 10;
+        control.column[1].a_operand = 2;
+        control.column[1].b_operand = 10;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 6;
+        control.column[1].c_operand = 17;
         control.write[1][0].enable = 1;
         control.write[1][0].entry = 6;
         control.write[1][0].source = 1;
@@ -637,10 +652,10 @@ module ptk_schedule_table
         control.writeback.term[2] = 10;
       end
       7'd29: begin
-        control.column[0].a_entry = 16;
-        control.column[0].b_entry = 5;
+        control.column[0].a_operand = 27;
+        control.column[0].b_operand = 16;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 3;
+        control.column[0].c_operand = 14;
         control.state.bus[0].source = 15;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 10;
@@ -649,14 +664,14 @@ module ptk_schedule_table
         control.write_load = 1;
       end
       7'd30: begin
-        control.column[0].a_select = 2;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 2;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_select = 2;
-        control.column[1].b_select = 7;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 2;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 1;
+        control.column[1].c_operand = 12;
         control.state.bus[0].conv = 1;
         control.state.bus[0].source = 15;
         control.write[1][0].enable = 1;
@@ -669,14 +684,14 @@ module ptk_schedule_table
         control.write[2][1].entry = 4;
       end
       7'd31: begin
-        control.column[1].a_entry = 1;
-        control.column[1].b_select = 7;
+        control.column[1].a_operand = 12;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 5;
-        control.column[2].a_entry = 3;
-        control.column[2].b_select = 7;
+        control.column[1].c_operand = 16;
+        control.column[2].a_operand = 14;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 12;
+        control.column[2].c_operand = 23;
         control.column[2].neg = 1;
         control.retire = 1;
         control.retire_copy = 1;
@@ -685,10 +700,10 @@ module ptk_schedule_table
         control.write[2][0].source = 3;
       end
       7'd32: begin
-        control.column[2].a_entry = 5;
-        control.column[2].b_select = 7;
+        control.column[2].a_operand = 16;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 12;
+        control.column[2].c_operand = 23;
         control.column[2].neg = 1;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 11;
@@ -696,18 +711,18 @@ module ptk_schedule_table
         control.write[1][2].entry = 5;
       end
       7'd33: begin
-        control.column[0].a_entry = 6;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 17;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 1;
-        control.column[1].b_entry = 6;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 12;
+        control.column[1].b_operand = 17;
         control.column[1].busy = 1;
-        control.column[1].c_select = 1;
-        control.column[2].a_entry = 9;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 1;
+        control.column[2].a_operand = 20;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][1].enable = 1;
         control.write[0][1].entry = 12;
         control.write[0][1].source = 1;
@@ -716,17 +731,18 @@ module ptk_schedule_table
         control.write[1][0].source = 1;
       end
       7'd34: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_entry = 8;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 19;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 5;
-        control.column[1].b_entry = 6;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 16;
+        control.column[1].b_operand = 17;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 11;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][2].enable = 1;
         control.write[0][2].entry = 13;
         control.write[0][2].source = 2;
@@ -744,18 +760,18 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd35: begin
-        control.column[0].a_entry = 13;
-        control.column[0].b_entry = 12;
+        control.column[0].a_operand = 24;
+        control.column[0].b_operand = 23;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 6;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 17;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 5;
-        control.column[2].b_entry = 7;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 16;
+        control.column[2].b_operand = 18;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][2].enable = 1;
         control.write[0][2].entry = 12;
         control.write[0][2].source = 2;
@@ -767,68 +783,75 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd36: begin
-        control.column[0].b_entry = 9;
+        control.column[0].a_operand = 11;
+        control.column[0].b_operand = 20;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
+        control.column[0].c_operand = 3;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 3;
-        control.column[1].b_entry = 6;
+        control.column[1].a_operand = 14;
+        control.column[1].b_operand = 17;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 4;
-        control.column[2].b_select = 7;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 15;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_select = 2;
+        control.column[2].c_operand = 2;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 14;
       end
       7'd37: begin
-        control.column[0].b_entry = 7;
+        control.column[0].a_operand = 11;
+        control.column[0].b_operand = 18;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 14;
+        control.column[0].c_operand = 25;
         control.column[0].neg = 1;
-        control.column[1].b_entry = 3;
+        control.column[1].a_operand = 11;
+        control.column[1].b_operand = 14;
         control.column[1].busy = 1;
-        control.column[1].c_select = 1;
+        control.column[1].c_operand = 1;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 6;
+        control.column[2].a_operand = 17;
+        control.column[2].b_operand = 11;
         control.column[2].busy = 1;
-        control.column[2].c_select = 2;
+        control.column[2].c_operand = 2;
         control.column[2].neg = 1;
         control.write[0][2].enable = 1;
         control.write[0][2].entry = 14;
         control.write[0][2].source = 2;
       end
       7'd38: begin
-        control.column[0].b_entry = 6;
+        control.column[0].a_operand = 11;
+        control.column[0].b_operand = 17;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
+        control.column[0].c_operand = 3;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 6;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 17;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 6;
-        control.column[2].b_entry = 9;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 17;
+        control.column[2].b_operand = 20;
         control.column[2].busy = 1;
-        control.column[2].c_select = 2;
+        control.column[2].c_operand = 2;
         control.column[2].neg = 1;
         control.write[1][2].enable = 1;
         control.write[1][2].entry = 6;
       end
       7'd39: begin
-        control.column[0].b_entry = 11;
+        control.column[0].a_operand = 11;
+        control.column[0].b_operand = 22;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 14;
+        control.column[0].c_operand = 25;
         control.column[0].neg = 1;
-        control.column[1].b_entry = 4;
+        control.column[1].a_operand = 11;
+        control.column[1].b_operand = 15;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 6;
+        control.column[1].c_operand = 17;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 6;
-        control.column[2].b_entry = 1;
+        control.column[2].a_operand = 17;
+        control.column[2].b_operand = 12;
         control.column[2].busy = 1;
-        control.column[2].c_select = 2;
+        control.column[2].c_operand = 2;
         control.column[2].neg = 1;
         control.state.bus[0].source = 14;
         control.state.seed_column = 2;
@@ -839,19 +862,19 @@ module ptk_schedule_table
         control.write[2][1].entry = 6;
       end
       7'd40: begin
-        control.column[0].a_entry = 13;
-        control.column[0].b_select = 3;
+        control.column[0].a_operand = 24;
+        control.column[0].b_operand = 3;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 6;
-        control.column[1].b_select = 4;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 17;
+        control.column[1].b_operand = 4;
         control.column[1].busy = 1;
-        control.column[1].c_select = 8;
+        control.column[1].c_operand = 8;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 3;
-        control.column[2].b_select = 2;
+        control.column[2].a_operand = 14;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][0].enable = 1;
         control.write[0][1].enable = 1;
         control.write[0][1].entry = 14;
@@ -864,17 +887,19 @@ module ptk_schedule_table
         control.write[1][1].source = 2;
       end
       7'd41: begin
-        control.column[0].a_entry = 13;
+        control.column[0].a_operand = 24;
+        control.column[0].b_operand = 11;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].b_entry = 1;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 11;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_select = 2;
+        control.column[1].c_operand = 2;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 3;
-        control.column[2].b_entry = 6;
+        control.column[2].a_operand = 14;
+        control.column[2].b_operand = 17;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[0].conv = 6;
         control.state.bus[0].source = 15;
         control.write[0][0].enable = 1;
@@ -886,61 +911,62 @@ module ptk_schedule_table
         control.write[1][2].entry = 1;
       end
       7'd42: begin
-        control.column[1].a_entry = 6;
-        control.column[1].b_select = 4;
+        control.column[1].a_operand = 17;
+        control.column[1].b_operand = 4;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 3;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 14;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[1][1].enable = 1;
         control.write[1][1].source = 2;
         control.write[2][1].enable = 1;
         control.write[2][1].entry = 8;
       end
       7'd43: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 4;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 11;
         control.column[1].busy = 1;
-        control.column[1].c_select = 3;
+        control.column[1].c_operand = 3;
         control.write[2][1].enable = 1;
         control.write[2][1].entry = 3;
       end
       7'd44: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_entry = 15;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 26;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 1;
+        control.column[0].c_operand = 3;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_select = 1;
-        control.column[2].a_entry = 5;
-        control.column[2].b_entry = 8;
+        control.column[1].c_operand = 1;
+        control.column[2].a_operand = 16;
+        control.column[2].b_operand = 19;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 3;
+        control.column[2].c_operand = 14;
         control.write[1][0].enable = 1;
         control.write[1][0].entry = 1;
         control.write[1][0].source = 1;
       end
       7'd45: begin
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 1;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_select = 3;
+        control.column[1].c_operand = 3;
         control.write[0][1].enable = 1;
         control.write[0][1].entry = 12;
         control.write[0][1].source = 1;
       end
       7'd46: begin
-        control.column[1].a_entry = 6;
-        control.column[1].b_select = 1;
+        control.column[1].a_operand = 17;
+        control.column[1].b_operand = 1;
         control.column[1].busy = 1;
-        control.column[1].c_select = 8;
+        control.column[1].c_operand = 8;
         control.column[1].neg = 1;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 14;
@@ -962,10 +988,10 @@ module ptk_schedule_table
         control.write[2][1].entry = 11;
       end
       7'd48: begin
-        control.column[0].a_select = 2;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 2;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 12;
+        control.column[0].c_operand = 23;
         control.column[0].neg = 1;
         control.state.bus[0].source = 6;
         control.state.bus[1].source = 7;
@@ -979,14 +1005,14 @@ module ptk_schedule_table
         control.write[2][0].source = 3;
       end
       7'd49: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[2].a_entry = 12;
-        control.column[2].b_select = 9;
+        control.column[0].c_operand = 6;
+        control.column[2].a_operand = 23;
+        control.column[2].b_operand = 9;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[0].source = 8;
         control.state.bus[1].source = 9;
         control.write[0][0].enable = 1;
@@ -997,41 +1023,41 @@ module ptk_schedule_table
         control.write[0][1].source = 3;
       end
       7'd50: begin
-        control.column[0].a_entry = 16;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 27;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 14;
-        control.column[2].a_select = 5;
-        control.column[2].b_select = 8;
+        control.column[0].c_operand = 25;
+        control.column[2].a_operand = 5;
+        control.column[2].b_operand = 8;
         control.column[2].busy = 1;
-        control.column[2].c_select = 4;
+        control.column[2].c_operand = 4;
         control.state.bus[0].source = 1;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 14;
         control.write[0][0].source = 4;
       end
       7'd51: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_select = 4;
+        control.column[0].c_operand = 4;
         control.state.bus[0].source = 5;
         control.state.bus[1].source = 3;
         control.state.flag_g_enable = 1;
       end
       7'd52: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_select = 4;
-        control.column[1].a_entry = 7;
-        control.column[1].b_select = 1;
+        control.column[0].c_operand = 4;
+        control.column[1].a_operand = 18;
+        control.column[1].b_operand = 1;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 6;
-        control.column[2].b_select = 1;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 17;
+        control.column[2].b_operand = 1;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[0].source = 4;
         control.state.bus[1].source = 10;
         control.write[0][0].enable = 1;
@@ -1048,17 +1074,18 @@ module ptk_schedule_table
         control.write[2][1].entry = 6;
       end
       7'd53: begin
-        control.column[0].a_entry = 12;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 11;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_select = 4;
-        control.column[1].b_select = 7;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 4;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 1;
-        control.column[2].a_select = 5;
-        control.column[2].b_select = 7;
+        control.column[1].c_operand = 12;
+        control.column[2].a_operand = 5;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_select = 3;
+        control.column[2].c_operand = 3;
         control.state.bus[1].source = 13;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 18;
@@ -1074,36 +1101,37 @@ module ptk_schedule_table
         control.write[2][2].entry = 4;
       end
       7'd54: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_entry = 15;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 26;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 8;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 19;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_select = 5;
-        control.column[2].b_select = 7;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 5;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 3;
+        control.column[2].c_operand = 14;
         control.state.bus[0].source = 12;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 15;
       end
       7'd55: begin
-        control.column[0].a_entry = 11;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 22;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 4;
+        control.column[0].c_operand = 15;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 4;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 11;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 1;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 12;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 14;
+        control.column[2].c_operand = 25;
         control.column[2].kill = 1;
         control.column[2].neg = 1;
         control.write[0][2].enable = 1;
@@ -1121,19 +1149,20 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd56: begin
-        control.column[0].a_entry = 6;
-        control.column[0].b_select = 1;
+        control.column[0].a_operand = 17;
+        control.column[0].b_operand = 1;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 1;
+        control.column[0].c_operand = 12;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[1].b_select = 7;
+        control.column[1].a_operand = 11;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_select = 3;
-        control.column[2].a_entry = 9;
-        control.column[2].b_select = 1;
+        control.column[1].c_operand = 3;
+        control.column[2].a_operand = 20;
+        control.column[2].b_operand = 1;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 2;
+        control.column[2].c_operand = 13;
         control.column[2].kill = 1;
         control.column[2].neg = 1;
         control.write[0][0].enable = 1;
@@ -1148,22 +1177,22 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd57: begin
-        control.column[0].a_entry = 11;
-        control.column[0].b_entry = 6;
+        control.column[0].a_operand = 22;
+        control.column[0].b_operand = 17;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 3;
+        control.column[0].c_operand = 14;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 5;
-        control.column[1].b_select = 2;
+        control.column[1].a_operand = 16;
+        control.column[1].b_operand = 2;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 2;
+        control.column[1].c_operand = 13;
         control.column[1].kill = 1;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 6;
-        control.column[2].b_entry = 5;
+        control.column[2].a_operand = 17;
+        control.column[2].b_operand = 16;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 3;
         control.write[1][1].enable = 1;
@@ -1171,16 +1200,16 @@ module ptk_schedule_table
         control.write[1][1].source = 2;
       end
       7'd58: begin
-        control.column[0].a_entry = 11;
-        control.column[0].b_entry = 4;
+        control.column[0].a_operand = 22;
+        control.column[0].b_operand = 15;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 5;
+        control.column[0].c_operand = 16;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[2].a_entry = 9;
-        control.column[2].b_entry = 1;
+        control.column[2].a_operand = 20;
+        control.column[2].b_operand = 12;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 13;
+        control.column[2].c_operand = 24;
         control.column[2].kill = 1;
         control.column[2].neg = 1;
         control.state.bus[0].conv = 2;
@@ -1204,20 +1233,20 @@ module ptk_schedule_table
         control.write[2][1].entry = 13;
       end
       7'd59: begin
-        control.column[0].a_entry = 6;
-        control.column[0].b_entry = 8;
+        control.column[0].a_operand = 17;
+        control.column[0].b_operand = 19;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 2;
+        control.column[0].c_operand = 13;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 7;
-        control.column[1].b_select = 4;
+        control.column[1].a_operand = 18;
+        control.column[1].b_operand = 4;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 12;
-        control.column[2].b_select = 4;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 23;
+        control.column[2].b_operand = 4;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[0].conv = 3;
         control.state.bus[0].source = 15;
         control.state.cordic_read = 1;
@@ -1237,19 +1266,19 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd60: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_entry = 13;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 24;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 7;
-        control.column[1].b_select = 4;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 18;
+        control.column[1].b_operand = 4;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
+        control.column[1].c_operand = 6;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 12;
-        control.column[2].b_select = 4;
+        control.column[2].a_operand = 23;
+        control.column[2].b_operand = 4;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[1].source = 2;
         control.state.tox_column = 2;
         control.state.tox_enable = 1;
@@ -1260,20 +1289,20 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd61: begin
-        control.column[0].a_entry = 9;
-        control.column[0].b_entry = 4;
+        control.column[0].a_operand = 20;
+        control.column[0].b_operand = 15;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
+        control.column[0].c_operand = 3;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 6;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 17;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 9;
-        control.column[2].b_entry = 14;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 20;
+        control.column[2].b_operand = 25;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 10;
+        control.column[2].c_operand = 21;
         control.column[2].kill = 1;
         control.column[2].neg = 1;
         control.write[0][0].enable = 1;
@@ -1286,17 +1315,18 @@ module ptk_schedule_table
         control.write[1][0].source = 4;
       end
       7'd62: begin
-        control.column[0].a_entry = 6;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 17;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 17;
-        control.column[1].b_select = 2;
+        control.column[0].c_operand = 28;
+        control.column[1].a_operand = 11;
+        control.column[1].b_operand = 2;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 6;
-        control.column[2].a_entry = 4;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 17;
+        control.column[2].a_operand = 15;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 3;
+        control.column[2].c_operand = 14;
         control.write[0][1].enable = 1;
         control.write[0][1].entry = 6;
         control.write[0][1].source = 1;
@@ -1310,13 +1340,14 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd63: begin
-        control.column[0].a_entry = 1;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 12;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 15;
-        control.column[1].a_entry = 1;
-        control.column[1].b_select = 2;
+        control.column[0].c_operand = 26;
+        control.column[1].a_operand = 12;
+        control.column[1].b_operand = 2;
         control.column[1].busy = 1;
+        control.column[1].c_operand = 11;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 11;
         control.write[0][1].enable = 1;
@@ -1331,14 +1362,14 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd64: begin
-        control.column[0].a_entry = 18;
-        control.column[0].b_select = 7;
+        control.column[0].a_operand = 29;
+        control.column[0].b_operand = 7;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 14;
-        control.column[2].a_entry = 6;
-        control.column[2].b_entry = 8;
+        control.column[0].c_operand = 25;
+        control.column[2].a_operand = 17;
+        control.column[2].b_operand = 19;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.tox_column = 1;
         control.state.tox_enable = 1;
         control.state.tox_target = 3;
@@ -1348,17 +1379,18 @@ module ptk_schedule_table
         control.writeback.term[0] = 6;
       end
       7'd65: begin
-        control.column[0].a_entry = 1;
-        control.column[0].b_entry = 17;
+        control.column[0].a_operand = 12;
+        control.column[0].b_operand = 28;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 8;
-        control.column[1].b_select = 1;
+        control.column[0].c_operand = 19;
+        control.column[1].a_operand = 11;
+        control.column[1].b_operand = 1;
         control.column[1].busy = 1;
-        control.column[1].c_select = 2;
-        control.column[2].a_entry = 10;
-        control.column[2].b_select = 1;
+        control.column[1].c_operand = 2;
+        control.column[2].a_operand = 21;
+        control.column[2].b_operand = 1;
         control.column[2].busy = 1;
-        control.column[2].c_select = 3;
+        control.column[2].c_operand = 3;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 17;
         control.write[0][1].enable = 1;
@@ -1374,19 +1406,20 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd66: begin
-        control.column[0].a_entry = 11;
-        control.column[0].b_entry = 7;
+        control.column[0].a_operand = 22;
+        control.column[0].b_operand = 18;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 5;
+        control.column[0].c_operand = 16;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[1].b_select = 2;
+        control.column[1].a_operand = 11;
+        control.column[1].b_operand = 2;
         control.column[1].busy = 1;
-        control.column[1].c_select = 1;
-        control.column[2].a_entry = 6;
-        control.column[2].b_entry = 7;
+        control.column[1].c_operand = 1;
+        control.column[2].a_operand = 17;
+        control.column[2].b_operand = 18;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 5;
         control.write[2][0].enable = 1;
@@ -1394,22 +1427,22 @@ module ptk_schedule_table
         control.write[2][0].source = 1;
       end
       7'd67: begin
-        control.column[0].a_entry = 9;
-        control.column[0].b_entry = 11;
+        control.column[0].a_operand = 20;
+        control.column[0].b_operand = 22;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 2;
+        control.column[0].c_operand = 13;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 3;
-        control.column[1].b_entry = 1;
+        control.column[1].a_operand = 14;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 6;
+        control.column[1].c_operand = 17;
         control.column[1].kill = 1;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 6;
-        control.column[2].b_entry = 11;
+        control.column[2].a_operand = 17;
+        control.column[2].b_operand = 22;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 2;
         control.write[2][2].enable = 1;
@@ -1417,21 +1450,22 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd68: begin
-        control.column[0].a_entry = 10;
-        control.column[0].b_entry = 11;
+        control.column[0].a_operand = 21;
+        control.column[0].b_operand = 22;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 12;
+        control.column[0].c_operand = 23;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 3;
-        control.column[1].b_entry = 5;
+        control.column[1].a_operand = 14;
+        control.column[1].b_operand = 16;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 8;
+        control.column[1].c_operand = 19;
         control.column[1].kill = 1;
         control.column[1].neg = 1;
-        control.column[2].b_entry = 1;
+        control.column[2].a_operand = 11;
+        control.column[2].b_operand = 12;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 13;
+        control.column[2].c_operand = 24;
         control.column[2].kill = 1;
         control.column[2].neg = 1;
         control.write[0][0].enable = 1;
@@ -1455,21 +1489,21 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd69: begin
-        control.column[0].a_entry = 9;
-        control.column[0].b_entry = 3;
+        control.column[0].a_operand = 20;
+        control.column[0].b_operand = 14;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 14;
+        control.column[0].c_operand = 25;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[1].a_select = 2;
-        control.column[1].b_select = 7;
+        control.column[1].a_operand = 2;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 8;
+        control.column[1].c_operand = 19;
         control.column[1].clamp = 1;
-        control.column[2].a_entry = 13;
-        control.column[2].b_select = 2;
+        control.column[2].a_operand = 24;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.tox_column = 2;
         control.state.tox_enable = 1;
         control.state.tox_target = 1;
@@ -1479,15 +1513,16 @@ module ptk_schedule_table
         control.writeback.term[0] = 1;
       end
       7'd70: begin
-        control.column[0].a_entry = 10;
-        control.column[0].b_entry = 3;
+        control.column[0].a_operand = 21;
+        control.column[0].b_operand = 14;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 4;
+        control.column[0].c_operand = 15;
         control.column[0].kill = 1;
         control.column[0].neg = 1;
-        control.column[2].b_entry = 8;
+        control.column[2].a_operand = 11;
+        control.column[2].b_operand = 19;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 12;
+        control.column[2].c_operand = 23;
         control.column[2].kill = 1;
         control.column[2].neg = 1;
         control.state.bus[1].conv = 5;
@@ -1499,10 +1534,10 @@ module ptk_schedule_table
         control.writeback.term[1] = 2;
       end
       7'd71: begin
-        control.column[0].a_entry = 6;
-        control.column[0].b_entry = 2;
+        control.column[0].a_operand = 17;
+        control.column[0].b_operand = 13;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 16;
+        control.column[0].c_operand = 27;
         control.write[1][0].enable = 1;
         control.write[1][0].entry = 1;
         control.write[1][0].source = 4;
@@ -1511,16 +1546,16 @@ module ptk_schedule_table
         control.writeback.term[2] = 7;
       end
       7'd72: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_entry = 12;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 23;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
+        control.column[0].c_operand = 3;
         control.column[0].clamp = 1;
         control.column[0].neg = 1;
-        control.column[1].a_select = 2;
-        control.column[1].b_select = 10;
+        control.column[1].a_operand = 2;
+        control.column[1].b_operand = 10;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 1;
+        control.column[1].c_operand = 12;
         control.write[1][0].enable = 1;
         control.write[1][0].entry = 1;
         control.write[1][0].source = 1;
@@ -1532,9 +1567,10 @@ module ptk_schedule_table
         control.writeback.term[2] = 10;
       end
       7'd74: begin
-        control.column[0].a_entry = 1;
-        control.column[0].b_entry = 2;
+        control.column[0].a_operand = 12;
+        control.column[0].b_operand = 13;
         control.column[0].busy = 1;
+        control.column[0].c_operand = 11;
         control.state.bus[0].source = 15;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 10;
@@ -1543,14 +1579,14 @@ module ptk_schedule_table
         control.write_load = 1;
       end
       7'd75: begin
-        control.column[0].a_select = 2;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 2;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_select = 2;
-        control.column[1].b_select = 7;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 2;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 8;
+        control.column[1].c_operand = 19;
         control.state.bus[0].conv = 1;
         control.state.bus[0].source = 15;
         control.write[1][0].enable = 1;
@@ -1562,14 +1598,14 @@ module ptk_schedule_table
         control.write[2][1].enable = 1;
       end
       7'd76: begin
-        control.column[1].a_entry = 8;
-        control.column[1].b_select = 7;
+        control.column[1].a_operand = 19;
+        control.column[1].b_operand = 7;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 3;
-        control.column[2].a_entry = 9;
-        control.column[2].b_select = 7;
+        control.column[1].c_operand = 14;
+        control.column[2].a_operand = 20;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 12;
+        control.column[2].c_operand = 23;
         control.column[2].neg = 1;
         control.retire = 1;
         control.write[2][0].enable = 1;
@@ -1577,10 +1613,10 @@ module ptk_schedule_table
         control.write[2][0].source = 3;
       end
       7'd77: begin
-        control.column[2].a_entry = 14;
-        control.column[2].b_select = 7;
+        control.column[2].a_operand = 25;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 12;
+        control.column[2].c_operand = 23;
         control.column[2].neg = 1;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 6;
@@ -1588,18 +1624,18 @@ module ptk_schedule_table
         control.write[1][2].entry = 3;
       end
       7'd78: begin
-        control.column[0].a_entry = 5;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 16;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 8;
-        control.column[1].b_entry = 1;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 19;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_select = 1;
-        control.column[2].a_entry = 7;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 1;
+        control.column[2].a_operand = 18;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][1].enable = 1;
         control.write[0][1].entry = 4;
         control.write[0][1].source = 1;
@@ -1608,18 +1644,18 @@ module ptk_schedule_table
         control.write[1][0].source = 1;
       end
       7'd79: begin
-        control.column[0].a_entry = 4;
-        control.column[0].b_entry = 11;
+        control.column[0].a_operand = 15;
+        control.column[0].b_operand = 22;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 3;
-        control.column[1].b_entry = 1;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 14;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 8;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 19;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][2].enable = 1;
         control.write[0][2].entry = 14;
         control.write[0][2].source = 2;
@@ -1637,18 +1673,18 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd80: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_entry = 4;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 15;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 1;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 9;
-        control.column[2].b_entry = 10;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 20;
+        control.column[2].b_operand = 21;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][2].enable = 1;
         control.write[0][2].entry = 4;
         control.write[0][2].source = 2;
@@ -1660,74 +1696,75 @@ module ptk_schedule_table
         control.write[2][2].source = 2;
       end
       7'd81: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_entry = 17;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 28;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
+        control.column[0].c_operand = 3;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 7;
-        control.column[1].b_entry = 1;
+        control.column[1].a_operand = 18;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].b_select = 7;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 11;
+        control.column[2].b_operand = 7;
         control.column[2].busy = 1;
-        control.column[2].c_select = 2;
+        control.column[2].c_operand = 2;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 1;
       end
       7'd82: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_entry = 13;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 24;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 1;
+        control.column[0].c_operand = 12;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 5;
-        control.column[1].b_entry = 7;
+        control.column[1].a_operand = 16;
+        control.column[1].b_operand = 18;
         control.column[1].busy = 1;
-        control.column[1].c_select = 1;
+        control.column[1].c_operand = 1;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 1;
-        control.column[2].b_entry = 8;
+        control.column[2].a_operand = 12;
+        control.column[2].b_operand = 19;
         control.column[2].busy = 1;
-        control.column[2].c_select = 2;
+        control.column[2].c_operand = 2;
         control.column[2].neg = 1;
         control.write[0][2].enable = 1;
         control.write[0][2].entry = 1;
         control.write[0][2].source = 2;
       end
       7'd83: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_entry = 5;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 16;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
+        control.column[0].c_operand = 3;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 1;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 12;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 1;
-        control.column[2].b_entry = 7;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 12;
+        control.column[2].b_operand = 18;
         control.column[2].busy = 1;
-        control.column[2].c_select = 2;
+        control.column[2].c_operand = 2;
         control.column[2].neg = 1;
         control.write[1][2].enable = 1;
         control.write[1][2].entry = 1;
       end
       7'd84: begin
-        control.column[0].a_entry = 12;
-        control.column[0].b_entry = 6;
+        control.column[0].a_operand = 23;
+        control.column[0].b_operand = 17;
         control.column[0].busy = 1;
-        control.column[0].c_entry = 1;
+        control.column[0].c_operand = 12;
         control.column[0].neg = 1;
-        control.column[1].a_entry = 5;
-        control.column[1].b_entry = 4;
+        control.column[1].a_operand = 16;
+        control.column[1].b_operand = 15;
         control.column[1].busy = 1;
-        control.column[1].c_entry = 1;
+        control.column[1].c_operand = 12;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 1;
-        control.column[2].b_entry = 6;
+        control.column[2].a_operand = 12;
+        control.column[2].b_operand = 17;
         control.column[2].busy = 1;
-        control.column[2].c_select = 2;
+        control.column[2].c_operand = 2;
         control.column[2].neg = 1;
         control.state.bus[0].source = 14;
         control.state.seed_column = 2;
@@ -1737,19 +1774,19 @@ module ptk_schedule_table
         control.write[2][1].enable = 1;
       end
       7'd85: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_select = 3;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 3;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 1;
-        control.column[1].b_select = 4;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 12;
+        control.column[1].b_operand = 4;
         control.column[1].busy = 1;
-        control.column[1].c_select = 8;
+        control.column[1].c_operand = 8;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 13;
-        control.column[2].b_select = 2;
+        control.column[2].a_operand = 24;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[0][0].enable = 1;
         control.write[0][0].entry = 3;
         control.write[0][1].enable = 1;
@@ -1762,18 +1799,19 @@ module ptk_schedule_table
         control.write[1][1].source = 2;
       end
       7'd86: begin
-        control.column[0].a_entry = 14;
-        control.column[0].b_entry = 3;
+        control.column[0].a_operand = 25;
+        control.column[0].b_operand = 14;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 5;
-        control.column[1].b_entry = 8;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 16;
+        control.column[1].b_operand = 19;
         control.column[1].busy = 1;
-        control.column[1].c_select = 2;
+        control.column[1].c_operand = 2;
         control.column[1].neg = 1;
-        control.column[2].a_entry = 13;
+        control.column[2].a_operand = 24;
+        control.column[2].b_operand = 11;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.state.bus[0].conv = 6;
         control.state.bus[0].source = 15;
         control.write[0][0].enable = 1;
@@ -1785,14 +1823,14 @@ module ptk_schedule_table
         control.write[1][2].entry = 5;
       end
       7'd87: begin
-        control.column[1].a_entry = 1;
-        control.column[1].b_select = 4;
+        control.column[1].a_operand = 12;
+        control.column[1].b_operand = 4;
         control.column[1].busy = 1;
-        control.column[1].c_select = 6;
-        control.column[2].a_entry = 13;
-        control.column[2].b_select = 2;
+        control.column[1].c_operand = 6;
+        control.column[2].a_operand = 24;
+        control.column[2].b_operand = 2;
         control.column[2].busy = 1;
-        control.column[2].c_select = 6;
+        control.column[2].c_operand = 6;
         control.write[1][1].enable = 1;
         control.write[1][1].entry = 8;
         control.write[1][1].source = 2;
@@ -1800,30 +1838,30 @@ module ptk_schedule_table
         control.write[2][1].entry = 1;
       end
       7'd88: begin
-        control.column[0].a_entry = 1;
-        control.column[0].b_select = 2;
+        control.column[0].a_operand = 12;
+        control.column[0].b_operand = 2;
         control.column[0].busy = 1;
-        control.column[0].c_select = 6;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 8;
+        control.column[0].c_operand = 6;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 19;
         control.column[1].busy = 1;
-        control.column[1].c_select = 3;
+        control.column[1].c_operand = 3;
         control.write[2][1].enable = 1;
         control.write[2][1].entry = 13;
       end
       7'd89: begin
-        control.column[0].a_entry = 4;
-        control.column[0].b_entry = 12;
+        control.column[0].a_operand = 15;
+        control.column[0].b_operand = 23;
         control.column[0].busy = 1;
-        control.column[0].c_select = 3;
-        control.column[1].a_entry = 4;
-        control.column[1].b_entry = 5;
+        control.column[0].c_operand = 3;
+        control.column[1].a_operand = 15;
+        control.column[1].b_operand = 16;
         control.column[1].busy = 1;
-        control.column[1].c_select = 1;
-        control.column[2].a_entry = 9;
-        control.column[2].b_entry = 1;
+        control.column[1].c_operand = 1;
+        control.column[2].a_operand = 20;
+        control.column[2].b_operand = 12;
         control.column[2].busy = 1;
-        control.column[2].c_entry = 13;
+        control.column[2].c_operand = 24;
         control.write[1][0].enable = 1;
         control.write[1][0].entry = 5;
         control.write[1][0].source = 1;
