@@ -47,9 +47,10 @@ module ptk_sequencer
                     (int'(row) == SCHED_ROWS - 1) ? '0 : row + 1'b1;
 
   // TABLE
-  // The operand fields of the columns and the write-back strobe are registered from the next
-  // row, because they start the longest paths of the lane. The other fields are decoded from
-  // the row register, which holds the same row, and take no registers of their own.
+  // The operand fields of the columns, the write-back strobe and the retire strobe are
+  // registered from the next row, because they start the longest paths of the lane or feed
+  // the row count. The other fields are decoded from the row register, which holds the same
+  // row, and take no registers of their own.
   ptk_schedule_table u_table (
     .row     (next_row),
     .control (next_control)
