@@ -3,24 +3,24 @@ package ptk_schedule_pkg;
 
   // OFFSETS FROM THE ISSUE CYCLE
   localparam int SCHED_COLUMNS = 3;
-  localparam int SCHED_II = 42;
+  localparam int SCHED_II = 45;
   localparam int SCHED_READ_OFFSET = 0;
-  localparam int SCHED_WRITE_OFFSET = 74;
+  localparam int SCHED_WRITE_OFFSET = 75;
   localparam int SCHED_RESULT_OFFSET = 74;
-  localparam int SCHED_LATENCY = 76;
+  localparam int SCHED_LATENCY = 77;
 
   // TABLE SHAPE
   localparam int SCHED_COPIES = 2;  // updates in flight, each with its own registers
-  localparam int SCHED_ROWS = 84;
+  localparam int SCHED_ROWS = 90;
   localparam int SCHED_ROW_W = 7;
   localparam int SCHED_COPY_W = 1;
-  localparam int SCHED_ENTRIES = 26;
+  localparam int SCHED_ENTRIES = 20;
   localparam int SCHED_ENTRY_W = 5;
   localparam int SCHED_WRITE_PORTS = 3;
   localparam int SCHED_STATE_BUSES = 2;
   localparam int SCHED_SOURCES = 5;  // column result buses, then state buses
   localparam int SCHED_SOURCE_W = 3;
-  localparam int SCHED_SELECT_W = 4;
+  localparam int SCHED_OPERAND_W = 5;
   localparam int SCHED_COLUMN_W = 2;
   localparam int SCHED_CORDIC_START = 4;
 
@@ -30,20 +30,19 @@ package ptk_schedule_pkg;
   // entry, the result buses of each write port, and the select codes and entries that
   // each operand (a, b, c) reads.
   localparam logic [SCHED_STATE_BUSES-1:0][15:0] SCHED_BUS_SOURCES =
-    32'haa6cd592;
+    32'hae8cd172;
   localparam logic [10:1][SCHED_COLUMNS-1:0] SCHED_TERM_COLUMNS =
-    30'h14851909;
+    30'h2130a251;
   localparam logic [SCHED_COLUMNS-1:0][SCHED_ENTRIES-1:0][SCHED_WRITE_PORTS-1:0] SCHED_ENTRY_PORTS =
-    234'h45093ad6e228d44bccd90a50dbebedc90a8eb6409abecd8bb70929cecf;
+    180'h1b946e2eec5e0000000077feebb36bbff64bccf77b;
   localparam logic [SCHED_COLUMNS-1:0][SCHED_WRITE_PORTS-1:0][SCHED_SOURCES-1:0] SCHED_PORT_SOURCES =
-    45'h2a24f9e1249;
+    45'h58ac2c91751;
   localparam logic [SCHED_COLUMNS-1:0][2:0][15:0] SCHED_OPERAND_SELECTS =
-    144'h15f0597003b0177009f0019004f028f003b;
+    144'h5d03970021014f049700150059008f0005;
   localparam logic [SCHED_COLUMNS-1:0][2:0][SCHED_ENTRIES-1:0] SCHED_OPERAND_ENTRIES =
-    234'h1c007c7c3fd00833c830c003e9cf4700c02fe14702037036442082dfc2;
+    180'h743c04feb077fb0016f001fb001fb7d1bf2bbfdf7e73;
 
   // OPERAND SELECT CODES
-  localparam int SELECT_ENTRY = 0;
   localparam int SELECT_COLUMN = 1;  // plus the column index
   localparam int SELECT_STATE = 4;  // plus the state bus index
   localparam int SELECT_ZERO = 6;
@@ -51,6 +50,7 @@ package ptk_schedule_pkg;
   localparam int SELECT_TWO = 8;
   localparam int SELECT_TWO_PI = 9;
   localparam int SELECT_FLOOR = 10;
+  localparam int SELECT_ENTRY = 11;  // plus the entry index
 
   // STATE BUS SOURCE CODES
   localparam int BUS_IDLE = 0;
@@ -86,12 +86,9 @@ package ptk_schedule_pkg;
     logic clamp;
     logic kill;                          // clear operand a when the update holds its state
     logic [SCHED_COPY_W-1:0] kill_copy;
-    logic [SCHED_SELECT_W-1:0] a_select;
-    logic [SCHED_SELECT_W-1:0] b_select;
-    logic [SCHED_SELECT_W-1:0] c_select;
-    logic [SCHED_ENTRY_W-1:0] a_entry;
-    logic [SCHED_ENTRY_W-1:0] b_entry;
-    logic [SCHED_ENTRY_W-1:0] c_entry;
+    logic [SCHED_OPERAND_W-1:0] a_operand;
+    logic [SCHED_OPERAND_W-1:0] b_operand;
+    logic [SCHED_OPERAND_W-1:0] c_operand;
   } column_control_t;
 
   typedef struct packed {
