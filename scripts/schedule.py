@@ -191,16 +191,21 @@ class Schedule:
     def bus_time(self, op):
         return op.time + (COLUMN_LATENCY if op.kind == 'fma' else STATE_LATENCY)
 
+    # Row 1 and the state rows are read from the memories' capture registers, which the next
+    # update's row 0 overwrites two cycles after its issue. Row 0 of the covariance is held in
+    # the state unit until the same cycle, the innovation a cycle longer, and the issued
+    # settings only until the next issue pops the input FIFO.
     def window(self, op):
         if op.kind == 'load' and op.name.startswith('P'):
-            first = ROW1_READY if op.name in ROW1_FIELDS else ROW0_READY
-            return first, self.ii + ROW0_READY - 1
+            if op.name in ROW1_FIELDS:
+                return ROW1_READY, self.ii + ROW0_READY - 2
+            return ROW0_READY, self.ii + ROW0_READY - 1
         if op.kind == 'load':
-            return ISSUE_READY, self.ii
+            return ISSUE_READY, self.ii - 1
         if op.name in ('eI', 'eQ'):
-            return EI_READY, self.ii + EI_READY - 1
+            return EI_READY, self.ii + EI_READY - 2
         if op.name in ('A_f', 'r', 'gate'):
-            return ISSUE_READY, self.ii
+            return ISSUE_READY, self.ii - 1
         if op.name in ('cs', 'sn'):
             return CORDIC_DONE, self.ii + CORDIC_DONE - 1
         return 0, 10 ** 6
