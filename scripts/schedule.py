@@ -194,7 +194,8 @@ class Schedule:
     # Row 1 and the state rows are read from the memories' capture registers, which the next
     # update's row 0 overwrites two cycles after its issue. Row 0 of the covariance is held in
     # the state unit until the same cycle, the innovation a cycle longer, and the issued
-    # settings only until the next issue pops the input FIFO.
+    # settings only until the next issue pops the input FIFO. The CORDIC's results hold until
+    # it loads the next update's start values.
     def window(self, op):
         if op.kind == 'load' and op.name.startswith('P'):
             if op.name in ROW1_FIELDS:
@@ -207,7 +208,7 @@ class Schedule:
         if op.name in ('A_f', 'r', 'gate'):
             return ISSUE_READY, self.ii - 1
         if op.name in ('cs', 'sn'):
-            return CORDIC_DONE, self.ii + CORDIC_DONE - 1
+            return CORDIC_DONE, self.ii + CORDIC_START
         return 0, 10 ** 6
 
     def heights(self):
