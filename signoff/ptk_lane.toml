@@ -62,6 +62,16 @@ modes = ["func", "shift"]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 
+# AREA
+# Goals of the area recovery; the locked die-area goal stays as the upper bound
+[[goal]]
+figure = "cell_area_um2"          # 85% of release 1.4's 652,923 um2
+max = 554985
+
+[[goal]]
+figure = "die_area_um2"           # outline of 1,741.92 x 1,005.48 um, sized for 52%
+max = 1752000
+
 # LANE BENCH
 # The lane's own bench plays the dealer and the merger at the lane's ports, so credits,
 # the input FIFO and commands in flight are driven directly.

@@ -56,6 +56,12 @@ gds = "build/top/ptk_top.gds"
 [decks]
 extra_rules = false
 
+# AREA
+# Goal of the area recovery; the locked die-area goal stays as the upper bound
+[[goal]]
+figure = "die_area_um2"           # 90% of release 1.4's 11,414,915 um2, at 5:1
+max = 10270000
+
 # HARDENED LANE
 # Views of the routed lane, each mode's and corner's Liberty written in a session of its own
 [[macro]]
