@@ -70,6 +70,12 @@ top = "ptk_lane_tb"
 files = ["model/ptk_model_pkg.sv", "tb/ptk_lane_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Isolated updates followed by later samples of their bins
+[[extra_bench]]
+top = "ptk_lane_repeat_tb"
+files = ["model/ptk_model_pkg.sv", "tb/ptk_lane_repeat_tb.sv"]
+plusargs = ["+seed=1"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
