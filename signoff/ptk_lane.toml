@@ -70,10 +70,11 @@ top = "ptk_lane_tb"
 files = ["model/ptk_model_pkg.sv", "tb/ptk_lane_tb.sv"]
 plusargs = ["+seed=1"]
 
-# Isolated updates followed by later samples of their bins
+# Isolated updates followed by later samples of their bins, and a sequencer of its own beside
+# the lane, whose write ports are checked in every cycle
 [[extra_bench]]
 top = "ptk_lane_repeat_tb"
-files = ["model/ptk_model_pkg.sv", "tb/ptk_lane_repeat_tb.sv"]
+files = ["model/ptk_model_pkg.sv", "tb/ptk_sequencer_write_check.sv", "tb/ptk_lane_repeat_tb.sv"]
 plusargs = ["+seed=1"]
 
 # STRUCTURE

@@ -60,6 +60,14 @@ module ptk_lane_repeat_tb;
     .lane_error           (lane_error)
   );
 
+  // SEQUENCER WRITE PORTS
+  logic sequencer_checked;
+
+  ptk_sequencer_write_check u_sequencer_check (
+    .core_clk (core_clk),
+    .finished (sequencer_checked)
+  );
+
   function automatic void fail(input string message);
     errors++;
     $display("ERROR %0.1f ns %s", $realtime, message);
@@ -333,6 +341,11 @@ module ptk_lane_repeat_tb;
     wait_idle();
     for (int b = 48; b < 54; b++)
       send_alone(sample(b), 0);
+
+    while (sequencer_checked !== 1'b1 && cycle < 20000)
+      @(posedge core_clk);
+    if (sequencer_checked !== 1'b1)
+      fail("sequencer write port check did not finish");
 
     $display("NOTE %0d results, %0d updates after an isolated one (%0d in the first rounds), %0d initializations after a command",
              results, after_alone, first_round, after_command);
