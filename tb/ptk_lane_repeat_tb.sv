@@ -233,7 +233,7 @@ module ptk_lane_repeat_tb;
   endtask
 
   // The entry goes out with the lane idle, and nothing follows until its result is in and
-  // the given number of cycles has passed. The write-back ends two cycles after the result.
+  // the given number of cycles has passed. Its write-back ends only just after the result.
   task automatic send_alone(input lane_in_t entry, input int gap);
     wait_idle();
     pending.push_back(item_t'{entry, 1'b1});

@@ -8,8 +8,6 @@ module ptk_sequencer_write_check
   output logic finished
 );
 
-  localparam int CODES = 2 ** SCHED_ROW_W;
-
   int errors = 0;
 
   function automatic int idle_ports_set(input write_control_t [SCHED_COLUMNS-1:0][SCHED_WRITE_PORTS-1:0] write);
@@ -24,6 +22,8 @@ module ptk_sequencer_write_check
   endfunction
 
   // TABLE
+  // Only the rows that the sequencer can present are decoded. The codes above them reach the
+  // table's default, which would otherwise count as covered for the lane.
   logic [SCHED_ROW_W-1:0] code = '0;
   sched_control_t         code_control;
 
@@ -33,7 +33,7 @@ module ptk_sequencer_write_check
   );
 
   initial begin
-    for (int value = 0; value < CODES; value++) begin
+    for (int value = 0; value < SCHED_ROWS; value++) begin
       code = SCHED_ROW_W'(value);
       #1;
       if (idle_ports_set(code_control.write) != 0) begin
