@@ -1,18 +1,21 @@
 Verification
 ============
 
-Varese-PTK is verified in simulation by two self-checking testbenches. The top-level bench
+Varese-PTK is verified in simulation by three self-checking testbenches. The top-level bench
 (``ptk_tb``) drives the sample link, the result stream and the register ring of
 ``ptk_top``, and plays a second ring node downstream of the block. The lane bench
 (``ptk_lane_tb``) plays the dealer and the merger at the ports of one ``ptk_lane``, so
-credits, the input FIFO and commands in flight are driven directly. Both benches predict
-every result bit for bit with the SystemVerilog package of the reference model (see
-"Reference model and tracking study"), and both check the port rules of "Varese-PTK
-interface" in every cycle.
+credits, the input FIFO and commands in flight are driven directly. A second lane bench
+(``ptk_lane_repeat_tb``) plays the same two sides for isolated samples and later samples of
+their bins, and checks the register-file write ports of a sequencer of its own. Every bench
+predicts every result bit for bit with the SystemVerilog package of the reference model (see
+"Reference model and tracking study"). The first two also check the port rules of
+"Varese-PTK interface" in every cycle.
 
-The sign-off command builds the benches in Verilator and runs the top bench once for each
-of its eight runs and the lane bench once. A run passes when it ends with ``BENCH PASS``.
-A watchdog ends a run that hangs.
+The sign-off command builds the benches in Verilator. Its bench check runs the top bench
+once for each of its eight runs, at both levels. The coverage and mutant checks of the lane
+also run the two lane benches once each. A run passes when it ends with ``BENCH PASS``. A
+watchdog ends a run that hangs.
 
 Checking
 --------
@@ -72,6 +75,11 @@ Runs
    * - ``ptk_lane_tb +seed=1``
      - latency, full rate and 10 kHz, ``EMPTY_BIN`` commands, repeated bins with changing
        bank tags, corner settings, ``lane_error``, and the reset release in test mode
+   * - ``ptk_lane_repeat_tb +seed=1``
+     - three rounds of isolated samples on 16 bins, one bin repeated after idle gaps of 0 to
+       300 cycles, ``EMPTY_BIN`` commands alone and back to back with a sample of their bin,
+       pairs whose second update is alone at its write-back, random gaps with commands, and
+       the register-file write ports of the sequencer
 
 At commit 13a25c2 with these benches, ``signoff run signoff/ptk_top.toml --only
 lock,design,bench`` and the same for the lane pass, with ``FIGURE chirp_cycles`` 10754 and
@@ -96,6 +104,54 @@ Two bins of every channel follow phase ramps of opposite sign whose rate climbs 
 a chirp to 0.45 turn. The filter tracks such a ramp and passes 64 turns after about 155
 chirps, so 170 chirps give saturated results on both sides, and the run fails if either
 side has none.
+
+Isolated updates
+~~~~~~~~~~~~~~~~
+
+An update that finds the lane idle always issues at row 0 into copy 0, and nothing else is
+in flight at its write-back. ``ptk_lane_repeat_tb`` sends each such sample alone, waits for
+its result and a gap, and samples the bin again later, so a result depends on the write-back
+of the update before it. The gaps after a result run from 0 to 12 cycles and then 40, 90
+and 300, because the write-back ends only just after the result. A bin is also emptied by
+an ``EMPTY_BIN`` command alone or directly followed by its own sample, and pairs of samples
+put the second update into copy 1, where it is alone at its write-back. The run fails unless
+all 32 updates of the later rounds over 16 bins and at least 50 in the whole run follow an
+isolated update of their bin (53 with seed 1), and at least six bins initialize after a
+command (12). It takes 132 us of simulated time and 0.1 s in Verilator.
+
+Register-file write ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry of a column's register file loads from a write port when the port is enabled and
+its entry field names that entry. The enable is redundant in this condition as long as every
+idle port presents entry 0 and source 0. ``ptk_schedule_table`` sets a port's entry and
+source only in rows that enable it, and ``ptk_sequencer`` presents a zero control word while
+no update is in flight. ``ptk_lane_repeat_tb`` checks this with ``ptk_sequencer_write_check``,
+which holds a table and a sequencer of its own beside the lane:
+
+- The 90 rows of the table are decoded at the start of the run. The codes above them fall
+  to the table's default, an all-zero word, which the sequencer never presents. They are
+  left out so that the lane's coverage does not count that default as reached.
+- The sequencer is issued at random in its modulo slots for 6,000 cycles, with a reset in
+  mid-flight. For every column and port an assertion requires entry and source 0 whenever
+  the enable is low, in every cycle after the reset.
+- The run fails unless all 90 rows were reached with an update in flight, both copies were
+  in flight and the sequencer was idle in between.
+
+The engine passes the sequencer's ``control.write`` to the register files unchanged, so
+these are the ports' inputs. A module bound into ``ptk_column_regfile`` would check them in
+place inside the top bench's lanes, but the sign-off's design check rejects ``bind`` as a
+bench that reaches inside the design (``bench/inside``). With such a module added, the eight
+runs of the top bench all passed on the design, and it is not kept. An assertion in the RTL
+of the sequencer would run in every bench, the top bench at a release included.
+
+The check was shown to fail on a copy of the sources outside the repository, in which row 0
+of the table also sets ``control.write[0][2].entry = 3`` without enabling that port. The
+lane's results do not change, because the register file still tests the enable.
+``ptk_lane_repeat_tb`` stops at 1 ns on the sweep of the table, and with the error limit
+raised (``+verilator+error+limit+3``) also at 813 ns on the assertion for column 0, port 2,
+which reports the port idle with entry 3 and source 0. The top bench with the bound module
+stops in ``test=workload`` at 7,230 ns on the same port of ``u_lane0``.
 
 Coverage
 --------
@@ -160,10 +216,10 @@ Mutants
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in
 control logic at each level. The bars are 26 of 30 and 14 of 20. Hung runs count as caught.
 In an ordinary run a mutant counts as caught when any bench of the configuration catches
-it, so the lane draw is judged on both benches. At a release only the bench named in the
-design's description counts. For the lane that is the top bench, which tests the lane as
-``dut.u_lane0``, and the lane bench does not count. The top draw is judged on the top
-bench in both cases.
+it, so the lane draw is judged on the top bench and both lane benches. At a release only the
+bench named in the design's description counts. For the lane that is the top bench, which
+tests the lane as ``dut.u_lane0``, and the lane benches do not count. The top draw is judged
+on the top bench in both cases.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +319,16 @@ bench in both cases.
      - top
      - 28 of 30
      - 19 of 20
+   * - lane
+     - commit a03b053 with ``ptk_lane_repeat_tb`` (91c5b86)
+     - all three
+     - 29 of 30
+     - 19 of 20
+   * - lane
+     - commit a03b053 with ``ptk_lane_repeat_tb`` (91c5b86)
+     - top, as at a release (the run's note)
+     - 29 of 30
+     - 17 of 20
 
 The ordinary figures come from ``make mutants``, which runs ``signoff run
 signoff/ptk_lane.toml --only mutants`` and the same for the top. The sign-off command does
@@ -363,15 +429,66 @@ case of lane 96 not by enough to be seen at the top's ports.
        (latency 76).
 
 The sign-off command sets lane 90 aside when its own analysis of the mutant finishes, and
-keeps it as a survivor when that analysis runs out of time on a loaded machine. We checked
-the reason above in two ways, with scratch benches that are not kept in the repository, so
-their counts cannot be rerun from it. All 128 row codes of ``ptk_schedule_table`` give no port
-with an entry or source but without its enable. A copy of the top bench that probed the
-register file of column 1 in every lane counted 21,494 cycles of port 1 writing entry 2 and
-7,268 of port 0 writing it over the eight runs, and none with port 1 idle at entry 2
-after the reset. That probe reaches inside the lanes, so it cannot stay in the bench. The
-mutant check also replaces the lane by a flat netlist in which the register file's names
-are gone.
+keeps it as a survivor when that analysis runs out of time on a loaded machine. The reason
+rests on the idle write ports of "Register-file write ports", which ``ptk_lane_repeat_tb``
+now checks in every ordinary run, in place of two scratch benches that were not kept. Like
+the lane bench, it does not run at a release.
+
+Draw after the area recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reworked engine (register files packed, schedule at II 45, sequencer fields decoded from
+the row register) gives a new lane draw. ``signoff run signoff/ptk_lane.toml --only
+mutants,coverage`` on 91c5b86 passes with the figures in the table above. Lines reach 99.9%
+(2,581 of 2,583) and branches 99.8% (472 of 473), by all benches and by the top bench alone.
+The points missed are the ``default`` arm of ``ptk_schedule_table``, which only row codes of
+90 and above reach. The row register wraps after 89, so the arm is never taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+   * - lane 5: ``s1_addend`` of column 0 without reset
+     - survives, for the reason given for lane 6 above
+   * - lane 97: stage 1 of the lane's reset synchronizer stuck at 1
+     - caught by ``ptk_lane_tb`` only, as lane 96 above
+   * - lane 104: no ``lane_error`` for a result without a free output credit
+     - caught by ``ptk_lane_tb`` only, as lane 102 above
+   * - lane 98: in ``ptk_sequencer``, ``write_load`` loads 1 in place of 0 while
+       ``next_valid`` is zero
+     - survives, and changes no port and no memory write
+
+Lane 98 changes ``write_load`` only in a cycle after one in which no update was left in
+flight, so ``copy_valid`` is zero and the requests ``state_write_row0`` and ``cov_write``
+stay low. The extra loads reach the state unit's and write-back unit's row flags and copy
+and the bound decisions ``low`` and ``high``, which drive only the write data pins of the
+memories. The shell writes the memories at ages 75 and 76 of an update in flight, and that
+update's own ``write_load`` reloads all of them one cycle earlier, so every write carries the
+same word. The sign-off's proof starts from zeros and would have to follow an update for 75
+cycles, which it does not finish within its time, so the mutant stays a survivor.
+
+The sign-off's bench check runs only the bench of the design's description, so ``signoff
+run CONFIG --only design,bench`` on 91c5b86 passes at both levels without running
+``ptk_lane_repeat_tb`` (``FIGURE chirp_cycles`` 11522 and ``FIGURE latency_cycles`` 91 for
+the engine at II 45). The coverage and mutant checks run it with no mutant on, and it passes
+there in 0.1 s.
+
+We first took lane 98 for a lost write-back of an update that no other follows in the next
+slot, which ``ptk_lane_repeat_tb`` targets. In the run above it passes on the design, and it
+also passes with lane 98 on. Both readings were applied by hand to copies of the sources
+outside the repository.
+
+- Lane 98 as drawn: ``ptk_lane_tb`` and ``ptk_lane_repeat_tb`` pass. A monitor on the
+  memories of the copy logged the same writes (cycle, address and word) as on the design,
+  6,559 in ``ptk_lane_tb`` and 1,271 in ``ptk_lane_repeat_tb``.
+- ``write_load`` cleared while ``next_valid`` is 2'b01, which loses the write-back of an
+  update alone in copy 0: both lane benches stop at 3,129 ns on the shell's assertion that a
+  state row is written only on the engine's request. The mutant check runs without RTL
+  assertions, and with the error limit raised ``ptk_lane_repeat_tb`` fails 90 results and
+  ``ptk_lane_tb`` 101 against the model.
+
+The top bench was not run on either copy.
 
 Equivalence
 -----------
@@ -410,6 +527,10 @@ to simulation, is that the placed lane agrees with the RTL at those 1,211 compar
 Open items
 ----------
 
-None of the benches' checks is open. At release 1.4 (8e9f24b) coverage and mutants pass at
-both levels (run record "Release 1.4"), and the pending list of the sign-off
-(``signoff/pending``) is empty.
+At release 1.4 (8e9f24b) coverage and mutants pass at both levels (run record "Release 1.4"),
+and the pending list of the sign-off (``signoff/pending``) is empty. Two points are open:
+
+- The idle write ports are checked beside the lane and only in ordinary runs. An assertion
+  in ``ptk_sequencer`` would check them inside every lane of every bench, at a release too.
+- The ``default`` arm of ``ptk_schedule_table`` cannot be reached and has no coverage
+  exclusion yet, so the lane's figures are 99.9% and 99.8% rather than 100%.
