@@ -347,7 +347,7 @@ module ptk_lane_repeat_tb;
     if (sequencer_checked !== 1'b1)
       fail("sequencer write port check did not finish");
 
-    $display("NOTE %0d results, %0d updates after an isolated one (%0d in the first rounds), %0d initializations after a command",
+    $display("NOTE %0d results, %0d updates after an isolated one (%0d in rounds), %0d inits after a command",
              results, after_alone, first_round, after_command);
     if (first_round != 32 || after_alone < 50)
       fail("too few updates follow an isolated update of their bin");

@@ -10,7 +10,8 @@ module ptk_sequencer_write_check
 
   int errors = 0;
 
-  function automatic int idle_ports_set(input write_control_t [SCHED_COLUMNS-1:0][SCHED_WRITE_PORTS-1:0] write);
+  function automatic int idle_ports_set(
+      input write_control_t [SCHED_COLUMNS-1:0][SCHED_WRITE_PORTS-1:0] write);
     int count;
     count = 0;
     for (int column = 0; column < SCHED_COLUMNS; column++)
@@ -71,7 +72,8 @@ module ptk_sequencer_write_check
     for (genvar port = 0; port < SCHED_WRITE_PORTS; port++) begin : g_port
       assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
                        !control.write[column][port].enable |->
-                       control.write[column][port].entry == '0 && control.write[column][port].source == '0)
+                       control.write[column][port].entry == '0 &&
+                       control.write[column][port].source == '0)
         else $error("column %0d write port %0d idle with entry %0d and source %0d", column, port,
                     control.write[column][port].entry, control.write[column][port].source);
     end
@@ -131,7 +133,7 @@ module ptk_sequencer_write_check
     #1 rst_n = 1'b1;
     repeat (CYCLES - reset_at) @(posedge core_clk);
 
-    $display("NOTE sequencer write ports: %0d issues, %0d busy rows of %0d, %0d idle cycles, %0d port writes",
+    $display("NOTE sequencer: %0d issues, %0d of %0d rows busy, %0d idle cycles, %0d port writes",
              issues, $countones(rows_busy), SCHED_ROWS, idle_cycles, write_cycles);
     if ($countones(rows_busy) != SCHED_ROWS || copies_seen != '1 || idle_cycles == 0)
       $error("random issues left some sequencer rows or copies unvisited");
