@@ -320,12 +320,12 @@ on the top bench in both cases.
      - 28 of 30
      - 19 of 20
    * - lane
-     - commit a03b053 with ``ptk_lane_repeat_tb`` (91c5b86)
+     - commit a03b053 with ``ptk_lane_repeat_tb`` (e5e3e12)
      - all three
      - 29 of 30
      - 19 of 20
    * - lane
-     - commit a03b053 with ``ptk_lane_repeat_tb`` (91c5b86)
+     - commit a03b053 with ``ptk_lane_repeat_tb`` (e5e3e12)
      - top, as at a release (the run's note)
      - 29 of 30
      - 17 of 20
@@ -439,7 +439,7 @@ Draw after the area recovery
 
 The reworked engine (register files packed, schedule at II 45, sequencer fields decoded from
 the row register) gives a new lane draw. ``signoff run signoff/ptk_lane.toml --only
-mutants,coverage`` on 91c5b86 passes with the figures in the table above. Lines reach 99.9%
+mutants,coverage`` on e5e3e12 passes with the figures in the table above. Lines reach 99.9%
 (2,581 of 2,583) and branches 99.8% (472 of 473), by all benches and by the top bench alone.
 The points missed are the ``default`` arm of ``ptk_schedule_table``, which only row codes of
 90 and above reach. The row register wraps after 89, so the arm is never taken.
