@@ -335,3 +335,33 @@ the area recovery for release 2.0.
        seeds with settings written at random); the locked benches write these registers
        only while idle
      - closed by the interface
+   * - W2
+     - The record of the engine's rework gave a surviving lane mutant (``next_valid == '0``
+       with bit 0 inverted in the logic of ``write_load``) as a dropped write-back that no
+       bench compared. Applied by hand, that change fails ``ptk_lane_tb`` at once with 101
+       result errors, so the stated cause could not be the survivor's.
+     - moderate
+     - The survivor (lane 98 of the new draw) was applied to a copy and traced in the
+       netlist: it loads ``write_load`` while no update is in flight, and every memory write
+       still carries the same word. Its reason is in "Verification", and
+       ``ptk_lane_repeat_tb`` compares later results of isolated updates.
+     - ``ptk_lane_repeat_tb`` (53 updates after an isolated update of their bin); the lane's
+       mutant draw on e5e3e12 (29 of 30, 19 of 20)
+     - closed
+   * - W3
+     - The schedule script let the sine and cosine of the CORDIC be read up to 8 cycles after
+       the CORDIC takes the next update's start values at full rate. The committed table
+       reads them at offsets 13 and 14, but a later retiming could move them into that time
+       with no check failing.
+     - minor
+     - The window ends when the CORDIC takes the next start values (``II`` +
+       ``CORDIC_START``), and the generated files come out unchanged.
+     - ``make schedule-check`` at ce5072e
+     - closed
+   * - W4
+     - The specification and the README still gave an interval of 42 and 10,754 cycles a
+       chirp, where the design runs at 45 and the bench measures 11,522.
+     - minor
+     - Both give the interval of 45 and 11,522 cycles (10.4 kHz, 478 cycles in hand).
+     - ``test=workload`` (``FIGURE chirp_cycles`` 11522)
+     - closed
