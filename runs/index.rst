@@ -55,6 +55,8 @@ The records:
   1.2 and the top's DRC with the kit's extra rules.
 - ``release_1_4.rst``: release 1.4, which closes the margin of the earliest top flop, the
   last open point of that review.
+- ``area_recovery.rst``: the lane's registers against the schedule, the RTL and flow changes
+  of the area recovery, the top at the smaller die, and the clean-checkout run of 472cac5.
 - ``lane_area_flow.rst``: the lane's global-route setup repair and hold margins, against
   the cells that they add.
 - ``signoff_excerpts.rst``: the check lines of the last whole sign-off of both levels.

@@ -1,12 +1,29 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 0be31b5. Every later change to ``rtl/`` needs a reason from a
-report, a review finding or a failing test, and is made as an ECO (a patch and a script on
-the frozen database) once the layouts are handed over.
+The RTL is frozen at commit 5df4c74, the area recovery for release 2.0. Every later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test, and is made as an
+ECO (a patch and a script on the frozen database) once the layouts are handed over.
 
-Last changes
-------------
+Freeze of the area recovery
+---------------------------
+
+The freeze of 0be31b5 was lifted for the area recovery, because the lane's registers held
+values longer than the schedule needs and its register files had 75 entries for at most 58
+values held at once (run record "Area recovery"). The new RTL passed its first full pass in
+the clean-checkout run of 472cac5: ``SIGNOFF PASS`` at both levels, with the bench at 11,522
+core cycles a chirp and a latency of 91 cycles, coverage of 99.9% of lines and 99.8% of
+branches in the lane and 99.9% and 99.9% at the top, and the mutant bars met (lane 29 of 30
+and 19 of 20, top 28 of 30 and 20 of 20). Commits after 5df4c74 change no file under
+``rtl/``; the schedule script's windows were narrowed and generate the same files.
+
+Freeze of release 1.4
+---------------------
+
+The RTL was frozen at commit 0be31b5 until the area recovery.
+
+Last changes before 0be31b5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each of the last RTL changes answered a report of the routed layouts or of the sign-off
 runs.

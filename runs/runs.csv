@@ -81,3 +81,9 @@ lane trial E1 on release 1.4's netlist: global-route setup repair of a few cells
 lane trial E2: E1 and hold repaired to the uncertainty before routing and 0.02 ns after,0.062,0.000,0.079,,0,607819,3930b2c,2026-12-25
 lane trial E3: E2 and a placement repair of a few cells (port path to cov0_wdata left at -0.102 ns),-0.102,-1.700,0.082,,0,609649,3930b2c,2026-12-25
 lane trial E7: E2 with the full global-route repair stopped 0.15 ns short (sign-off slack +0.235 ns and hold +0.092 ns),0.158,0.000,0.079,,0,621294,c733e23,2026-12-25
+top trial on the area-recovery lanes at 5:1 (7128.00 x 1432.62 um) with release 1.4's top flow: route stage global route failed (GRT-0116; about 1200 nets across the die centre against 1110 tracks),,,,congested,not routed,553704,a03b053,2026-12-25
+top trial as above with the south units held for the first placement (shift stage; sign-off slack electrical clocks pass at +0.200 and +0.121 ns),0.173,0.000,0.128,none short of tracks,0,626725,a03b053,2026-12-25
+lane area recovery from a clean checkout (SIGNOFF PASS; cell area 470098 um2 against 652923),0.248,0.000,0.100,none short of tracks,0,470098,472cac5,2026-12-25
+top area recovery from a clean checkout (SIGNOFF PASS; die 10211715 um2; clock stage round 1 of 3 kept),0.200,0.000,0.121,none short of tracks,0,629553,472cac5,2026-12-25
+flat timing and own checks of the area recovery (flat 63 of 64: -0.068 ns on one top path; top clock nets 3 of 749 with a narrow piece; scan shift reset run floorplan and top view check pass),-0.068,-0.068,0.083,,,,472cac5,2026-12-25
+top trial with the lane's hold margins and the lanes' corner views on the area-recovery lanes (clock stage round 2 failed its global route; stopped),,,,congested in the clock stage,,,23d007e,2026-12-25
