@@ -76,10 +76,13 @@ the fast corner. It also writes ``6_place.v`` for the equivalence check.
    buffer moved beside the clock port, a buffer behind any gate that still drives a
    register, and the double rule on every net above the leaves. The SDC is read again with
    the tree built, scan_en and test_mode are left free so that the shift paths get hold
-   repair, and hold (0.1 ns margin, 0.15 ns of uncertainty at memory and block clock pins)
-   and setup are repaired.
+   repair, and hold (the lane against the specification's 0.05 ns, the top with 0.1 ns
+   more, and 0.15 ns of uncertainty at memory and block clock pins) and setup are repaired.
 8. Global route with layer adjustments from the block's settings, then setup and hold
-   repair on the routed estimates and an incremental route.
+   repair on the routed estimates and an incremental route. The lane's setup repair stops
+   0.15 ns short of the estimate (``route_setup_margin``), which reads long paths 0.1 to
+   0.25 ns slower than the routed extraction (run record "Lane flow: repair margins and
+   area").
 9. Detailed route: the clock pass first (below), then the global route, antenna repair on
    the global routes while the rows still have room, plain fill (the kit's decoupling cells
    break rule M1.b), the detailed route around the held clock nets, antenna check, and extraction for the stage's timing report. The DEF is
@@ -88,7 +91,9 @@ the fast corner. It also writes ``6_place.v`` for the equivalence check.
     again, and an incremental detailed route. The edits size and buffer only, so the
     logic stays as proved: slew and load with 20% in hand (30% at the top), setup to
     0.1 ns (0.5 ns at the top, where sign-off reads long wires at maximum RC) and hold to
-    0.05 ns. At the top they also put a diode beside every signal input of the lanes and
+    0.02 ns beyond the uncertainty in the lane (``routed_hold_margin``) and 0.05 ns at the
+    top. The shift stage repairs the shift paths' hold to the same margin, 0.02 ns in the
+    lane and 0.1 ns at the top. At the top they also put a diode beside every signal input of the lanes and
     give the trees that carry tie cells' constants at least size 4. Where a pin comes within
     10% of its slew limit on the wires extracted after that route, the design repair runs
     once more on them (20% in hand) and its cells are routed the same way, because the
@@ -124,6 +129,14 @@ both levels (``clock_first_route`` in the block's settings) the procedures in
   to 20, 60, 150 and 400 um. Only where that fails too is the whole clock network routed
   again in one pass. Nets that this pass still leaves so are routed first and alone, and the
   rest of the network behind them.
+
+The top's own floorplan and placement scripts (``flow/ptk_top``) place the lanes, the
+settings memories and the pins, and then place the top's cells. For the first placement
+alone, which the scan stitch fixes, the FIFO and dealer registers of channels 0 and 1 are
+held west of the settings memories, those of channels 2 and 3 east of them, and the register
+file, ring node, settings port and bank control at the centre. Left free at the die of the
+area recovery, that placement put units across the memories and the global route failed
+(run record "Area recovery").
 
 Stages 7 to 10 serve both levels: the top runs them on its placed DEF with the lane's LEF
 and Liberty views in place of the lane (``3_cts``, ``4_grt``, ``5_route`` and ``7_eco`` in
@@ -282,11 +295,12 @@ must give a 5:1 die, which makes the lane's width the root of a quadratic in its
 width is never less than the two covariance memories side by side with their 100 um gap. The
 memories keep a halo of 15 um, and no rows stand under a memory or its halo.
 
-For the frozen RTL (31,106 cells after synthesis, 4,543 flops) this gives a core of
-1,819.68 x 1,065.96 um and a die of 1,842.72 x 1,088.64 um, and a top of 7,531.20 x
-1,515.78 um (4.97:1). The target holds at placement, where the lane measures 53.23%, and
+For the RTL frozen at 5df4c74 (26,473 cells after synthesis, 3,058 flops) this gives a core
+of 1,718.88 x 982.80 um and a die of 1,741.92 x 1,005.48 um, and a top of 7,128.00 x
+1,432.62 um (4.98:1). The target holds at placement, where the lane measures 53.06%, and
 the floorplan check and the floorplan report judge that figure. The routed lane measures
-55.96%, since the clock tree, the hold repair and the ECO add cells after placement.
+54.48%, since the clock tree, the hold repair and the ECO add cells after placement (run of
+472cac5). Release 1.4's RTL gave a die of 1,842.72 x 1,088.64 um.
 
 The out_*, clock, reset and test pins sit in the gap between u_cov0 and u_cov1. The in_*
 and cfg_* pins take the south edge west of u_state, which stands flush east. Pins
