@@ -440,6 +440,18 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
+From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 472cac5, the
+first full pass of the area recovery. Flat timing passed 63 of 64 items: setup -0.068 ns
+(func slow, on one path of the top alone, listed in ``signoff/pending``) and +2.426 ns (shift
+slow), hold +0.083 ns (fast, both modes); ``core_clk`` spread 0.319 ns slow and 0.256 ns
+fast; lane clock pins 0.010 ns and 0.005 ns apart; no top flop beyond 0.25 ns of trunk and
+lane latency (worst -0.175 ns slow, +0.145 ns fast). The scan shift passed on all 12 chains
+(2,036 cycles each) and the four-state reset run on the netlists and the RTL. The floorplan
+report passed (lane 53.06% at placement, 54.48% routed). The clock-net report passed in the
+lane (0 of 331) and found 3 of the top's 749 nets with a narrow piece of 0.07 to 0.23 um,
+also listed in ``signoff/pending``. The top view check passed all 336 items, on the
+sign-off's parasitics and on the hand-off ones.
+
 From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 8e9f24b (release
 1.4), which reads the sign-off command's netlists and parasitics of both levels. Flat timing
 passed all 64 items: setup +0.228 ns (func slow) and +2.761 ns (shift slow), hold +0.109 ns

@@ -527,8 +527,11 @@ to simulation, is that the placed lane agrees with the RTL at those 1,211 compar
 Open items
 ----------
 
-At release 1.4 (8e9f24b) coverage and mutants pass at both levels (run record "Release 1.4"),
-and the pending list of the sign-off (``signoff/pending``) is empty. Two points are open:
+At release 1.4 (8e9f24b) coverage and mutants pass at both levels (run record "Release 1.4").
+In the clean-checkout run of the area recovery (472cac5) they pass again: lane lines 99.9%
+and branches 99.8%, mutants 29 of 30 and 19 of 20; top lines 99.9% and branches 99.9%,
+mutants 28 of 30 and 20 of 20. The bench gives 11,522 core cycles a chirp and a latency of
+91. Two points are open:
 
 - The idle write ports are checked beside the lane and only in ordinary runs. An assertion
   in ``ptk_sequencer`` would check them inside every lane of every bench, at a release too.
