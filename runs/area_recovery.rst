@@ -152,8 +152,9 @@ Two miss:
   0.23 um on Metal4 or Metal5 (``clknet_0__00471_``, ``clknet_3_0__f__00479_``,
   ``clknet_4_3__f__00471_``).
 
-Both stand in ``signoff/pending``. A dry run of ``.ci/run`` on a clean clone of 6f62d5a with
-an empty home folder passed 20 of 20 steps in 671 s.
+Both stand in ``signoff/pending``. Dry runs of ``.ci/run`` on clean clones with an empty
+home folder passed 20 of 20 steps for 6f62d5a (671 s) and for 1ec9eb7 (706 s), the second
+with the lane bench of isolated updates.
 
 .. list-table::
    :header-rows: 1
