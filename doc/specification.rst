@@ -589,6 +589,11 @@ The large groups have these causes:
   repairs. Of their chains, 976 end at a flop's scan input, 328 at a data input and most of
   the rest at the memories' pins. Sign-off then read +0.122 ns of hold.
 
+After the area recovery the same stages take the lane from 370,468 um2 after synthesis and
+415,255 um2 after the scan swap to 471,979 um2 routed. Placement adds 33,917 um2 of buffers
+and inverters, the tree 11,529 um2 and all hold repair 6,836 um2 (run record "Area
+recovery").
+
 The top's own cells at release 1.4:
 
 .. list-table::
