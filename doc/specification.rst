@@ -591,7 +591,7 @@ The large groups have these causes:
 
 After the area recovery the same stages take the lane from 370,468 um2 after synthesis and
 415,255 um2 after the scan swap to 471,979 um2 routed. Placement adds 33,917 um2 of buffers
-and inverters, the tree 11,529 um2 and all hold repair 6,836 um2 (run record "Area
+and inverters, the tree 11,529 um2 and all hold repair 6,968 um2 (run record "Area
 recovery").
 
 The top's own cells at release 1.4:
