@@ -152,7 +152,11 @@ Two miss:
   0.23 um on Metal4 or Metal5 (``clknet_0__00471_``, ``clknet_3_0__f__00479_``,
   ``clknet_4_3__f__00471_``).
 
-Both stand in ``signoff/pending``. Dry runs of ``.ci/run`` on clean clones with an empty
+Both stand in ``signoff/pending``. ``signoff run --release`` on the same build passed at both
+levels (``SIGNOFF PASS ptk_lane``, 30 checks, and ``SIGNOFF PASS ptk_top``, 31 checks, with
+mutants and coverage on each design's own bench). The top's DRC with the kit's extra rules
+(``signoff/ptk_top_extra_rules.toml --only drc``) was started on the run's top GDS beside the
+release runs. Dry runs of ``.ci/run`` on clean clones with an empty
 home folder passed 20 of 20 steps for 6f62d5a (671 s) and for 1ec9eb7 (706 s), the second
 with the lane bench of isolated updates.
 
