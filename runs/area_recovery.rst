@@ -156,7 +156,10 @@ Both stand in ``signoff/pending``. ``signoff run --release`` on the same build p
 levels (``SIGNOFF PASS ptk_lane``, 30 checks, and ``SIGNOFF PASS ptk_top``, 31 checks, with
 mutants and coverage on each design's own bench). The top's DRC with the kit's extra rules
 (``signoff/ptk_top_extra_rules.toml --only drc``) was started on the run's top GDS beside the
-release runs. Dry runs of ``.ci/run`` on clean clones with an empty
+release runs and had **not finished** when this was written, after 2 hours 17 minutes: of its
+parts, four rule sets and the well tables had ended with 0 markers, and one rule set, the
+thick-gate-oxide set and the front- and back-end parts were still running. It gives no
+result, and release 2.0 is not recorded until such a run finishes with 0 markers. Dry runs of ``.ci/run`` on clean clones with an empty
 home folder passed 20 of 20 steps for 6f62d5a (671 s) and for 1ec9eb7 (706 s), the second
 with the lane bench of isolated updates.
 
