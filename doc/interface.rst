@@ -237,11 +237,13 @@ The displacement is ``sat24((phase[31:8] * DISP_SCALE) >>> 15)``, where ``phase[
 updated phase (Q8.16 turns, signed) and the shift is arithmetic. The velocity is
 ``sat16((rate[23:4] * VEL_SCALE) >>> 20)``, where ``rate[23:4]`` is the updated rate
 (signed, 2^-20 turn per chirp). ``sat24`` and ``sat16`` saturate to the signed range of that
-width.
+width. A ``SCALE`` write applies to every result scaled after it. Up to four results already
+past the merger's scaling stage keep the old value.
 
-Every accepted sample gives exactly one result, unless a core reset intervenes. Results of
-one channel leave in the order in which their samples were accepted. The order between
-channels is free. ``m_axis_tvalid`` stays high and the data stay unchanged until the
+Every accepted sample gives exactly one result, unless a core reset intervenes, or a sample
+reset flushes the sample from the input stage or its FIFO before the dealer has taken it.
+Results of one channel leave in the order in which their samples were accepted. The order
+between channels is free. ``m_axis_tvalid`` stays high and the data stay unchanged until the
 result is taken.
 
 Register ring
@@ -292,6 +294,9 @@ frame to this node, for example a no-operation frame.
    * - [4:0]
      - sequence: number of accesses started since ``ring_rst_n``, modulo 32
 
+The data bytes are 0 unless the response is of a read that completed without error. Before
+the first access after ``ring_rst_n`` the response is all zeros.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -316,7 +321,7 @@ Registers are 32 bits wide and lie in the core domain. Values below are after
      - ``CONTROL``
      - W
      - 0
-     - [0] write 1 to request a settings bank swap
+     - [0] write 1 to request a settings bank swap while ``STATUS`` [1] is clear
    * - 0x0002
      - ``STATUS``
      - R
@@ -370,8 +375,11 @@ Registers are 32 bits wide and lie in the core domain. Values below are after
      - settings memory, address 0x1000 + {bank, bin[7:0], half}
 
 ``STATUS`` after reset reads active bank 0, no swap pending, inactive bank free, and the
-lane ready bits as each lane finishes its initialization sweep. A read of a write-only
-register returns 0. An address outside the map completes with the error bit.
+lane ready bits as each lane finishes its initialization sweep. Bit [1] is set from the swap
+request until the swap handshake has closed, up to four ``smp_clk`` cycles after bit [0]
+flips. A read of a write-only register returns 0. A write to ``ID`` or ``STATUS`` completes
+without error or busy and changes nothing. An address outside the map completes with the
+error bit.
 
 The lanes read ``INIT_*`` and ``CAP_*`` while they write an update's covariance back. A write
 to one of these registers takes effect for every update that is written back after it. An
@@ -437,6 +445,11 @@ Where requests meet
      - set only once the sample domain has written the ``s_axis_tlast`` sample that applied
        the swap into its FIFO, the pointer synchronizer has passed it, and no FIFO, dealer
        or lane entry of the old bank remains
+   * - ``CONTROL`` [0] written with 1 while ``STATUS`` [1] is set
+     - the write is ignored and completes without busy
+   * - ``CONTROL`` [0] written with 1 while the old bank drains
+     - the write requests a swap, since ``STATUS`` [1] is clear. The banks swap back at the
+       next accepted ``s_axis_tlast``
    * - repeated bin tags in flight
      - processed in acceptance order; a later sample of a bin waits for the write-back of
        the earlier one, so results equal those of one-at-a-time processing
@@ -450,7 +463,12 @@ Where requests meet
      - completes with the error bit and changes nothing
    * - ring access in flight when ``ring_rst_n`` is asserted
      - the access completes once in the core domain and its response is lost; no new
-       access starts until the core's acknowledge has returned low
+       access starts until the core's acknowledge has returned low. An access whose frame
+       ended less than one ``ring_clk`` and one ``core_clk`` cycle before the assertion may
+       instead be dropped
+   * - frame to this node just after ``ring_rst_n`` is released
+     - a frame that starts less than four ``ring_clk`` cycles after ``ring_rst_n`` rises may
+       be ignored. It passes unchanged and starts nothing
 
 Lane ports
 ----------
@@ -491,7 +509,7 @@ All lane ports are on ``core_clk``.
    * - ``out_valid``, ``out_data``
      - out
      - 1, 79
-     - one result, ``lane_out_t`` of the package
+     - one result or command completion, ``lane_out_t`` of the package
    * - ``out_credit``
      - in
      - 1
@@ -513,7 +531,8 @@ All lane ports are on ``core_clk``.
      - 1
      - sticky: an entry arrived without a credit, or a result without a free slot
 
-After reset the lane holds ``RESULT_CREDITS`` output credits.
+After reset the lane holds ``RESULT_CREDITS`` output credits. A completion entry has the
+command flag set, and its other fields are free.
 
 An input credit is good for one window of ``CREDIT_WINDOW`` = 3 cycles, a parameter of both
 the dealer and the lane. The dealer registers ``in_credit`` and may answer the pulse with an
@@ -547,6 +566,7 @@ late in the window. Credits are granted at least one window apart, and granted c
 together with the entries in the FIFO never exceed its two entries.
 
 Note that an idle lane may grant its next credit before it sees the entry of the last one.
-A pulse that reaches the dealer in the cycle of a send or in the cycle after is therefore
-void. The dealer drops it, and the lane drops every credit it holds when it takes an entry.
+An ``in_credit`` pulse in the cycle before an ``in_valid`` or in the cycle of that
+``in_valid`` is therefore void. The dealer drops it, and the lane drops every credit it holds
+when it takes an entry.
 A second sample of a burst then waits in the dealer and not in the lane's FIFO.
