@@ -89,12 +89,13 @@ Sample link
 -----------
 
 The range FFT must send the samples of a chirp bin-major across the channels (bin 0 of
-channels 0 to 3, then bin 1 of channels 0 to 3, and so on). Channel n is processed by lane n,
-so this order keeps all four lanes busy, and a chirp of 256 bins takes 256 x 32 = 8,192
-core cycles (14.6 kHz). A channel-sequential order would leave three lanes idle at any time
-and take four times as long, 3.7 kHz, which misses the 10 kHz chirp rate. Buffering a chirp
-to reorder it would need memory that the block does not have. Any other order, including
-repeated bin tags, is still processed correctly, only more slowly.
+channels 0 to 3, then bin 1 of channels 0 to 3, and so on). Channel n is processed by lane
+n, so this order keeps all four lanes busy. At the lane's interval of 45 cycles a chirp of
+256 bins takes about 256 x 45 = 11,520 core cycles (10.4 kHz, see "Varese-PTK
+specification", section "Throughput"). A channel-sequential order would leave three lanes
+idle at any time and take four times as long, about 2.6 kHz, which misses the 10 kHz chirp
+rate. Buffering a chirp to reorder it would need memory that the block does not have. Any
+other order, including repeated bin tags, is still processed correctly, only more slowly.
 
 ``s_axis_tlast`` marks the last sample of a chirp. The first sample of each channel after
 an accepted ``s_axis_tlast``, and after ``smp_rst_n`` is released, starts a new chirp of
@@ -158,7 +159,7 @@ it must still answer a ring access with the error status while the core alone is
    * - ``core_rst_n``
      - dealer, lanes (every bin is marked empty), merger, registers, active bank (back to
        bank 0), results in flight
-     - settings memory contents
+     - settings memory contents, the chirp count
    * - ``ring_rst_n``
      - this node's frame parser and request flag
      - byte forwarding to the next node, an access already passed to the core
@@ -193,7 +194,8 @@ or with a no-operation frame. It should check each status byte as follows.
 
 A ``ring_rst_n`` while an access is in flight lets that access complete once, but its
 response is lost. To learn whether a write took effect, the host reads the address back
-after the reset.
+after the reset. ``STATUS`` [0] and [1] show whether a swap request took effect, and an
+``EMPTY_BIN`` may simply be sent again.
 
 Settings banks
 ~~~~~~~~~~~~~~
@@ -232,10 +234,11 @@ it is set is refused with busy.
 Result stream
 -------------
 
-Every accepted sample gives exactly one result, unless a core reset intervenes. The host
-may hold ``m_axis_tready`` low for any time. Results then wait in the block's per-lane
-FIFOs, the lanes stop, and ``s_axis_tready`` falls in turn. No result is lost or reordered.
-``m_axis_tvalid`` and ``m_axis_tdata`` stay unchanged until the result is taken.
+Every accepted sample gives exactly one result, unless a reset intervenes as described in
+"Varese-PTK interface", section "Result stream". The host may hold ``m_axis_tready`` low for
+any time. Results then wait in the block's per-lane FIFOs, the lanes stop, and
+``s_axis_tready`` falls in turn. No result is lost or reordered. ``m_axis_tvalid`` and
+``m_axis_tdata`` stay unchanged until the result is taken.
 
 Results of one channel leave in the order of their samples. The order between channels is
 free, so the host should sort results by the channel, bin and chirp count fields.
