@@ -108,9 +108,9 @@ Where the text leaves a choice, we followed its Python literally or took the rea
 
 - When an update is gated, step 14 is applied to the predicted covariance that is written
   back, so a gated update can also be capped and empty the bin.
-- When an update is a fault, the covariance of step 12 is written back after step 14 and
-  the state is the predicted one with row 0 bit 0 cleared. The next sample reinitializes
-  the bin, so the covariance is never used.
+- When an update is a fault and not gated, the covariance of step 12 is written back after
+  step 14 and the state is the predicted one with row 0 bit 0 cleared. The next sample
+  reinitializes the bin, so the covariance is never used.
 - A gated update that is also a fault sets both flags.
 - An emptied bin (fault or capped) keeps its clutter states in row 0 and its phase and rate
   in row 1, with only bit 0 cleared.
@@ -122,8 +122,7 @@ Where the text leaves a choice, we followed its Python literally or took the rea
   ``rf`` is zero whenever ``tr`` is. The reciprocal seed of a zero word uses exponent 127
   as the text gives. A seed for ``det.e`` = 127 has exponent 0 and reads as zero.
 - The chirp count and the bank bit of each result are inputs of the block model because
-  the testbench knows them. The text does not say whether the count of a channel advances
-  only on samples of that channel.
+  the testbench knows them.
 
 Tracking study
 --------------
