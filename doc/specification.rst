@@ -893,8 +893,8 @@ No port accepts a transfer while the logic behind it is in reset.
 - Its copy in the sample domain holds the FIFO write sides in flush and resets the bank bit
   and the swap handshake there. ``s_axis_tready`` stays low until both domains are out of
   reset and every lane has finished its initialization sweep.
-- SRAM contents are not cleared. The sweep marks every bin empty, and a core reset selects
-  settings bank 0 as active.
+- SRAM contents and the chirp count are not cleared. The sweep marks every bin empty, and a
+  core reset selects settings bank 0 as active.
 - The core side of the ring handshake stays out of reset while ``ring_rst_n`` is high. A
   ring access that reaches the core domain during a core reset therefore completes with the
   error status and changes nothing.
@@ -905,7 +905,8 @@ No port accepts a transfer while the logic behind it is in reset.
 - The ring node's frame parser and its request flag are cleared, and nothing else.
 - The forwarding stage from ``ring_in_*`` to ``ring_out_*`` is not cleared, so frames for
   other nodes pass through during the reset. After release the parser ignores bytes until
-  the next frame start.
+  the next frame start. How soon a frame is parsed after the release is given in
+  "Varese-PTK interface", section "Where requests meet".
 - The held address and data of an access are not reset. A new access starts only when the
   synchronized acknowledge is low, so an access in flight completes once in the core domain
   and its response is lost.
