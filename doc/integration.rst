@@ -184,7 +184,8 @@ node, in its bytes 3 to 7. The host therefore collects each response with its ne
 or with a no-operation frame. It should check each status byte as follows.
 
 - Done [7] set means the response belongs to the previous access. With done clear the
-  access is still running, and a command carried in that same frame may have been dropped.
+  access is still running, and a command carried in that same frame is dropped. Until the
+  first access after ``ring_rst_n``, done is clear with nothing running, and commands start.
 - The sequence field [4:0] counts the accesses started since ``ring_rst_n``, so the host can
   tell from the next response whether a command was started or dropped.
 - Error [6] means the core domain was in reset or the address is not mapped. Nothing has

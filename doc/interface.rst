@@ -273,10 +273,12 @@ except bytes 3 to 7 of a frame addressed to this node.
 The node address of the block is 0x15. A frame addressed to this node leaves with bytes 3
 to 7 replaced by the response to the previous access: the read data of a read (0 for a
 write) and the status byte below. At the end of a frame of at least eight bytes with a read
-or write command, the node starts the new access, unless the previous one has not yet
-completed, in which case the new command is dropped. A frame of fewer than eight bytes
-starts nothing. The host therefore sends an access and collects its response with the next
-frame to this node, for example a no-operation frame.
+or write command, the node starts the new access. It drops the command instead if the
+status byte of that frame showed an access still running (done clear after an access since
+``ring_rst_n``), even if that access completed before the frame ended, or if the previous
+access has not yet completed. A frame of fewer than eight bytes starts nothing. The host
+therefore sends an access and collects its response with the next frame to this node, for
+example a no-operation frame.
 
 .. list-table::
    :header-rows: 1

@@ -44,6 +44,7 @@ module ptk_ring_node (
   logic        busy;
   logic [4:0]  sequence_count;
   logic [39:0] reply;          // data and status of the frame passing now
+  logic        reply_running;  // that status showed an access still running
   logic        substitute;
   logic [7:0]  reply_byte;
 
@@ -78,10 +79,12 @@ module ptk_ring_node (
 
   // FRAME PARSER
   // After reset the parser waits for a gap, so it never picks up the middle of a frame.
+  // A command is dropped when its own frame showed the previous access still running, even if
+  // that access has completed since, so that its response is not overwritten unseen.
   assign frame_end = last_valid && !ring_in_valid;
   assign start = frame_end && for_node && (byte_index == 4'd8)
                  && ((command == CMD_WRITE) || (command == CMD_READ))
-                 && !request && !acknowledge_sync;
+                 && !reply_running && !request && !acknowledge_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,6 +96,7 @@ module ptk_ring_node (
       address_staged <= '0;
       data_staged <= '0;
       reply <= '0;
+      reply_running <= 1'b0;
     end else begin
       last_valid <= ring_in_valid && armed;
       if (!ring_in_valid) begin
@@ -110,6 +114,7 @@ module ptk_ring_node (
             for_node <= (ring_in_data[7:2] == NODE_ADDRESS);
             command <= ring_in_data[1:0];
             reply <= {read_data, done, error, busy, sequence_count};
+            reply_running <= request;
           end
           4'd1: address_staged[15:8] <= ring_in_data;
           4'd2: address_staged[7:0] <= ring_in_data;
