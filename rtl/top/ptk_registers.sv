@@ -109,13 +109,16 @@ module ptk_registers
 
   // ACCESS
   // The access and command requests feed the settings macros' pins, so their reset takes
-  // effect on a clock edge only.
+  // effect on a clock edge only. A settings access that the reset cuts off is still
+  // answered. A write whose completion arrives at the first reset edge is written by the
+  // macro at that edge, so it ends without error. Any other has changed nothing and ends with
+  // the error bit, a read because the same reset clears the capture register of its data.
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       settings_request <= 1'b0;
-      access_done <= 1'b0;
+      access_done <= settings_request;
       access_read_data <= '0;
-      access_error <= 1'b0;
+      access_error <= settings_request && !(access_write && settings_done);
       access_busy <= 1'b0;
     end else begin
       access_done <= 1'b0;

@@ -63,6 +63,8 @@ module ptk_ring_handshake (
           end
         end
 
+        // The register file answers every access it has taken, also one that a core reset
+        // cuts off, so the wait ends only on its answer.
         WAIT: begin
           if (access_done) begin
             state <= HOLD;
@@ -70,12 +72,6 @@ module ptk_ring_handshake (
             response_data <= access_read_data;
             response_error <= access_error;
             response_busy <= access_busy;
-          end else if (!core_running) begin
-            state <= HOLD;
-            acknowledge <= 1'b1;
-            response_data <= '0;
-            response_error <= 1'b1;
-            response_busy <= 1'b0;
           end
         end
 
