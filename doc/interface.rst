@@ -450,6 +450,9 @@ Where requests meet
      - refused with the busy bit, nothing changes
    * - ring access while the core domain is in reset
      - completes with the error bit and changes nothing
+   * - settings access under way when ``core_rst_n`` is asserted
+     - completes without error if it had reached the settings memory (a write is written, a
+       read returns the word), and otherwise with the error bit, changing nothing
    * - ring access in flight when ``ring_rst_n`` is asserted
      - the access completes once in the core domain and its response is lost; no new
        access starts until the core's acknowledge has returned low

@@ -857,8 +857,8 @@ every lane as ``lane_rst_n``. Each lane takes it through its own reset synchroni
 bypassed by ``test_mode``, so that only those two flops sit on a port path and the rest of
 the lane's tree is free of the port-register window of sign-off.
 
-The settings macros' pin registers, and all logic that feeds them, take a core reset whose
-assertion is synchronized to ``core_clk`` as well as its release. An asynchronous assertion
+The settings macros' pin registers, and all logic that feeds them, take either no reset or
+a core reset whose assertion is synchronized to ``core_clk`` as well as its release. An asynchronous assertion
 could change the address or data in front of a macro that is still enabled for a write in
 the same cycle, and so corrupt a word of the other bank. The core reset first passes its
 reset synchronizer, which the lanes and the merger take directly. They feed no settings
@@ -898,6 +898,10 @@ No port accepts a transfer while the logic behind it is in reset.
 - The core side of the ring handshake stays out of reset while ``ring_rst_n`` is high. A
   ring access that reaches the core domain during a core reset therefore completes with the
   error status and changes nothing.
+- A settings access already on the macro pins when the reset takes hold completes as usual,
+  at most two cycles later, with a read's data. The settings port's ring tags take no reset,
+  and the capture registers at the macro pins take the ring handshake's reset. An access
+  that the reset stops before the pins ends with the error status.
 
 ``ring_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~

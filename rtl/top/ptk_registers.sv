@@ -23,6 +23,7 @@ module ptk_registers
   output logic [31:0]        settings_write_data,
   input  logic               settings_done,
   input  logic [31:0]        settings_read_data,
+  input  logic               settings_active,   // issued to the macro pins, until done
 
   // BANK CONTROL
   output logic               swap_command,
@@ -109,16 +110,15 @@ module ptk_registers
 
   // ACCESS
   // The access and command requests feed the settings macros' pins, so their reset takes
-  // effect on a clock edge only. A settings access that the reset cuts off is still
-  // answered. A write whose completion arrives at the first reset edge is written by the
-  // macro at that edge, so it ends without error. Any other has changed nothing and ends with
-  // the error bit, a read because the same reset clears the capture register of its data.
+  // effect on a clock edge only. A settings access already on the pins completes as usual,
+  // at most two cycles into the reset. One that the reset stops before the pins has changed
+  // nothing and ends with the error bit at the first reset edge.
   always_ff @(posedge clk) begin
-    if (!sync_rst_n) begin
+    if (!sync_rst_n && !settings_active) begin
       settings_request <= 1'b0;
       access_done <= settings_request;
       access_read_data <= '0;
-      access_error <= settings_request && !(access_write && settings_done);
+      access_error <= settings_request;
       access_busy <= 1'b0;
     end else begin
       access_done <= 1'b0;

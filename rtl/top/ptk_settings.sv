@@ -20,6 +20,7 @@ module ptk_settings
   input  logic [31:0]           ring_write_data,
   output logic                  ring_done,
   output logic [31:0]           ring_read_data,
+  output logic                  ring_active,   // issued, until done
 
   // MACRO PINS
   output logic [1:0]            sram_enable,
@@ -30,13 +31,12 @@ module ptk_settings
   input  logic [31:0]           sram_read_data1
 );
 
-  // Every register here takes the synchronous reset, so a reset never moves a macro pin
-  // between clock edges.
+  // No register here has an asynchronous clear, so a reset never moves a macro pin between
+  // clock edges.
 
   logic [1:0] last_grant;
   logic [1:0] grant_index;
   logic       any_request;
-  logic       ring_active;
   logic       ring_issue;
   logic       write_load;
   logic       write_clk;
@@ -59,7 +59,7 @@ module ptk_settings
 
   assign any_request = |read_request;
   assign read_grant = any_request ? (4'b0001 << grant_index) : 4'b0000;
-  assign ring_issue = ring_request && !ring_active && !any_request;
+  assign ring_issue = ring_request && !ring_active && !any_request && sync_rst_n;
   assign write_load = (ring_issue && ring_write) || !sync_rst_n;
 
   // PIN REGISTERS
@@ -103,33 +103,32 @@ module ptk_settings
   // READ TAGS
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
-      ring_active <= 1'b0;
-      ring_write_tag <= 1'b0;
       for (int s = 0; s < 3; s++) begin
         dealer_tag[s] <= '0;
-        ring_read_tag[s] <= 1'b0;
-        ring_half_tag[s] <= 1'b0;
       end
     end else begin
-      if (ring_issue) begin
-        ring_active <= 1'b1;
-      end else if (ring_done) begin
-        ring_active <= 1'b0;
-      end
-      ring_write_tag <= ring_issue && ring_write;
       dealer_tag[0] <= read_grant;
-      ring_read_tag[0] <= ring_issue && !ring_write;
-      if (ring_issue) begin
-        ring_half_tag[0] <= ring_address[0];
-      end
       for (int s = 1; s < 3; s++) begin
         dealer_tag[s] <= dealer_tag[s-1];
-        ring_read_tag[s] <= ring_read_tag[s-1];
-        ring_half_tag[s] <= ring_half_tag[s-1];
       end
     end
   end
 
+  // The ring tags take no reset, so that a ring access already on the pins completes through
+  // a core reset. Nothing is tagged while the pin registers are held in reset.
+  always_ff @(posedge clk) begin
+    ring_write_tag <= ring_issue && ring_write;
+    ring_read_tag[0] <= ring_issue && !ring_write;
+    if (ring_issue) begin
+      ring_half_tag[0] <= ring_address[0];
+    end
+    for (int s = 1; s < 3; s++) begin
+      ring_read_tag[s] <= ring_read_tag[s-1];
+      ring_half_tag[s] <= ring_half_tag[s-1];
+    end
+  end
+
+  assign ring_active = ring_write_tag || ring_read_tag[0] || ring_read_tag[1] || ring_read_tag[2];
   assign read_valid = dealer_tag[2];
   assign read_data = {sram_read_data1, sram_read_data0};
   assign ring_done = ring_write_tag || ring_read_tag[2];

@@ -89,6 +89,7 @@ module ptk_top
   logic [31:0]           settings_write_data;
   logic                  settings_done;
   logic [31:0]           settings_read_data;
+  logic                  settings_active;
   logic [1:0]            sram_enable;
   logic                  sram_write;
   logic [8:0]            sram_address;
@@ -296,6 +297,7 @@ module ptk_top
     .ring_write_data (settings_write_data),
     .ring_done       (settings_done),
     .ring_read_data  (settings_read_data),
+    .ring_active     (settings_active),
     .sram_enable     (sram_enable),
     .sram_write      (sram_write),
     .sram_address    (sram_address),
@@ -304,9 +306,11 @@ module ptk_top
     .sram_read_data1 (sram_read_data1)
   );
 
+  // The capture registers take the ring handshake's reset, so that a ring read already on the
+  // pins keeps its data through a core reset.
   ptk_sram_512x32 u_set0 (
     .clk        (core_clk),
-    .rst_n      (core_sync_reset_n),
+    .rst_n      (link_sync_reset_n),
     .enable     (sram_enable[0]),
     .write      (sram_write),
     .address    (sram_address),
@@ -316,7 +320,7 @@ module ptk_top
 
   ptk_sram_512x32 u_set1 (
     .clk        (core_clk),
-    .rst_n      (core_sync_reset_n),
+    .rst_n      (link_sync_reset_n),
     .enable     (sram_enable[1]),
     .write      (sram_write),
     .address    (sram_address),
@@ -477,6 +481,7 @@ module ptk_top
     .settings_write_data  (settings_write_data),
     .settings_done        (settings_done),
     .settings_read_data   (settings_read_data),
+    .settings_active      (settings_active),
     .swap_command         (swap_command),
     .active_bank          (active_bank),
     .swap_pending         (swap_pending),
