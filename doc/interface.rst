@@ -275,10 +275,12 @@ except bytes 3 to 7 of a frame addressed to this node.
 The node address of the block is 0x15. A frame addressed to this node leaves with bytes 3
 to 7 replaced by the response to the previous access: the read data of a read (0 for a
 write) and the status byte below. At the end of a frame of at least eight bytes with a read
-or write command, the node starts the new access, unless the previous one has not yet
-completed, in which case the new command is dropped. A frame of fewer than eight bytes
-starts nothing. The host therefore sends an access and collects its response with the next
-frame to this node, for example a no-operation frame.
+or write command, the node starts the new access. It drops the command instead if the
+status byte of that frame showed an access still running (done clear after an access since
+``ring_rst_n``), even if that access completed before the frame ended, or if the previous
+access has not yet completed. A frame of fewer than eight bytes starts nothing. The host
+therefore sends an access and collects its response with the next frame to this node, for
+example a no-operation frame.
 
 .. list-table::
    :header-rows: 1
@@ -461,6 +463,9 @@ Where requests meet
      - refused with the busy bit, nothing changes
    * - ring access while the core domain is in reset
      - completes with the error bit and changes nothing
+   * - settings access under way when ``core_rst_n`` is asserted
+     - completes without error if it had reached the settings memory (a write is written, a
+       read returns the word), and otherwise with the error bit, changing nothing
    * - ring access in flight when ``ring_rst_n`` is asserted
      - the access completes once in the core domain and its response is lost; no new
        access starts until the core's acknowledge has returned low. An access whose frame

@@ -23,6 +23,7 @@ module ptk_registers
   output logic [31:0]        settings_write_data,
   input  logic               settings_done,
   input  logic [31:0]        settings_read_data,
+  input  logic               settings_active,   // issued to the macro pins, until done
 
   // BANK CONTROL
   output logic               swap_command,
@@ -109,13 +110,15 @@ module ptk_registers
 
   // ACCESS
   // The access and command requests feed the settings macros' pins, so their reset takes
-  // effect on a clock edge only.
+  // effect on a clock edge only. A settings access already on the pins completes as usual,
+  // at most two cycles into the reset. One that the reset stops before the pins has changed
+  // nothing and ends with the error bit at the first reset edge.
   always_ff @(posedge clk) begin
-    if (!sync_rst_n) begin
+    if (!sync_rst_n && !settings_active) begin
       settings_request <= 1'b0;
-      access_done <= 1'b0;
+      access_done <= settings_request;
       access_read_data <= '0;
-      access_error <= 1'b0;
+      access_error <= settings_request;
       access_busy <= 1'b0;
     end else begin
       access_done <= 1'b0;
