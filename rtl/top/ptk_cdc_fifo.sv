@@ -71,7 +71,9 @@ module ptk_cdc_fifo #(
   assign wr_almost_full = (wr_level == (AW + 1)'(DEPTH - 1));
 
   // STORAGE
-  // Each entry has its own clock gate, so an entry only clocks when it is written.
+  // Each entry has its own clock gate, so an entry only clocks when it is written. The
+  // entries have no reset: they are read only once the Gray write pointer covers them, and
+  // a reset here would move rd_data between core_clk edges.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic entry_clk;
 
@@ -84,12 +86,8 @@ module ptk_cdc_fifo #(
 
     logic [WIDTH-1:0] entry;
 
-    always_ff @(posedge entry_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        entry <= '0;
-      end else begin
-        entry <= wr_data;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry <= wr_data;
     end
 
     assign storage[k] = entry;

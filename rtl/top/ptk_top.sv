@@ -43,17 +43,23 @@ module ptk_top
   logic smp_reset_n;
   logic smp_core_reset_n;
   logic smp_input_reset_n;
+  logic smp_input_reset_retimed;
   /* verilator lint_off SYNCASYNCNET */
+  logic smp_input_sync_reset_n;         // asserted and released on smp_clk edges
   logic core_output_reset_n;            // also retimed for the settings side
   logic core_sync_reset_n;              // asserted and released on core_clk edges
   /* verilator lint_on SYNCASYNCNET */
   logic core_reset_retimed;
   logic core_smp_reset_n;
+  logic core_smp_reset_retimed;
+  logic core_smp_sync_reset_n;
   logic fifo_read_reset_n;
   logic link_reset_n;
   logic link_reset_retimed;
   logic link_sync_reset_n;
   logic ring_reset_n;
+  logic ring_reset_retimed;
+  logic ring_sync_reset_n;
 
   // Sample FIFOs
   logic [3:0]               fifo_write;
@@ -155,6 +161,19 @@ module ptk_top
 
   assign smp_input_reset_n = smp_reset_n && smp_core_reset_n;
 
+  // Only s_axis_tready takes the input reset at once. The skid register and the FIFO write
+  // sides take it two plain flops later, so that it asserts on an smp_clk edge and the bank,
+  // swap and chirp registers, each of which outlives one of the two resets, never see an
+  // input move between edges.
+  ptk_sync #(.WIDTH(1)) u_smp_sync_reset (
+    .clk   (smp_clk),
+    .rst_n (1'b1),
+    .d     (smp_input_reset_n),
+    .q     (smp_input_reset_retimed)
+  );
+
+  assign smp_input_sync_reset_n = test_mode ? smp_input_reset_n : smp_input_reset_retimed;
+
   // CORE DOMAIN RESETS
   // The lanes and the merger take the core reset at once, so the result stream drops
   // m_axis_tvalid as the reset asserts. Neither feeds the settings macro pins.
@@ -178,8 +197,12 @@ module ptk_top
 
   assign core_sync_reset_n = test_mode ? core_output_reset_n : core_reset_retimed;
 
-  // A sample reset flushes the FIFO read sides at once, together with the write pointers,
-  // so the read side never sees a pointer jump that is not Gray-coded.
+  // A sample reset reaches the FIFO read sides through two plain flops as well, so the flush
+  // asserts on a core_clk edge and the dealer and the bank control never see a read pointer
+  // or the empty flag move between edges. The flush comes on the second or third core_clk
+  // edge after the reset falls. The write pointers return to zero on the second or third
+  // smp_clk edge, at least three core_clk periods after the fall, so the write pointer
+  // synchronizer is already held clear when the zero reaches it.
   ptk_reset_sync u_core_smp_reset (
     .clk       (core_clk),
     .rst_in_n  (smp_rst_n),
@@ -187,7 +210,15 @@ module ptk_top
     .rst_out_n (core_smp_reset_n)
   );
 
-  assign fifo_read_reset_n = core_sync_reset_n && core_smp_reset_n;
+  ptk_sync #(.WIDTH(1)) u_core_smp_sync_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_smp_reset_n),
+    .q     (core_smp_reset_retimed)
+  );
+
+  assign core_smp_sync_reset_n = test_mode ? core_smp_reset_n : core_smp_reset_retimed;
+  assign fifo_read_reset_n = core_sync_reset_n && core_smp_sync_reset_n;
 
   // The ring handshake's core side is reset only when both the core and the ring are in
   // reset, so it still answers a ring access while the core alone is in reset. It feeds the
@@ -209,6 +240,9 @@ module ptk_top
   assign link_sync_reset_n = test_mode ? link_reset_n : link_reset_retimed;
 
   // RING DOMAIN RESET
+  // The ring node takes its reset two plain flops later, so that it asserts on a ring_clk
+  // edge and the forwarding stage and the held access, which have no reset, never see a
+  // parser output move between edges.
   ptk_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
@@ -216,10 +250,20 @@ module ptk_top
     .rst_out_n (ring_reset_n)
   );
 
+  ptk_sync #(.WIDTH(1)) u_ring_sync_reset (
+    .clk   (ring_clk),
+    .rst_n (1'b1),
+    .d     (ring_reset_n),
+    .q     (ring_reset_retimed)
+  );
+
+  assign ring_sync_reset_n = test_mode ? ring_reset_n : ring_reset_retimed;
+
   // SAMPLE INPUT
   ptk_sample_input u_sample_input (
     .clk              (smp_clk),
     .rst_n            (smp_input_reset_n),
+    .sync_rst_n       (smp_input_sync_reset_n),
     .chirp_rst_n      (smp_reset_n),
     .bank_rst_n       (smp_core_reset_n),
     .s_axis_tdata     (s_axis_tdata),
@@ -241,7 +285,7 @@ module ptk_top
     ptk_cdc_fifo #(.WIDTH(ENTRY_W), .DEPTH(8)) u_fifo (
       .scan_en          (scan_en),
       .wr_clk           (smp_clk),
-      .wr_rst_n         (smp_input_reset_n),
+      .wr_rst_n         (smp_input_sync_reset_n),
       .wr_en            (fifo_write[c]),
       .wr_data          (fifo_write_data),
       .wr_full          (fifo_full[c]),
@@ -517,7 +561,7 @@ module ptk_top
 
   ptk_ring_node u_ring_node (
     .clk             (ring_clk),
-    .rst_n           (ring_reset_n),
+    .rst_n           (ring_sync_reset_n),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
     .ring_out_data   (ring_out_data),
