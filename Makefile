@@ -5,7 +5,8 @@ include flow/ptk_lane/config.mk
 .DELETE_ON_ERROR:
 .PHONY: all ci placed-pictures check-tools mutants model-check schedule-check schedule grade synth-lane synth-top floorplan-lane place-lane place-top lane-views \
         bench early flow-checks flow-checks-test check-floorplan check-floorplan-test pictures signoff equiv-lane-synth equiv-lane-place \
-        versions clean-lane check-settings-reset check-settings-reset-test
+        versions clean-lane check-settings-reset check-settings-reset-test check-reset-assertion \
+        check-reset-assertion-test
 
 # Each step runs at a thread count of its own, which the command line cannot change, because
 # results repeat exactly only at a fixed count: 4 for synthesis, placement and the tree, 8
@@ -519,12 +520,12 @@ schedule-check:
 # steps leave beside the mutant runs.
 CI_CORES := 14
 CI_STEPS = check-tools:1 ci-builds:$(THREADS) mutants-top:$(MUTANTS_TOP_CORES) mutants-lane:$(MUTANTS_LANE_CORES) \
-  model-check:4 grade-test:1 check-floorplan-test:1 check-settings-reset-test:1 \
+  model-check:4 grade-test:1 check-floorplan-test:1 check-settings-reset-test:1 check-reset-assertion-test:1 \
   equiv-lane-place:8:ci-builds \
   coverage-top:$(COVERAGE_CORES) coverage-lane:$(COVERAGE_CORES) bench-lane:$(BENCH_CORES) bench-top:$(BENCH_CORES) \
   schedule-check:1 early-lane:$(EARLY_CORES):ci-builds early-top:$(EARLY_CORES):ci-builds \
   flow-checks:$(THREADS):ci-builds flow-checks-test:$(THREADS):ci-builds check-floorplan:1:ci-builds \
-  check-settings-reset:1:ci-builds
+  check-settings-reset:1:ci-builds check-reset-assertion:1:ci-builds
 
 .PHONY: ci-builds
 ci-builds: place-lane synth-top
@@ -595,6 +596,31 @@ check-settings-reset-test:
 	@tail -1 build/s5/settings_reset_bad.txt
 	$(SETTINGS_RESET_CHECK) --netlist tests/cases/settings_reset_good.v > build/s5/settings_reset_good.txt
 	@tail -1 build/s5/settings_reset_good.txt
+
+# No register outside a reset takes, in its own clock, a net that the reset's assertion
+# changes between that clock's edges
+RESET_ASSERTION_CHECK = $(PYTHON) scripts/check_reset_assertion.py --liberty $(SLOW_CELL_LIB) \
+  $(foreach lib,$(call macro_libs,$(TOP_MACROS),slow_1p08V_125C),--liberty $(lib))
+
+check-reset-assertion: build/synth/ptk_top/ptk_top.v
+	$(RESET_ASSERTION_CHECK) --black-box ptk_lane --reset core_rst_n --reset smp_rst_n --reset ring_rst_n \
+	  --hold test_mode=0 --hold scan_en=0 --netlist $<
+
+# The check must fail on a read pointer cleared straight from its reset synchronizer, and
+# pass once that reset is retimed through two plain flops
+check-reset-assertion-test:
+	@mkdir -p build/reset_assertion
+	! $(RESET_ASSERTION_CHECK) --reset rst_n --netlist tests/cases/reset_assertion_bad.v \
+	  > build/reset_assertion/bad.txt
+	grep -q "FAIL rst_n: 2 registers outside it" build/reset_assertion/bad.txt
+	grep -q "u_dealer.fetch_valid .* pin D in core_clk: rst_n > u_reset.stage2 .* > u_fifo.rd_pointer" \
+	  build/reset_assertion/bad.txt
+	grep -q "u_dealer.u_fetch_gate.u_cell .* pin GATE in core_clk: rst_n" build/reset_assertion/bad.txt
+	! grep -q "^    u_dealer.credit\|^    u_input.pointer_sync" build/reset_assertion/bad.txt
+	@tail -1 build/reset_assertion/bad.txt
+	$(RESET_ASSERTION_CHECK) --reset rst_n --netlist tests/cases/reset_assertion_good.v \
+	  > build/reset_assertion/good.txt
+	@tail -1 build/reset_assertion/good.txt
 
 # GATE-LEVEL CHECKS
 # The netlists run in the simulator with the kit's cell and memory models: a shift through all
