@@ -136,10 +136,10 @@ Resets
 Each reset is active low and may be asserted and released at any time, since the block
 synchronizes the release inside every domain it reaches. Each reset must stay asserted for
 at least 200 ns, with all three clocks running. Longer is always allowed. ``core_rst_n``
-clears the result stream at once, but the units in front of the settings memory take hold
-two ``core_clk`` edges after it falls, because their reset's assertion is synchronized as
-well. A core reset with ``core_clk`` stopped therefore leaves those units as they are until
-the clock runs.
+clears the result stream at once, and ``core_rst_n`` and ``smp_rst_n`` each drop
+``s_axis_tready`` at once. Most other units take hold two or three edges of their own clock
+after the reset falls, because the reset's assertion is synchronized there as well. A reset
+with a clock stopped therefore leaves those units as they are until the clock runs.
 
 At power-up, ``core_rst_n`` and ``ring_rst_n`` must both be asserted together for at least
 200 ns. The core side of the ring handshake is reset only while both are asserted, because
@@ -168,9 +168,10 @@ core reset until every lane has finished its initialization sweep, which takes a
 core cycles. ``STATUS`` [7:4] shows the lanes as they become ready. The FFT should wait for
 ``s_axis_tready`` rather than count time. ``m_axis_tvalid`` is low during a core reset.
 
-While ``ring_rst_n`` is asserted, frames for other nodes still pass through the block, and
-frames for this node are passed on unchanged. After release the node starts parsing at the
-next frame start.
+While ``ring_rst_n`` is asserted, frames for other nodes still pass through the block. From
+the fourth ``ring_clk`` edge after it falls, frames for this node are passed on unchanged,
+and a frame for this node that ends before then may still start its access, whose response
+is lost. After release the node starts parsing at the next frame start.
 
 Register ring
 -------------

@@ -451,6 +451,10 @@ Where requests meet
    * - ring access in flight when ``ring_rst_n`` is asserted
      - the access completes once in the core domain and its response is lost; no new
        access starts until the core's acknowledge has returned low
+   * - frame for this node that ends in the first three ``ring_clk`` cycles of
+       ``ring_rst_n``
+     - its access may still start; it is executed once or not at all, and its response is
+       lost
 
 Lane ports
 ----------

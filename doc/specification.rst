@@ -872,6 +872,66 @@ own synchronizer. No reset port reaches a flop's clear other than through a rese
 synchronizer. The SRAM enable and write registers of the lanes also take the reset
 synchronously, so ``A_MEN`` and ``A_WEN`` never move near a clock edge.
 
+No register outside a reset may take, in its own clock, an input that this reset's
+asynchronous assertion can change between edges. Such a register outlives the reset, so a
+value caught in its setup window would stay wrong after it. The settings pins above are one
+case of this rule, and the other units meet it in the same way, with a copy of the reset
+that passes two plain flops behind its synchronizer and so asserts on an edge of their
+clock.
+
+- Sample domain. Only the ``s_axis_tready`` register takes the sample and core resets at
+  once, so the port drops as either asserts. The skid register, the FIFO write sides and
+  three flags that record the sample taken at the last edge (``chirp_end``, ``started`` and
+  ``swap_take``) take both resets retimed to ``smp_clk``. The chirp count and start flags,
+  which only the sample reset clears, and the bank bit and swap handshake, which only the
+  core reset clears, take each sample from these flags one edge late. The next sample is
+  stamped through a bypass with the values as they stand after the last one, so stamps and
+  the swap acknowledge keep their cycles. ``s_axis_tready`` rises only once the retimed
+  reset is released.
+- FIFO read sides. The sample reset's core copy passes two plain flops as well, so the
+  flush asserts on a ``core_clk`` edge, and the dealer and the bank control never see a
+  read pointer, the empty flag or the read data move between edges. The FIFO entries have no
+  reset, because they are read only once the Gray write pointer covers them.
+- Ring node. It takes ``ring_rst_n`` retimed to ``ring_clk``, so the forwarding stage and
+  the held access, which have no reset, never see a parser output move between edges.
+
+Either reset reaches both sides of the CDC FIFOs, and the read side must never take the
+write pointers' return to zero as new entries. The edges below are counted from the fall
+or the rise of the reset. A first retiming flop that resolves late adds the later edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - read side flushed, write pointer synchronizer held clear
+     - 2nd or 3rd ``core_clk`` edge after the fall, at most 25 ns
+   * - write pointers back at zero
+     - 2nd or 3rd ``smp_clk`` edge after the fall, more than 25 ns
+   * - read side out of flush
+     - 4th or 5th ``core_clk`` edge after the rise, at most 42 ns
+   * - write side out of reset
+     - 4th or 5th ``smp_clk`` edge after the rise, more than 75 ns
+
+The return to zero therefore reaches a synchronizer that is already held clear, and the
+read side leaves the flush with the write pointers at zero and before a new entry can be
+written.
+
+A register counts as in a reset when the reset alone holds it at a fixed value within three
+edges of its clock, by its clear or set pin or by a data input that the reset or its
+retimed copy holds constant (a synchronous reset). A flop on a gated clock is held by its
+data only while its clock gate is held enabled, and a clock gate is in a reset when every
+register behind it is. Registers with no reset, such as the forwarding stage, the held
+access and the FIFO entries, are in none and must meet the rule for all three resets.
+``make check-reset-assertion`` checks the rule on the synthesized top, with the lanes as
+black boxes and no exemption.
+
+A flop in a reset can still take such an input on the edge where the reset meets it, and
+pass it on one edge later before the reset holds it. The sample domain therefore records
+each taken sample in flags that each carry one decision whose other inputs are steady, so
+a reset near an edge leaves a sample either taken or not, never taken by some registers and
+not by others.
+
 No port accepts a transfer while the logic behind it is in reset.
 
 ``smp_rst_n`` alone
@@ -879,8 +939,9 @@ No port accepts a transfer while the logic behind it is in reset.
 
 - The input stage, the chirp counts and the FIFO write pointers are cleared, and
   ``s_axis_tready`` falls.
-- Its copy in the core domain flushes the FIFO read sides at the same time. Samples already
-  handed to the lanes complete normally and give their results.
+- Its copy in the core domain flushes the FIFO read sides two or three ``core_clk`` edges
+  after it falls. Samples already handed to the lanes complete normally and give their
+  results.
 - The active bank, a pending swap and its handshake are kept. They are reset by the core
   reset only.
 - After release the first sample of each channel starts that channel's chirp 0.
@@ -902,22 +963,26 @@ No port accepts a transfer while the logic behind it is in reset.
 ``ring_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~
 
-- The ring node's frame parser and its request flag are cleared, and nothing else.
+- The ring node's frame parser and its request flag are cleared two or three ``ring_clk``
+  edges after the reset falls, and nothing else.
 - The forwarding stage from ``ring_in_*`` to ``ring_out_*`` is not cleared, so frames for
   other nodes pass through during the reset. After release the parser ignores bytes until
   the next frame start.
 - The held address and data of an access are not reset. A new access starts only when the
   synchronized acknowledge is low, so an access in flight completes once in the core domain
   and its response is lost.
+- A frame for this node that ends before the parser is cleared can still start its access.
+  That access is executed once or not at all, and its response is lost.
 
 Minimum length
 ~~~~~~~~~~~~~~
 
 A reset must stay asserted until every synchronizer it passes and the register behind it
-have seen it. That takes three edges of the clock (two synchronizer stages and the
-register), plus up to one period when the reset falls just after an edge, so four periods
-in all. For ``core_clk`` that is 33 ns and for ``smp_clk`` 100 ns. In ``ring_clk``, the
-slowest clock, it is 4 x 50 = 200 ns. We give all three resets the same minimum of
+have seen it. The latest registers take the retimed copy of a reset as a synchronous reset,
+which takes three edges of the clock (two retiming flops and the register). A reset that
+falls just after an edge, or a first retiming flop that resolves late, adds up to one
+period, so four periods in all. For ``core_clk`` that is 33 ns and for ``smp_clk`` 100 ns.
+In ``ring_clk``, the slowest clock, it is 4 x 50 = 200 ns. We give all three resets the same minimum of
 **200 ns, with all three clocks running**, so one figure covers every domain a reset
 reaches. The testbench applies each reset at this length, alone and together.
 
