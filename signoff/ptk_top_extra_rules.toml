@@ -106,7 +106,7 @@ reason = "the response, held from before the acknowledge rises until the request
 scheme = "reset"
 from = ["core_rst_n", "smp_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at once or on the next edge and is released through a synchronizer in every domain it reaches"
+reason = "each reset asserts at once at its synchronizers and is released through them in every domain it reaches; no register outside a reset takes, in its own clock, an input that the assertion changes between edges, because the units in front of such registers take the reset retimed through two plain flops, so that it asserts on an edge of their clock (checked on the synthesized top by make check-reset-assertion)"
 
 # COVERAGE
 [[coverage.exclude]]
