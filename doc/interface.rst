@@ -468,11 +468,13 @@ Where requests meet
        read returns the word), and otherwise with the error bit, changing nothing
    * - ring access in flight when ``ring_rst_n`` is asserted
      - the access completes once in the core domain and its response is lost; no new
-       access starts until the core's acknowledge has returned low. An access whose frame
-       ended less than one ``ring_clk`` and one ``core_clk`` cycle before the assertion may
-       instead be dropped
+       access starts until the core's acknowledge has returned low
+   * - frame for this node that ends in the first three ``ring_clk`` cycles of
+       ``ring_rst_n``
+     - its access may still start; it is executed once or not at all, and its response is
+       lost
    * - frame to this node just after ``ring_rst_n`` is released
-     - a frame that starts less than four ``ring_clk`` cycles after ``ring_rst_n`` rises may
+     - a frame that starts less than six ``ring_clk`` cycles after ``ring_rst_n`` rises may
        be ignored. It passes unchanged and starts nothing
 
 Lane ports
