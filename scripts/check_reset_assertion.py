@@ -7,6 +7,7 @@ from collections import Counter, deque
 from check_settings_reset import Design, parse_liberty_text, read_cell, read_netlist, report_list
 
 ANY_CLOCK = "any clock"
+CONE_LEAVES = 18
 STEADY_EDGES = 64
 RULE_NOTE = [
     "Rule: no register outside a reset may take, in its own clock, a net that the reset's assertion "
@@ -27,6 +28,11 @@ RULE_NOTE = [
     "other. Registers are flops, the latches of clock gates and memories. A gated clock is traced to "
     "its root clock port. Not followed: a value that a flop in the reset took on the edge where the "
     "reset met it, and passed on before the reset held it.",
+    "A gate output, a clear or set pin, and the input of a register outside the reset, count as "
+    "reached only if the function of the whole logic cone behind them, over the ports and register "
+    f"outputs that feed it (held ports at their values), depends on a net changed at once. A cone of "
+    f"more than {CONE_LEAVES} such sources counts as dependent. Synthesis may merge a reset's "
+    "test-mode bypass into gates whose inputs a gate-by-gate trace cannot tell apart.",
 ]
 
 # Registers left out of the check, each with its reason; none is needed at present.
@@ -98,6 +104,55 @@ def tree_pins(tree):
     return set().union(*(tree_pins(node) for node in tree[1:]))
 
 
+class ConeTooWide(Exception):
+    pass
+
+
+PATTERNS = {}
+
+
+def leaf_pattern(index, count):
+    """Truth table of leaf number index over count leaves: blocks of 2**index zeros, then ones."""
+    key = (index, count)
+    if key not in PATTERNS:
+        block = 1 << index
+        pattern = ((1 << block) - 1) << block
+        width = 2 * block
+        while width < (1 << count):
+            pattern |= pattern << width
+            width *= 2
+        PATTERNS[key] = pattern
+    return PATTERNS[key]
+
+
+def truth_table(tree, leaves, full):
+    """The tree's value over every assignment of the leaves, one bit per assignment."""
+    kind = tree[0]
+    if kind == "const":
+        return full if tree[1] else 0
+    if kind == "pin":
+        return leaf_pattern(leaves[tree[1]], len(leaves))
+    if kind == "not":
+        return full ^ truth_table(tree[1], leaves, full)
+    tables = [truth_table(node, leaves, full) for node in tree[1:]]
+    result = tables[0]
+    for table in tables[1:]:
+        if kind == "and":
+            result &= table
+        elif kind == "or":
+            result |= table
+        else:
+            result ^= table
+    return result
+
+
+def depends_on(table, index, count):
+    """Whether a function given by its truth table changes with leaf number index."""
+    ones = leaf_pattern(index, count)
+    block = 1 << index
+    return ((table & ones) >> block) != (table & (ones >> block))
+
+
 def short_name(instance):
     return instance.split("$")[0]
 
@@ -110,6 +165,7 @@ class ResetDesign:
         self.cells = design.cells
         self.holds = holds
         self.base_cache = {}
+        self.cone_cache = {}
         self.steady = None
         self.sinks = {}
         self.assign_targets = {}
@@ -161,6 +217,82 @@ class ResetDesign:
         self.box_clocks = {box: {net for net in nets if net in clock_nets} or {ANY_CLOCK}
                            for box, nets in self.box_inputs.items()}
 
+    # LOGIC CONES
+    def cone(self, net, leaves, memo):
+        """The net's function over the ports and register outputs that feed it, held ports at their values."""
+        if net in memo:
+            return memo[net]
+        memo[net] = ("pin", net)
+        base = self.base_value(net)
+        result = None
+        if base is not None:
+            result = ("const", base)
+        else:
+            sources = self.design.drivers.get(net, [])
+            if len(sources) == 1 and sources[0][0] == "assign":
+                result = self.cone(sources[0][1], leaves, memo)
+            elif len(sources) == 1 and sources[0][0] != "port":
+                instance, pin = sources[0]
+                cell = self.design.master(instance)
+                if cell.kind == "combinational" and pin in cell.functions and pin not in cell.three_state:
+                    nets = self.design.pin_nets[instance]
+                    result = self.substitute(cell.functions[pin], nets, leaves, memo)
+        if result is None:
+            if net not in leaves:
+                if len(leaves) >= CONE_LEAVES:
+                    raise ConeTooWide(net)
+                leaves[net] = len(leaves)
+            result = ("pin", net)
+        memo[net] = result
+        return result
+
+    def substitute(self, tree, nets, leaves, memo):
+        kind = tree[0]
+        if kind == "const":
+            return tree
+        if kind == "pin":
+            if tree[1] not in nets:
+                return ("const", 0)
+            return self.cone(nets[tree[1]], leaves, memo)
+        return (kind, *[self.substitute(node, nets, leaves, memo) for node in tree[1:]])
+
+    def cone_sources(self, tree, nets):
+        """Sources on which a pin function over an instance's nets truly depends, or None if too many."""
+        key = (tree, tuple(sorted((pin, nets.get(pin)) for pin in tree_pins(tree))))
+        if key in self.cone_cache:
+            return self.cone_cache[key]
+        leaves = {}
+        try:
+            function = self.substitute(tree, nets, leaves, {})
+        except ConeTooWide:
+            self.cone_cache[key] = None
+            return None
+        full = (1 << (1 << len(leaves))) - 1
+        table = truth_table(function, leaves, full)
+        result = {leaf for leaf, index in leaves.items() if depends_on(table, index, len(leaves))}
+        self.cone_cache[key] = result
+        return result
+
+    def cone_reached(self, tree, nets, reached):
+        """Whether a pin function depends on a net changed at once, judged over its whole cone."""
+        sources = self.cone_sources(tree, nets)
+        if sources is None:
+            return True
+        return any((source, clock) in reached for source in sources for clock in self.source_clocks(source))
+
+    def source_clocks(self, net):
+        sources = self.design.drivers.get(net, [])
+        clocks = {ANY_CLOCK}
+        for source in sources:
+            if source[0] not in ("port", "assign"):
+                clock = self.register_clock.get(source[0])
+                if clock:
+                    clocks.add(clock)
+        for box, outputs in self.box_outputs.items():
+            if net in outputs:
+                clocks |= self.box_clocks.get(box, set())
+        return clocks
+
     # VALUES
     def base_value(self, net):
         """Value of a net held by a port setting or a tie, with no register held."""
@@ -170,6 +302,7 @@ class ResetDesign:
         previous = self.holds
         self.holds = holds
         self.base_cache = {}
+        self.cone_cache = {}
         return previous
 
     def value(self, net, held, cache):
@@ -353,14 +486,15 @@ class ResetDesign:
                             if pin not in tree_pins(tree) or output not in nets:
                                 continue
                             values = {name: self.base_value(nets[name]) for name in tree_pins(tree) if name in nets}
-                            if sensitive(tree, pin, values, tree_pins(tree)):
+                            if sensitive(tree, pin, values, tree_pins(tree)) and self.cone_reached(tree, nets, reached):
                                 targets.append((nets[output], clock, f"{instance} ({cell.name}) {pin}"))
                         continue
                     controls = [tree for tree in cell.controls.values() if pin in tree_pins(tree)]
                     live = False
                     for tree in controls:
                         values = {name: self.base_value(nets[name]) for name in tree_pins(tree) if name in nets}
-                        live = live or sensitive(tree, pin, values, tree_pins(tree))
+                        if sensitive(tree, pin, values, tree_pins(tree)):
+                            live = live or self.cone_reached(tree, nets, reached)
                     if live:
                         own = self.register_clock.get(instance) or ANY_CLOCK
                         for output, direction in cell.direction.items():
@@ -404,13 +538,19 @@ def check_reset(resets, reset, limit, results):
           f"{len({net for net, _ in reached})} nets changed at once")
 
     violations = {}
+    cleared = set()
     for instance, pin, net, clock in victims:
         own = resets.register_clock.get(instance)
         if instance in in_reset or short_name(instance) in EXEMPT:
             continue
         if clock != ANY_CLOCK and own is not None and clock != own:
             continue
-        violations.setdefault(instance, (pin, net, clock))
+        if instance in violations or instance in cleared:
+            continue
+        if not resets.cone_reached(("pin", pin), resets.design.pin_nets[instance], reached):
+            cleared.add(instance)
+            continue
+        violations[instance] = (pin, net, clock)
 
     cell_name = {instance: resets.design.master(instance).name for instance in violations}
     if not violations:
