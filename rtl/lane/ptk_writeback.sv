@@ -1,4 +1,4 @@
-// Covariance write-back: term capture from the buses, initial values, bounds and row packing.
+// Covariance write-back: term and cap capture, initial values, bounds and row packing.
 module ptk_writeback
   import ptk_schedule_pkg::*;
 #(
@@ -38,10 +38,28 @@ module ptk_writeback
     return value[23] || value[22:16] == 7'd0;
   endfunction
 
+  // INITIAL VALUES
+  // An empty bin's initial covariance replaces the terms of its update in the cycle before
+  // the write-back, so the term registers hold the values that the bounds compare.
+  logic                 initialize;
+  logic [TERMS:1][23:0] initial_term;
+
+  assign initialize = write_load && empty[write_copy];
+
+  always_comb begin
+    initial_term = '0;
+    initial_term[1] = cfg_init_clutter_var;
+    initial_term[5] = cfg_init_clutter_var;
+    initial_term[8] = cfg_init_phase_var;
+    initial_term[10] = cfg_init_rate_var;
+  end
+
   // TERM CAPTURE
   // Each term arrives once an update from the columns the schedule names, through its own
   // clock gate.
   logic [TERMS:1][23:0] term;
+  logic [TERMS:1]       bus_load;      // term on a column bus
+  logic [TERMS:1][23:0] bus_data;
 
   for (genvar index = 1; index <= TERMS; index++) begin : g_term
     logic        load;
@@ -49,15 +67,18 @@ module ptk_writeback
     logic        term_clk;
 
     always_comb begin
-      load = 1'b0;
-      load_data = '0;
+      bus_load[index] = 1'b0;
+      bus_data[index] = '0;
       for (int column = 0; column < COLUMNS; column++) begin
         if (SCHED_TERM_COLUMNS[index][column] && int'(control.term[column]) == index) begin
-          load = 1'b1;
-          load_data = column_bus[column];
+          bus_load[index] = 1'b1;
+          bus_data[index] = column_bus[column];
         end
       end
     end
+
+    assign load = bus_load[index] || initialize;
+    assign load_data = bus_load[index] ? bus_data[index] : initial_term[index];
 
     ptk_clock_gate u_gate (
       .clk         (core_clk),
@@ -75,54 +96,58 @@ module ptk_writeback
     end
   end
 
+  // No column delivers a term in a cycle of write_load
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(initialize && |bus_load));
+
+  // CAPS
+  // The caps are taken in the cycle in which the phase variance is on its bus, the cycle of
+  // the capped flag's compare, and hold with the terms until the second row is written, so
+  // the flag, the bounds and the written caps of an update see one value of each register.
+  // The next update's phase variance arrives an interval later, after that row.
+  logic [2:0][23:0] cap_held;  // clutter, phase, rate
+  logic             cap_clk;
+
+  ptk_clock_gate u_cap_gate (
+    .clk         (core_clk),
+    .enable      (bus_load[TERM_P22]),
+    .test_enable (scan_en),
+    .gated_clk   (cap_clk)
+  );
+
+  always_ff @(posedge cap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_held <= '0;
+    end else begin
+      cap_held <= {cfg_cap_rate, cfg_cap_phase, cfg_cap_clutter};
+    end
+  end
+
   // PHASE CAP FLAG
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       capped <= '0;
-    end else begin
-      for (int column = 0; column < COLUMNS; column++) begin
-        if (SCHED_TERM_COLUMNS[TERM_P22][column] && int'(control.term[column]) == TERM_P22) begin
-          capped[control.copy] <= !not_positive(column_bus[column]) && at_cap(column_bus[column], cfg_cap_phase);
-        end
-      end
+    end else if (bus_load[TERM_P22]) begin
+      capped[control.copy] <= !not_positive(bus_data[TERM_P22]) && at_cap(bus_data[TERM_P22], cfg_cap_phase);
     end
   end
 
-  // SOURCE OF THE WRITTEN TERMS
-  logic [TERMS:1][23:0]    source;
-  logic                    row0_pending;   // row 0 on the write data pins
-  logic                    row1_pending;   // row 1 on the write data pins
-  logic [SCHED_COPY_W-1:0] copy;
+  // WRITE-BACK CYCLES
+  logic row0_pending;   // row 0 on the write data pins
+  logic row1_pending;   // row 1 on the write data pins
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       row0_pending <= 1'b0;
       row1_pending <= 1'b0;
-      copy <= '0;
     end else begin
       row0_pending <= write_load;
       row1_pending <= row0_pending;
-      if (write_load) begin
-        copy <= write_copy;
-      end
-    end
-  end
-
-  always_comb begin
-    source = term;
-    if (empty[copy]) begin
-      source = '0;
-      source[1] = cfg_init_clutter_var;
-      source[5] = cfg_init_clutter_var;
-      source[8] = cfg_init_phase_var;
-      source[10] = cfg_init_rate_var;
     end
   end
 
   // BOUNDS
   // A diagonal term at or below zero, or at or above its cap, clears its row and column. The
-  // four decisions are taken in the cycle before the write-back and held for both rows, so
-  // that the caps and initial values reach the write data pins through selects alone.
+  // four decisions are taken in the cycle before the write-back and held for both rows.
   logic [3:0][23:0] diagonal;
   logic [3:0][23:0] cap;
   logic [3:0]       low_next;
@@ -133,9 +158,9 @@ module ptk_writeback
   logic [TERMS:1][23:0] bounded;
 
   assign diagonal = empty[write_copy] ?
-                    {cfg_init_rate_var, cfg_init_phase_var, cfg_init_clutter_var, cfg_init_clutter_var} :
+                    {initial_term[10], initial_term[8], initial_term[5], initial_term[1]} :
                     {term[10], term[8], term[5], term[1]};
-  assign cap = {cfg_cap_rate, cfg_cap_phase, cfg_cap_clutter, cfg_cap_clutter};
+  assign cap = {cap_held[2], cap_held[1], cap_held[0], cap_held[0]};
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
@@ -157,22 +182,22 @@ module ptk_writeback
   assign hit = low | high;
 
   always_comb begin
-    bounded[1] = low[0] ? 24'd0 : high[0] ? cap[0] : source[1];
-    bounded[2] = (hit[0] || hit[1]) ? 24'd0 : source[2];
-    bounded[3] = (hit[0] || hit[2]) ? 24'd0 : source[3];
-    bounded[4] = (hit[0] || hit[3]) ? 24'd0 : source[4];
-    bounded[5] = low[1] ? 24'd0 : high[1] ? cap[1] : source[5];
-    bounded[6] = (hit[1] || hit[2]) ? 24'd0 : source[6];
-    bounded[7] = (hit[1] || hit[3]) ? 24'd0 : source[7];
-    bounded[8] = low[2] ? 24'd0 : high[2] ? cap[2] : source[8];
-    bounded[9] = (hit[2] || hit[3]) ? 24'd0 : source[9];
-    bounded[10] = low[3] ? 24'd0 : high[3] ? cap[3] : source[10];
+    bounded[1] = low[0] ? 24'd0 : high[0] ? cap[0] : term[1];
+    bounded[2] = (hit[0] || hit[1]) ? 24'd0 : term[2];
+    bounded[3] = (hit[0] || hit[2]) ? 24'd0 : term[3];
+    bounded[4] = (hit[0] || hit[3]) ? 24'd0 : term[4];
+    bounded[5] = low[1] ? 24'd0 : high[1] ? cap[1] : term[5];
+    bounded[6] = (hit[1] || hit[2]) ? 24'd0 : term[6];
+    bounded[7] = (hit[1] || hit[3]) ? 24'd0 : term[7];
+    bounded[8] = low[2] ? 24'd0 : high[2] ? cap[2] : term[8];
+    bounded[9] = (hit[2] || hit[3]) ? 24'd0 : term[9];
+    bounded[10] = low[3] ? 24'd0 : high[3] ? cap[3] : term[10];
   end
 
   // ROWS
   // The write data pins are driven from the terms through the bounds, with no register in
-  // between, because the macro samples them late in its write cycle. The terms and the copy
-  // hold until both rows are written.
+  // between, because the macro samples them late in its write cycle. The terms and caps hold
+  // until both rows are written.
   logic [119:0] cov0_word;
   logic [119:0] cov1_word;
 
