@@ -124,3 +124,10 @@ reason = "the widest value converted, a noise mantissa of 2047 at exponent 31, g
 module = "ptk_ring_handshake"
 text = ["default: state <= IDLE"]
 reason = "the state register takes only its three named codes from reset on, and no input leads to the fourth"
+
+# RING BENCHES
+# Frames for this node with one to four idle cycles between them, each response judged at the
+# ring ports
+[[extra_bench]]
+top = "ptk_ring_spacing_tb"
+files = ["tb/ptk_ring_spacing_tb.sv"]
