@@ -131,3 +131,10 @@ reason = "the state register takes only its three named codes from reset on, and
 [[extra_bench]]
 top = "ptk_ring_spacing_tb"
 files = ["tb/ptk_ring_spacing_tb.sv"]
+
+# A core reset pulse stepped over the first microsecond after the frame of a settings write, a
+# SCALE write and a settings read, each access judged by the rule for the error bit
+[[extra_bench]]
+top = "ptk_settings_reset_tb"
+files = ["tb/ptk_settings_reset_tb.sv"]
+plusargs = ["+access=settings_write", "+access=register_write", "+access=settings_read"]
