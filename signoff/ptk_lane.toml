@@ -87,6 +87,13 @@ top = "ptk_lane_repeat_tb"
 files = ["model/ptk_model_pkg.sv", "tb/ptk_sequencer_write_check.sv", "tb/ptk_lane_repeat_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Register changes stepped over every cycle of a write-back: CAP_PHASE and INIT_RATE_VAR at an
+# initialization, CAP_PHASE lowered under an update, and CAP_CLUTTER raised under traffic
+[[extra_bench]]
+top = "ptk_lane_cap_race_tb"
+files = ["model/ptk_model_pkg.sv", "tb/ptk_lane_cap_race_tb.sv"]
+plusargs = ["+race=cap_phase", "+race=init_rate", "+race=both", "+race=cap_phase_update", "+race=cap_clutter"]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
