@@ -320,21 +320,29 @@ the area recovery for release 2.0.
      - passing (explained)
    * - W1
      - A write to ``INIT_*`` or ``CAP_*`` during traffic. With the write-data registers of the
-       memories taken out, the bounds are decided one cycle before the write-back and the
-       caps and initial values are read in the two write cycles. A bin initialized while
+       memories taken out, the bounds were decided one cycle before the write-back, the caps
+       and initial values were read in the two write cycles, and the capped flag took
+       ``CAP_PHASE`` two cycles before the bounds. A bin initialized while
        ``INIT_PHASE_VAR`` and ``INIT_RATE_VAR`` changed at that time had row 1 of ``u_cov1``
-       written as 0, where release 1.4 wrote the new values. Release 1.4 also took the two
-       rows from different cycles, and the interface gave no outcome.
-     - minor
-     - The interface states the outcome: an update whose write-back is under way when such
-       a write lands may take the old value for some terms and the new one for others, and
-       a change for a whole chirp is written while no sample is in flight.
-     - the review's differential simulation of release 1.4's lane against the new one on the
-       same random traffic, kept outside the repository (ports every cycle and memory
-       writes equal over 10 seeds with static settings, 71 to 90 differing writes in 4
-       seeds with settings written at random); the locked benches write these registers
-       only while idle
-     - closed by the interface
+       written as 0, where release 1.4 wrote the new values. A term could also be stored at
+       a value that neither setting gives. With ``INIT_PHASE_VAR`` at 1/4 and ``CAP_PHASE``
+       raised from 0.0077 to 2^38 during an initialization, P22 was stored as 2^38 and the
+       bin's next update was capped, and an update could be flagged capped with its phase
+       term written uncapped. Release 1.4 also took the two rows from different cycles.
+     - moderate
+     - The write-back captures the three caps in the cycle of the capped flag's compare and,
+       for an empty bin, loads the initial values into its term registers in the cycle
+       before the write-back, in which the bounds are decided. Both hold until the second
+       row is written, so the flag and every term of an update come from one value of each
+       register. The interface states that such an update takes the old or the new value of
+       the register written, and that a change for a whole chirp is written while no sample
+       is in flight.
+     - A directed lane run outside the repository placed each change at 16 offsets around
+       the write-back of an initialization and of an update, and under traffic with
+       commands, at 3 and at 6 columns. Of 2,279 write-backs at each count none had a term
+       of neither value or a flag against its phase term, where the design before the fix
+       gave 7 and 2. The locked benches write these registers only while idle.
+     - closed
    * - W2
      - The record of the engine's rework gave a surviving lane mutant (``next_valid == '0``
        with bit 0 inverted in the logic of ``write_load``) as a dropped write-back that no

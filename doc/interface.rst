@@ -373,11 +373,12 @@ Registers are 32 bits wide and lie in the core domain. Values below are after
 lane ready bits as each lane finishes its initialization sweep. A read of a write-only
 register returns 0. An address outside the map completes with the error bit.
 
-The lanes read ``INIT_*`` and ``CAP_*`` while they write an update's covariance back. A write
-to one of these registers takes effect for every update that is written back after it. An
-update whose write-back is under way when the write lands may take the old value for some
-of its covariance terms and the new value for others. To change them for a whole chirp,
-write them while no sample is in flight.
+The lanes read ``INIT_*`` and ``CAP_*`` in the last few core cycles of an update, as its
+write-back begins. A write to one of these registers takes effect for every update whose
+write-back begins after it. An update whose write-back is under way when the write lands
+takes either the old or the new value of that register, for all of its covariance terms and
+its capped flag alike. To change them for a whole chirp, write them while no sample is in
+flight.
 
 Settings
 ~~~~~~~~

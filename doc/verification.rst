@@ -461,12 +461,14 @@ The points missed are the ``default`` arm of ``ptk_schedule_table``, which only 
 
 Lane 98 changes ``write_load`` only in a cycle after one in which no update was left in
 flight, so ``copy_valid`` is zero and the requests ``state_write_row0`` and ``cov_write``
-stay low. The extra loads reach the state unit's and write-back unit's row flags and copy
-and the bound decisions ``low`` and ``high``, which drive only the write data pins of the
-memories. The shell writes the memories at ages 75 and 76 of an update in flight, and that
-update's own ``write_load`` reloads all of them one cycle earlier, so every write carries the
-same word. The sign-off's proof starts from zeros and would have to follow an update for 75
-cycles, which it does not finish within its time, so the mutant stays a survivor.
+stay low. The extra loads reach the state unit's row flags and copy, the write-back unit's
+row flags and bound decisions ``low`` and ``high`` and, after an initialization in copy 0,
+its term registers, all of which drive only the write data pins of the memories. The shell
+writes the memories at ages 75 and 76 of an update in flight, and that update loads all of
+them again first, its terms from the column buses and the rest at its own ``write_load`` one
+cycle earlier, so every write carries the same word. The sign-off's proof starts from zeros
+and would have to follow an update for 75 cycles, which it does not finish within its time,
+so the mutant stays a survivor.
 
 The sign-off's bench check runs only the bench of the design's description, so ``signoff
 run CONFIG --only design,bench`` on 91c5b86 passes at both levels without running
