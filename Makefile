@@ -76,7 +76,7 @@ grade-test:
 
 # SYNTHESIS
 SYNTH_ENV = SYNTH_THREADS=$(THREADS) SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-  SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1
+  SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" SYNTH_CLOCK_GATE=sg13g2_slgcp_1 SYNTH_RESET_MUX=sg13g2_mux2_1
 
 synth-lane: build/synth/ptk_lane/ptk_lane.v
 synth-top: build/synth/ptk_top/ptk_top.v
@@ -184,8 +184,8 @@ $(2)/11_shift.def: STAGE_IN = $(2)/10_eco.def
 $(2)/7_cts.def: $(2)/6_place.def flow/lib/cts.tcl flow/lib/route_layers.tcl flow/$(1)/clock.tcl
 $(2)/8_grt.def: $(2)/7_cts.def flow/lib/global_route.tcl flow/lib/route_layers.tcl
 $(2)/9_route.def: $(2)/8_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl
-$(2)/10_eco.def: $(2)/9_route.def flow/lib/eco.tcl flow/lib/route_layers.tcl flow/$(1)/eco.tcl flow/lib/route_report.tcl
-$(2)/11_shift.def: $(2)/10_eco.def flow/lib/eco_shift.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl
+$(2)/10_eco.def: $(2)/9_route.def flow/lib/eco.tcl flow/lib/repair_routed.tcl flow/lib/route_layers.tcl flow/$(1)/eco.tcl flow/lib/route_report.tcl
+$(2)/11_shift.def: $(2)/10_eco.def flow/lib/eco_shift.tcl flow/lib/repair_routed.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl
 $(2)/7_cts.def $(2)/8_grt.def $(2)/9_route.def $(2)/10_eco.def $(2)/11_shift.def: $(FLOW_COMMON) flow/lib/supplies.tcl flow/$(1)/setup.tcl \
   $(wildcard constraints/$(1).*) build/grade/$(1).sdc
 $(2)/7_cts.def $(2)/8_grt.def: override THREADS := 4
@@ -292,8 +292,8 @@ $(TOP_BUILD)/4_grt.def: $(TOP_BUILD)/3_cts.def flow/lib/global_route.tcl flow/li
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/4_grt.def flow/lib/route.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/6_clock.def: $(TOP_BUILD)/5_route.def flow/lib/clock_balance.tcl flow/lib/route_layers.tcl flow/ptk_top/clock.tcl flow/ptk_top/trunk.tcl \
   $(LANE_LATENCY) flow/lib/route_report.tcl flow/lib/rcx_extract.tcl $(TOP_STAGE_DEPS)
-$(TOP_BUILD)/7_eco.def: $(TOP_BUILD)/6_clock.def flow/lib/eco.tcl flow/lib/route_layers.tcl flow/ptk_top/eco.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
-$(TOP_BUILD)/8_shift.def: $(TOP_BUILD)/7_eco.def flow/lib/eco_shift.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/7_eco.def: $(TOP_BUILD)/6_clock.def flow/lib/eco.tcl flow/lib/repair_routed.tcl flow/lib/route_layers.tcl flow/ptk_top/eco.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
+$(TOP_BUILD)/8_shift.def: $(TOP_BUILD)/7_eco.def flow/lib/eco_shift.tcl flow/lib/repair_routed.tcl flow/lib/route_layers.tcl flow/lib/route_report.tcl $(TOP_STAGE_DEPS)
 $(TOP_BUILD)/3_cts.def: STAGE = cts
 $(TOP_BUILD)/4_grt.def: STAGE = global_route
 $(TOP_BUILD)/5_route.def: STAGE = route

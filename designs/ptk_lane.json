@@ -41,6 +41,7 @@
     "top": "ptk_tb",
     "files": [
       "rtl/common/ptk_sram_512x32.sv",
+      "rtl/common/ptk_reset_mux.sv",
       "rtl/top/ptk_bank_control.sv",
       "rtl/top/ptk_cdc_fifo.sv",
       "rtl/top/ptk_dealer.sv",

@@ -4,6 +4,7 @@
     "rtl/common/ptk_pkg.sv",
     "rtl/lane/ptk_schedule_pkg.sv",
     "rtl/common/ptk_clock_gate.sv",
+    "rtl/common/ptk_reset_mux.sv",
     "rtl/common/ptk_reset_sync.sv",
     "rtl/common/ptk_sram_512x32.sv",
     "rtl/common/ptk_sram_512x64.sv",

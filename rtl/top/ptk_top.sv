@@ -173,7 +173,12 @@ module ptk_top
     .q     (smp_input_reset_retimed)
   );
 
-  assign smp_input_sync_reset_n = test_mode ? smp_input_reset_n : smp_input_reset_retimed;
+  ptk_reset_mux u_smp_sync_reset_mux (
+    .test_mode  (test_mode),
+    .test_rst_n (smp_rst_n && core_rst_n),
+    .func_rst_n (smp_input_reset_retimed),
+    .rst_n      (smp_input_sync_reset_n)
+  );
 
   // CORE DOMAIN RESETS
   // The lanes and the merger take the core reset at once, so the result stream drops
@@ -196,7 +201,12 @@ module ptk_top
     .q     (core_reset_retimed)
   );
 
-  assign core_sync_reset_n = test_mode ? core_output_reset_n : core_reset_retimed;
+  ptk_reset_mux u_core_sync_reset_mux (
+    .test_mode  (test_mode),
+    .test_rst_n (core_rst_n),
+    .func_rst_n (core_reset_retimed),
+    .rst_n      (core_sync_reset_n)
+  );
 
   // A sample reset reaches the FIFO read sides through two plain flops as well, so the flush
   // asserts on a core_clk edge and the dealer and the bank control never see a read pointer
@@ -218,7 +228,12 @@ module ptk_top
     .q     (core_smp_reset_retimed)
   );
 
-  assign core_smp_sync_reset_n = test_mode ? core_smp_reset_n : core_smp_reset_retimed;
+  ptk_reset_mux u_core_smp_sync_reset_mux (
+    .test_mode  (test_mode),
+    .test_rst_n (smp_rst_n),
+    .func_rst_n (core_smp_reset_retimed),
+    .rst_n      (core_smp_sync_reset_n)
+  );
   assign fifo_read_reset_n = core_sync_reset_n && core_smp_sync_reset_n;
 
   // The ring handshake's core side is reset only when both the core and the ring are in
@@ -238,7 +253,12 @@ module ptk_top
     .q     (link_reset_retimed)
   );
 
-  assign link_sync_reset_n = test_mode ? link_reset_n : link_reset_retimed;
+  ptk_reset_mux u_link_sync_reset_mux (
+    .test_mode  (test_mode),
+    .test_rst_n (core_rst_n || ring_rst_n),
+    .func_rst_n (link_reset_retimed),
+    .rst_n      (link_sync_reset_n)
+  );
 
   // RING DOMAIN RESET
   // The ring node takes its reset two plain flops later, so that it asserts on a ring_clk
@@ -258,7 +278,12 @@ module ptk_top
     .q     (ring_reset_retimed)
   );
 
-  assign ring_sync_reset_n = test_mode ? ring_reset_n : ring_reset_retimed;
+  ptk_reset_mux u_ring_sync_reset_mux (
+    .test_mode  (test_mode),
+    .test_rst_n (ring_rst_n),
+    .func_rst_n (ring_reset_retimed),
+    .rst_n      (ring_sync_reset_n)
+  );
 
   // SAMPLE INPUT
   ptk_sample_input u_sample_input (
