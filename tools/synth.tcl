@@ -46,11 +46,14 @@ foreach dir $env(SYNTH_SDC_DIRS) {
 }
 read_sdc {*}$sdc_dirs $env(SYNTH_SDC)
 
-# CLOCK GATES
-# Instantiated gates are kept by default; dont_touch also keeps one whose enable is constant
-set gates [get_cells -hierarchical -filter "ref_name == $env(SYNTH_CLOCK_GATE)"]
-if {[llength $gates]} {
-  set_dont_touch $gates
+# CLOCK GATES AND RESET SELECTS
+# Instantiated gates are kept by default; dont_touch also keeps one whose enable is constant,
+# and keeps the test-mode reset selects from being merged with the logic around them
+foreach master [list $env(SYNTH_CLOCK_GATE) $env(SYNTH_RESET_MUX)] {
+  set kept [get_cells -hierarchical -filter "ref_name == $master"]
+  if {[llength $kept]} {
+    set_dont_touch $kept
+  }
 }
 
 # BUILD
