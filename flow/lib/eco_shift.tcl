@@ -62,12 +62,25 @@ if {$clock_first_route} {
 } else {
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -or_seed 1
 }
+
+# SLEW ON THE ROUTED WIRES
+# The hold buffers and their route can lengthen a net as the ECO stage's edits can, and no
+# later stage repairs it. At the top a net between two slew buffers came out of this stage
+# at 0.84 ns against 0.8, so the ECO stage's check runs again on the extracted wires.
+extract_parasitics -for_timing -ext_model_file $rules
+if {[sta::max_slew_check_slack_limit] < 0.1} {
+  puts $summary [format "routed, worst slew %.3f ns against %.3f ns" \
+    [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] [sta::max_slew_check_limit]]
+  source flow/lib/repair_routed.tcl
+  set added [repair_routed {repair_design -slew_margin 20 -cap_margin 20} $reports/route_drc.rpt]
+  puts $summary "slew repair on the routed wires changed the cell count by $added, fill included"
+  extract_parasitics -for_timing -ext_model_file $rules
+}
 check_antennas -report_file $reports/antenna.rpt
 write_verilog [file rootname $::env(FLOW_OUT)].v
 write_stage
 
 # RESULT
-extract_parasitics -for_timing -ext_model_file $rules
 foreach corner {slow fast slow_shift fast_shift} {
   puts $summary [format "after the repair, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
