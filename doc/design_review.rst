@@ -337,11 +337,11 @@ the area recovery for release 2.0.
        register. The interface states that such an update takes the old or the new value of
        the register written, and that a change for a whole chirp is written while no sample
        is in flight.
-     - A directed lane run outside the repository placed each change at 16 offsets around
-       the write-back of an initialization and of an update, and under traffic with
-       commands, at 3 and at 6 columns. Of 2,279 write-backs at each count none had a term
-       of neither value or a flag against its phase term, where the design before the fix
-       gave 7 and 2. The locked benches write these registers only while idle.
+     - ``ptk_lane_cap_race_tb`` (five runs: ``CAP_PHASE``, ``INIT_RATE_VAR`` and both
+       changed at every cycle of an initialization's write-back, ``CAP_PHASE`` across an
+       update's, and ``CAP_CLUTTER`` under traffic), which failed on 4f632c8 with a term
+       that no register value gives and passes since a039e2e. The locked benches write these
+       registers only while idle.
      - closed
    * - W2
      - The record of the engine's rework gave a surviving lane mutant (``next_valid == '0``

@@ -1,20 +1,23 @@
 Verification
 ============
 
-Varese-PTK is verified in simulation by three self-checking testbenches. The top-level bench
+Varese-PTK is verified in simulation by six self-checking testbenches. The top-level bench
 (``ptk_tb``) drives the sample link, the result stream and the register ring of
-``ptk_top``, and plays a second ring node downstream of the block. The lane bench
-(``ptk_lane_tb``) plays the dealer and the merger at the ports of one ``ptk_lane``, so
-credits, the input FIFO and commands in flight are driven directly. A second lane bench
-(``ptk_lane_repeat_tb``) plays the same two sides for isolated samples and later samples of
-their bins, and checks the register-file write ports of a sequencer of its own. Every bench
-predicts every result bit for bit with the SystemVerilog package of the reference model (see
-"Reference model and tracking study"). The first two also check the port rules of
-"Varese-PTK interface" in every cycle.
+``ptk_top``, and plays a second ring node downstream of the block. Two more top benches
+drive the ring alone: ``ptk_ring_spacing_tb`` sends accesses at one to four idle cycles
+apart, and ``ptk_settings_reset_tb`` asserts a core reset at every offset of an access in
+flight. The lane bench (``ptk_lane_tb``) plays the dealer and the merger at the ports of one
+``ptk_lane``, so credits, the input FIFO and commands in flight are driven directly. A
+second lane bench (``ptk_lane_repeat_tb``) plays the same two sides for isolated samples
+and later samples of their bins, and checks the register-file write ports of a sequencer of
+its own. A third (``ptk_lane_cap_race_tb``) changes ``INIT_*`` and ``CAP_*`` values during
+write-backs. Every bench that gives results predicts every result bit for bit with the
+SystemVerilog package of the reference model (see "Reference model and tracking study").
+The top and lane benches also check the port rules of "Varese-PTK interface" in every cycle.
 
 The sign-off command builds the benches in Verilator. Its bench check runs the top bench
-once for each of its eight runs, at both levels. The coverage and mutant checks of the lane
-also run the two lane benches once each. A run passes when it ends with ``BENCH PASS``. A
+once for each of its eight runs, at both levels. The coverage and mutant checks also run the
+other benches of each level, each once for each of its runs. A run passes when it ends with ``BENCH PASS``. A
 watchdog ends a run that hangs.
 
 Checking
@@ -80,6 +83,22 @@ Runs
        300 cycles, ``EMPTY_BIN`` commands alone and back to back with a sample of their bin,
        pairs whose second update is alone at its write-back, random gaps with commands, and
        the register-file write ports of the sequencer
+   * - ``ptk_lane_cap_race_tb``, five runs (``+race=cap_phase``, ``init_rate``, ``both``,
+       ``cap_phase_update``, ``cap_clutter``)
+     - a register change at every cycle of an initialization's write-back and of an
+       update's, and ``CAP_CLUTTER`` raised under traffic. Each later result of the bin must
+       equal the model's under the old or the new value of each changed register, and the
+       capped flag must agree with the phase term
+   * - ``ptk_ring_spacing_tb``
+     - reads of ``SCALE`` and ``ID`` and a refused settings write, one to four idle cycles
+       apart. Every started access shows its response with done set, unchanged, before a
+       later access starts, and a command whose frame showed an access still running is
+       dropped and sent again
+   * - ``ptk_settings_reset_tb``, three runs (``+access=settings_write``,
+       ``register_write``, ``settings_read``)
+     - ``core_rst_n`` falls at every offset of the access in the core domain, in steps finer
+       than a core cycle. An answer with done must carry the new word or the right data, and
+       an answer with the error bit must leave the word unchanged
 
 At commit 13a25c2 with these benches, ``signoff run signoff/ptk_top.toml --only
 lock,design,bench`` and the same for the lane pass, with ``FIGURE chirp_cycles`` 10754 and

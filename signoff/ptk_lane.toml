@@ -69,8 +69,8 @@ figure = "cell_area_um2"          # 85% of release 1.4's 652,923 um2
 max = 554985
 
 [[goal]]
-figure = "die_area_um2"           # outline of 1,741.92 x 1,005.48 um, sized for 52%
-max = 1752000
+figure = "die_area_um2"           # outline of 1,747.20 x 1,009.26 um, sized for 52%
+max = 1764000
 
 # LANE BENCH
 # The lane's own bench plays the dealer and the merger at the lane's ports, so credits,
