@@ -138,7 +138,7 @@ Each reset is active low and may be asserted and released at any time, since the
 synchronizes the release inside every domain it reaches. Each reset must stay asserted for
 at least 200 ns, with all three clocks running. Longer is always allowed. ``core_rst_n``
 clears the result stream at once, and ``core_rst_n`` and ``smp_rst_n`` each drop
-``s_axis_tready`` at once. Most other units take hold two or three edges of their own clock
+``s_axis_tready`` at once. Most other units take hold two to four edges of their own clock
 after the reset falls, because the reset's assertion is synchronized there as well. A reset
 with a clock stopped therefore leaves those units as they are until the clock runs.
 
@@ -190,6 +190,12 @@ or with a no-operation frame. It should check each status byte as follows.
   first access after ``ring_rst_n``, done is clear with nothing running, and commands start.
 - The sequence field [4:0] counts the accesses started since ``ring_rst_n``, so the host can
   tell from the next response whether a command was started or dropped.
+
+A register access or a settings write completes within four idle ``ring_clk`` cycles after
+its frame, and a settings read within five. A host that sends its next frame to this node
+sooner finds the access still running, and that frame's command is dropped. Frames at the
+minimum spacing of one idle cycle therefore start an access only every second frame.
+Frames to other nodes in between count as idle time for this one.
 - Error [6] means the core domain was in reset or the address is not mapped. Nothing has
   changed, and the access may be repeated.
 - Busy [5] means a write was refused and nothing has changed.
@@ -223,7 +229,8 @@ After a core reset, bank 0 is active and cannot be written, and the settings mem
 cleared, so its content is undefined after power-up. The first sample of every bin after a
 core reset only initializes the bin, which uses no settings. At start-up the host should
 therefore write bank 1 and request the swap before the first chirp ends, so that the second
-chirp uses bank 1. Once the swap has completed it should write the same settings into
+chirp uses bank 1. The 512 writes of a bank take about 310 us at four idle cycles between
+frames, more than a chirp, so the sample stream should start only once bank 1 is written. Once the swap has completed it should write the same settings into
 bank 0, so that later core resets start from a valid bank.
 
 Emptying a bin

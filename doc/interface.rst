@@ -383,12 +383,12 @@ flips. A read of a write-only register returns 0. A write to ``ID`` or ``STATUS`
 without error or busy and changes nothing. An address outside the map completes with the
 error bit.
 
-The lanes read ``INIT_*`` and ``CAP_*`` in the last few core cycles of an update, as its
-write-back begins. A write to one of these registers takes effect for every update whose
-write-back begins after it. An update whose write-back is under way when the write lands
-takes either the old or the new value of that register, for all of its covariance terms and
-its capped flag alike. To change them for a whole chirp, write them while no sample is in
-flight.
+Each update takes the three ``CAP_*`` values in one core cycle, three cycles before its
+covariance is written back, and for an empty bin the three ``INIT_*`` values one cycle
+before it. A write to one of these registers takes effect for every update that takes the
+register after it, so an update takes either the old or the new value of each register for
+all of its covariance terms and its capped flag alike. To change them for a whole chirp,
+write them while no sample is in flight.
 
 Settings
 ~~~~~~~~
@@ -463,7 +463,9 @@ Where requests meet
    * - ``EMPTY_BIN`` while ``STATUS`` [12] is set
      - refused with the busy bit, nothing changes
    * - ring access while the core domain is in reset
-     - completes with the error bit and changes nothing
+     - completes with the error bit and changes nothing. The register file takes the reset
+       on the third or fourth ``core_clk`` edge after ``core_rst_n`` falls, and an access
+       that reaches it before then runs as usual
    * - settings access under way when ``core_rst_n`` is asserted
      - completes without error if it had reached the settings memory (a write is written, a
        read returns the word), and otherwise with the error bit, changing nothing

@@ -868,10 +868,10 @@ the same cycle, and so corrupt a word of the other bank. The core reset first pa
 reset synchronizer, which the lanes and the merger take directly. They feed no settings
 pin, so ``m_axis_tvalid`` falls as the reset asserts. For the dealer, the settings port,
 the bank control, the register file and the FIFO read sides, the synchronizer's output then
-passes two plain flops. Those units take hold two ``core_clk`` edges after ``core_rst_n``
-falls and leave reset four edges after it rises. The dealer, the settings port and the
-register file's access logic use this reset synchronously, the others as the clear of their
-flops. The reset of the ring handshake's core side is retimed in the same way behind its
+passes two plain flops. The dealer, the settings port and the register file's access
+logic use this reset synchronously and take hold on the third or fourth ``core_clk`` edge
+after ``core_rst_n`` falls, the others as the clear of their flops on the second or third.
+All leave reset four or five edges after it rises. The reset of the ring handshake's core side is retimed in the same way behind its
 own synchronizer. No reset port reaches a flop's clear other than through a reset
 synchronizer. The SRAM enable and write registers of the lanes also take the reset
 synchronously, so ``A_MEN`` and ``A_WEN`` never move near a clock edge.
