@@ -4,8 +4,10 @@ Design review
 Each row is a fault that was shown on the plan with a worked case, with its fix or the
 reason for none and the test or run that covers it. R1 to R15 come from the review of the
 first plan, A1 is a later change of the architecture, S1 to S5 come from the review of the
-revised plan, V1 to V6 from the review of release 1.2, and W1 onwards from the review of
-the area recovery for release 2.0.
+revised plan, V1 to V6 from the review of release 1.2, W1 to W4 from the review of the area
+recovery for release 2.0, and W5 to W7 from the review of the repairs that retime the
+resets' assertion, tie a ring command to the status of its own frame, complete settings
+accesses cut off by a core reset and capture the write-back's caps.
 
 .. list-table::
    :header-rows: 1
@@ -372,4 +374,42 @@ the area recovery for release 2.0.
      - minor
      - Both give the interval of 45 and 11,522 cycles (10.4 kHz, 478 cycles in hand).
      - ``test=workload`` (``FIGURE chirp_cycles`` 11522)
+     - closed
+   * - W5
+     - The register map still said that the lanes read ``INIT_*`` and ``CAP_*`` while an
+       update is written back and that a write takes effect for every update written back
+       after it. A ``CAP_PHASE`` write that lands one to three cycles before an update's
+       first row is written leaves that update with the old cap, which a check written from
+       that sentence would fail.
+     - minor
+     - The register map gives the cycle in which an update takes the caps (three cycles
+       before its write-back) and the initial values (one cycle before), and that each
+       update takes one value of each register.
+     - ``ptk_lane_cap_race_tb`` accepts the old or the new value of each register at every
+       cycle of the change
+     - closed
+   * - W6
+     - With the retimed core reset, a ring access that reaches the register file in the
+       first two or three core cycles after ``core_rst_n`` falls runs as usual (a settings
+       word written and answered done), where the interface said that an access during a
+       core reset completes with the error bit.
+     - minor
+     - "Varese-PTK interface", section "Where requests meet", gives the edge on which the
+       register file takes the reset, and the specification the edges of each unit.
+     - ``ptk_settings_reset_tb``, whose three runs sweep ``core_rst_n`` from the frame's end
+       through the access and accept done with the access made or the error bit with
+       nothing changed
+     - closed
+   * - W7
+     - At the minimum frame spacing (one idle cycle) every second command to this node is
+       dropped, since its frame's status shows the previous access still running. The
+       integration notes told the host to collect each response with its next access, and
+       to write bank 1 before the first chirp ends, which at that spacing takes about 310
+       us.
+     - minor
+     - The integration notes give the idle time after which an access has completed (four
+       ``ring_clk`` cycles, five for a settings read) and start the stream once bank 1 is
+       written. The drop is the rule that keeps every response visible, so it stays.
+     - ``ptk_ring_spacing_tb`` at one to four idle cycles, with the dropped commands sent
+       again
      - closed
