@@ -190,15 +190,15 @@ or with a no-operation frame. It should check each status byte as follows.
   first access after ``ring_rst_n``, done is clear with nothing running, and commands start.
 - The sequence field [4:0] counts the accesses started since ``ring_rst_n``, so the host can
   tell from the next response whether a command was started or dropped.
+- Error [6] means the core domain was in reset or the address is not mapped. Nothing has
+  changed, and the access may be repeated.
+- Busy [5] means a write was refused and nothing has changed.
 
 A register access or a settings write completes within four idle ``ring_clk`` cycles after
 its frame, and a settings read within five. A host that sends its next frame to this node
 sooner finds the access still running, and that frame's command is dropped. Frames at the
 minimum spacing of one idle cycle therefore start an access only every second frame.
 Frames to other nodes in between count as idle time for this one.
-- Error [6] means the core domain was in reset or the address is not mapped. Nothing has
-  changed, and the access may be repeated.
-- Busy [5] means a write was refused and nothing has changed.
 
 A ``ring_rst_n`` while an access is in flight lets that access complete once, but its
 response is lost. To learn whether a write took effect, the host reads the address back
