@@ -25,12 +25,15 @@ is never less than the two memories and a 100 um gap (1,669 um).
    * - figure
      - first estimate
      - release 1.4 (RTL of 0be31b5)
-     - release 2.0 (RTL of 5df4c74)
+     - area recovery (RTL of 5df4c74)
+     - repairs (RTL of a6931ad)
    * - cells after synthesis
      - 18,000
      - 31,109
      - 26,476
+     - 26,706
    * - macro area
+     - 450,307 um2
      - 450,307 um2
      - 450,307 um2
      - 450,307 um2
@@ -38,20 +41,24 @@ is never less than the two memories and a 100 um gap (1,669 um).
      -
      - 1,819.68 x 1,065.96 um (1,939,706 um2)
      - 1,718.88 x 982.80 um (1,689,315 um2)
+     - 1,724.16 x 986.58 um (1,701,022 um2)
    * - die
      - 1,690 x 1,030 um
      - 1,842.72 x 1,088.64 um
      - 1,741.92 x 1,005.48 um
+     - 1,747.20 x 1,009.26 um
 
 The lane is 1.5 times the first estimate's cell count, so its area is about 1.3 times the
 estimate's, and the outline keeps its ratio by growing in both directions. The area
 recovery of release 2.0 took the lane's scan netlist from 538,253 to 415,255 um2 of standard
-cells (run record "Area recovery"), and the outline followed by the same formula.
+cells (run record "Area recovery"), and the outline followed by the same formula. The
+repairs added 72 flops for the write-back's captured caps, and the outline grew by 5.28 um
+in width (run record "RTL repairs of both levels").
 
-The placed lane (``build/lane/6_place.def``) holds 30,723 standard cells and fills 53.06% of
+The placed lane (``build/lane/6_place.def``) holds 31,245 standard cells and fills 53.23% of
 the core, inside the 52% target and its 4 points. The clock tree, the hold repair and the ECO
-then bring it to 32,682 cells and 54.48% once routed. The floorplan report judges the placed
-figure and lists the routed one beside it (clean-checkout run of 472cac5).
+then bring it to 33,565 cells and 54.62% once routed. The floorplan report judges the placed
+figure and lists the routed one beside it (clean-checkout run of b69481c).
 
 Top
 ---
@@ -62,8 +69,8 @@ Width
 The die is as wide as the row of lanes:
 
 * channel = 40 um taken down to the site grid = 39.84 um
-* core width = 4 x 1,741.92 + 3 x 39.84 = 7,087.20 um, 7,087.68 um on the site grid
-* die width = 7,087.68 + 2 x 20.16 = 7,128.00 um (plan: about 7,000 um; release 1.4:
+* core width = 4 x 1,747.20 + 3 x 39.84 = 7,108.32 um, on the site grid
+* die width = 7,108.32 + 2 x 20.16 = 7,148.64 um (plan: about 7,000 um; release 1.4:
   7,530.72 um)
 
 The channels carry no rows, because the rows are cut half a channel on either side of
@@ -82,12 +89,13 @@ Height
   and a band of about 97 um over their pin edge, which every bus from the strip's centre to
   the lanes passes (250 um in the plan; at that height the band was 58 um and the global
   route had more wires than tracks in it)
-* lane = 1,005.48 um
+* lane = 1,009.26 um
 * north strip = 83.16 um, the rest of the last row (plan: 80 um)
-* die height = 298.62 + 1,005.48 + 83.16 + 2 x 22.68 = 1,432.62 um
+* die height = 298.62 + 1,009.26 + 83.16 + 2 x 22.68 = 1,436.40 um
 
-The die is 7,128.00 x 1,432.62 um (10.21 mm2), an aspect ratio of 4.98. At release 1.4 it
-was 7,530.72 x 1,515.78 um (11.41 mm2). Trials of a south strip from 250 to 290 um failed
+The die is 7,148.64 x 1,436.40 um (10.27 mm2), an aspect ratio of 4.98. At release 1.4 it
+was 7,530.72 x 1,515.78 um (11.41 mm2), and for the area recovery's RTL 7,128.00 x 1,432.62
+um (10.21 mm2). Trials of a south strip from 250 to 290 um failed
 their global route, because over a settings memory only Metal5 carries east-west wires and
 the placement then moved units across the memories (run record "Area recovery").
 

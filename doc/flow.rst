@@ -295,12 +295,12 @@ must give a 5:1 die, which makes the lane's width the root of a quadratic in its
 width is never less than the two covariance memories side by side with their 100 um gap. The
 memories keep a halo of 15 um, and no rows stand under a memory or its halo.
 
-For the RTL frozen at 5df4c74 (26,473 cells after synthesis, 3,058 flops) this gives a core
-of 1,718.88 x 982.80 um and a die of 1,741.92 x 1,005.48 um, and a top of 7,128.00 x
-1,432.62 um (4.98:1). The target holds at placement, where the lane measures 53.06%, and
+For the RTL frozen at a6931ad (26,703 cells after synthesis, 3,129 flops) this gives a core
+of 1,724.16 x 986.58 um and a die of 1,747.20 x 1,009.26 um, and a top of 7,148.64 x
+1,436.40 um (4.98:1). The target holds at placement, where the lane measures 53.23%, and
 the floorplan check and the floorplan report judge that figure. The routed lane measures
-54.48%, since the clock tree, the hold repair and the ECO add cells after placement (run of
-472cac5). Release 1.4's RTL gave a die of 1,842.72 x 1,088.64 um.
+54.62%, since the clock tree, the hold repair and the ECO add cells after placement (run of
+b69481c). Release 1.4's RTL gave a die of 1,842.72 x 1,088.64 um.
 
 The out_*, clock, reset and test pins sit in the gap between u_cov0 and u_cov1. The in_*
 and cfg_* pins take the south edge west of u_state, which stands flush east. Pins

@@ -440,6 +440,17 @@ must come first. Until the top has a sign-off run, both take ``FLAT_TOP=standin`
 Latest figures
 --------------
 
+From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of b69481c, the
+first full pass of the RTL repairs. Flat timing passed all 64 items: setup +0.166 ns (func
+slow) and +3.105 ns (shift slow), hold +0.079 ns (fast, both modes); ``core_clk`` spread
+0.321 ns slow and 0.254 ns fast; lane clock pins 0.018 ns and 0.016 ns apart; no top flop
+beyond 0.25 ns of trunk and lane latency (worst -0.200 ns slow, -0.135 ns fast). The scan
+shift passed on all 12 chains (2,044 cycles each) and the four-state reset run on the
+netlists and the RTL. The floorplan report passed (lane 53.23% at placement, 54.62% routed).
+The clock-net report passed at both levels (lane 0 of 312 and top 0 of 813 nets with
+exceptions). The top view check passed all 336 items, on the sign-off's parasitics and on
+the hand-off ones.
+
 From the ``make signoff SIGNOFF_ARGS=--record`` run on a clean checkout of 472cac5, the
 first full pass of the area recovery. Flat timing passed 63 of 64 items: setup -0.068 ns
 (func slow, on one path of the top alone, listed in ``signoff/pending``) and +2.426 ns (shift

@@ -201,22 +201,22 @@ as measured. The design is neither padded nor cut, and the locked cell limits of
      - lane
      - top's own
    * - cells after synthesis, macros included (and the four lanes at the top)
-     - 26,476 (release 1.4: 31,109)
-     - 14,646
+     - 26,706 (release 1.4: 31,109)
+     - 14,258
    * - standard cells after synthesis
-     - 26,473, 3,058 of them registers (release 1.4: 31,106 and 4,543)
-     - 14,640, 4,793 of them registers
+     - 26,703, 3,129 of them registers (release 1.4: 31,106 and 4,543)
+     - 14,252, 4,805 of them registers
    * - standard cells after synthesis without buffers and ties
-     - 25,720 (release 1.4: 29,831)
-     - 13,842
+     - 25,671 (release 1.4: 29,831)
+     - 13,463
    * - placed cells as the sign-off counts them
-     - 32,682 (release 1.4: 44,517)
-     - 37,557 (release 1.4: 33,367)
+     - 33,565 (release 1.4: 44,517)
+     - 36,216 (release 1.4: 33,367)
 
-The synthesis figures are those of the RTL frozen at 5df4c74, and the placed ones those of
-the clean-checkout run of 472cac5. The sign-off command gives the block's size over all
-levels as 116,722 cells. That is a count of the synthesized netlists without buffers and
-ties, 4 x 25,720 for the lanes and 13,842 for the top, and not of the placed cells. The
+The synthesis figures are those of the RTL frozen at a6931ad, and the placed ones those of
+the clean-checkout run of b69481c. The sign-off command gives the block's size over all
+levels as 116,147 cells. That is a count of the synthesized netlists without buffers and
+ties, 4 x 25,671 for the lanes and 13,463 for the top, and not of the placed cells. The
 lane came down from release 1.4 by the area recovery, whose account and changes are in the
 run record "Area recovery".
 

@@ -204,13 +204,26 @@ bench. The figures of that case are given with the mutants below.
      - commit 13a25c2 with the benches of this note
      - 100.0%
      - 100.0%
+   * - top
+     - commit b69481c, the RTL repairs with their benches
+     - 99.9%
+     - 99.7%
+   * - lane
+     - commit b69481c, the RTL repairs with their benches
+     - 99.9%
+     - 99.8%
 
 The figures come from ``signoff run signoff/ptk_top.toml --only coverage`` and
 ``signoff run signoff/ptk_lane.toml --only coverage``. The points that were missed before
 were the reset synchronizers in test mode, clutter and rate variances at their caps, rate
 noise exponents of 48 and above, the saturated displacement, and a settings access cut
 off by a core reset while it waits for the macro port. Each is now reached by a run that
-checks its results.
+checks its results. At b69481c the points missed are the ``default`` arm of the generated
+schedule table's case, at both levels, and at the top the branch in which the swap's
+``s_axis_tlast`` sample finds its FIFO full on the edge after it was taken
+(``ptk_sample_input``), which no bench reaches. That branch is listed as a weakness: the
+swap's acknowledge then waits for the sample to leave the skid register, and no run checks
+that wait.
 
 Two points cannot be reached from the ports and are excluded in the sign-off
 configurations, each with its reason.
@@ -348,14 +361,24 @@ on the top bench in both cases.
      - top, as at a release (the run's note)
      - 29 of 30
      - 17 of 20
+   * - lane
+     - commit b69481c, the RTL repairs with their benches
+     - all four
+     - 29 of 30
+     - 19 of 20
+   * - top
+     - commit b69481c, the RTL repairs with their benches
+     - all three
+     - 27 of 30
+     - 20 of 20
 
 The ordinary figures come from ``make mutants``, which runs ``signoff run
 signoff/ptk_lane.toml --only mutants`` and the same for the top. The sign-off command does
 not accept ``--only`` with ``--release``. For coverage and mutants a release differs from
 an ordinary run only in leaving out the ``[[extra_bench]]`` tables, so the release figures
 come from ``signoff run CONFIG --only mutants,coverage`` on a copy of each configuration
-under ``build/`` without those tables. The top's configuration has none, so its copy is
-the same file. The ordinary run of the lane also prints the share of the top bench alone
+under ``build/`` without those tables. The top's configuration had none until the benches
+of the RTL repairs (b69481c), and its copy leaves them out as the lane's does. The ordinary run of the lane also prints the share of the top bench alone
 as a note (93.3% and 90.0%), which agrees with the release figures.
 
 With the changes in the working tree of 4cf2362, coverage at a release is as follows. The

@@ -59,6 +59,9 @@ The records:
   of the area recovery, the top at the smaller die, and the clean-checkout run of 472cac5.
 - ``lane_area_flow.rst``: the lane's global-route setup repair and hold margins, against
   the cells that they add.
+- ``rtl_repairs.rst``: the repairs of the ring start rule, the write-back's settings race,
+  settings accesses cut off by a core reset and reset assertions between edges, the
+  reset-assertion check, and the runs of both levels that followed.
 - ``signoff_excerpts.rst``: the check lines of the last whole sign-off of both levels.
 
 ``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)

@@ -1,9 +1,24 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 5df4c74, the area recovery for release 2.0. Every later change to
-``rtl/`` needs a reason from a report, a review finding or a failing test, and is made as an
-ECO (a patch and a script on the frozen database) once the layouts are handed over.
+The RTL is frozen at commit a6931ad, after the repairs of four defects found at the ports and
+in the reset structure. Every later change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, and is made as an ECO (a patch and a script on the frozen
+database) once the layouts are handed over.
+
+Freeze of the repairs
+---------------------
+
+The freeze of 5df4c74 was lifted for the repairs of responses lost at close frame spacing,
+settings changes during a write-back, a settings access at the start of a core reset, and
+reset assertions between clock edges, each with a failing case (run record "RTL repairs of
+both levels"). The repaired RTL passed its first full pass in the clean-checkout run of
+b69481c: ``SIGNOFF PASS`` at both levels, with the bench at 11,522 core cycles a chirp and a
+latency of 91 cycles, lane coverage of 99.9% of lines and 99.8% of branches and the lane's
+mutant bars met (29 of 30 and 19 of 20, the survivors of "Verification"), and top coverage of
+99.9% of lines and 99.7% of branches with its mutant bars met (27 of 30 and 20 of 20). The lane
+has 3,129 registers after synthesis (72 for the write-back's caps), and the top's own logic
+4,805. Commits after a6931ad change no file under ``rtl/``.
 
 Freeze of the area recovery
 ---------------------------

@@ -87,3 +87,8 @@ lane area recovery from a clean checkout (SIGNOFF PASS; cell area 470098 um2 aga
 top area recovery from a clean checkout (SIGNOFF PASS; die 10211715 um2; clock stage round 1 of 3 kept),0.200,0.000,0.121,none short of tracks,0,629553,472cac5,2026-12-25
 flat timing and own checks of the area recovery (flat 63 of 64: -0.068 ns on one top path; top clock nets 3 of 749 with a narrow piece; scan shift reset run floorplan and top view check pass),-0.068,-0.068,0.083,,,,472cac5,2026-12-25
 top trial with the lane's hold margins and the lanes' corner views on the area-recovery lanes (clock stage round 2 failed its global route; stopped),,,,congested in the clock stage,,,23d007e,2026-12-25
+lane RTL repairs on the build of 03e8f8f (SIGNOFF FAIL: goals; die 1763379 um2 above the area recovery's 1752000),0.194,0.000,0.094,none short of tracks,0,478748,03e8f8f,2026-12-25
+top RTL repairs on the build of 03e8f8f (SIGNOFF FAIL: crossings through folded test-mode reset gates; electrical 2 pins up to 0.931 ns; levels),0.272,0.000,0.117,none short of tracks,0,595590,03e8f8f,2026-12-25
+lane RTL repairs from a clean checkout (SIGNOFF PASS; cell area 478748 um2; die 1763379 um2),0.194,0.000,0.094,none short of tracks,0,478748,b69481c,2026-12-25
+top RTL repairs from a clean checkout (SIGNOFF PASS; die 10268306 um2; no pin within 10% of its slew limit after the shift-mode stage),0.510,0.000,0.115,none short of tracks,0,611338,b69481c,2026-12-25
+flat timing and own checks of the RTL repairs (flat 64 of 64; clock nets lane 0 of 312 and top 0 of 813; scan shift reset run floorplan and top view check pass),0.166,0.000,0.079,,,,b69481c,2026-12-25
