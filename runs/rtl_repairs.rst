@@ -90,9 +90,9 @@ register input over its whole logic cone, by truth table for cones of up to 18 s
 Design review
 -------------
 
-A reviewer who had not written the repairs worked resets at every offset, frame spacing,
-settings accesses cut off by a core reset and the write-back's captures through the change,
-in simulation as well. No serious or moderate fault was found. Three minor ones, all in the
+The repairs were reviewed from the requirements and the change alone. The review worked
+resets at every offset, frame spacing, settings accesses cut off by a core reset and the
+write-back's captures through the change, in simulation as well. No serious or moderate fault was found. Three minor ones, all in the
 documents, are design-review rows W5 to W7: the cycles in which an update takes the caps,
 an access that reaches the register file before the retimed reset takes hold, and the idle
 time after which the next frame sees an access completed.
