@@ -215,4 +215,10 @@ tool and +0.200 ns in the sign-off's timer, both on the sign-off's netlist, para
 the 0.1.3 library, against -0.068 ns in flat timing on 0.1.4. Signing off on the kit's
 revision has not been tried.
 
+``signoff run --release`` on the same build then passed at both levels (``SIGNOFF PASS
+ptk_lane``, 30 checks, and ``SIGNOFF PASS ptk_top``, 31 checks). Counting only each design's
+own bench, the lane's mutants were 29 of 30 and 17 of 20 and the top's 27 of 30 and 20 of
+20, with coverage as above. A dry run of ``.ci/run`` on a clean clone of 827e351 with an
+empty home folder passed all 22 steps in 16 minutes beside those runs.
+
 Not run: the top's DRC with the kit's extra rules on this layout, and a release record.
