@@ -138,3 +138,9 @@ files = ["tb/ptk_ring_spacing_tb.sv"]
 top = "ptk_settings_reset_tb"
 files = ["tb/ptk_settings_reset_tb.sv"]
 plusargs = ["+access=settings_write", "+access=register_write", "+access=settings_read"]
+
+# core_rst_n and ring_rst_n together, stepped over a settings write until after its answer
+[[extra_bench]]
+top = "ptk_ring_reset_tb"
+files = ["tb/ptk_ring_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
