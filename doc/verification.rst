@@ -1,12 +1,13 @@
 Verification
 ============
 
-Varese-PTK is verified in simulation by six self-checking testbenches. The top-level bench
+Varese-PTK is verified in simulation by seven self-checking testbenches. The top-level bench
 (``ptk_tb``) drives the sample link, the result stream and the register ring of
-``ptk_top``, and plays a second ring node downstream of the block. Two more top benches
+``ptk_top``, and plays a second ring node downstream of the block. Three more top benches
 drive the ring alone: ``ptk_ring_spacing_tb`` sends accesses at one to four idle cycles
-apart, and ``ptk_settings_reset_tb`` asserts a core reset at every offset of an access in
-flight. The lane bench (``ptk_lane_tb``) plays the dealer and the merger at the ports of one
+apart, ``ptk_settings_reset_tb`` asserts a core reset at every offset of an access in
+flight, and ``ptk_ring_reset_tb`` asserts the core and ring resets together at every
+offset of an access in flight. The lane bench (``ptk_lane_tb``) plays the dealer and the merger at the ports of one
 ``ptk_lane``, so credits, the input FIFO and commands in flight are driven directly. A
 second lane bench (``ptk_lane_repeat_tb``) plays the same two sides for isolated samples
 and later samples of their bins, and checks the register-file write ports of a sequencer of
@@ -99,6 +100,14 @@ Runs
      - ``core_rst_n`` falls at every offset of the access in the core domain, in steps finer
        than a core cycle. An answer with done must carry the new word or the right data, and
        an answer with the error bit must leave the word unchanged
+   * - ``ptk_ring_reset_tb``, two runs (``+seed=1``, ``+seed=2``)
+     - ``core_rst_n`` and ``ring_rst_n`` fall together for 200 ns at every 3.7 ns from the
+       frame end of a settings write to 350 ns after it, past the ring side's answer. The
+       seed sets the phase of ``core_clk`` and the accesses before the sweep. After each
+       release the first frame that the ring reset allows reads ``ID``, and the settings
+       word, ``SCALE`` at its reset value, a ``SCALE`` write and its read-back follow. Each
+       must start and complete without error or busy, and the word must be the old or the
+       new one
 
 At commit 13a25c2 with these benches, ``signoff run signoff/ptk_top.toml --only
 lock,design,bench`` and the same for the lane pass, with ``FIGURE chirp_cycles`` 10754 and
