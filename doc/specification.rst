@@ -983,6 +983,16 @@ No port accepts a transfer while the logic behind it is in reset.
 - A frame for this node that ends before the parser is cleared can still start its access.
   That access is executed once or not at all, and its response is lost.
 
+``core_rst_n`` and ``ring_rst_n`` together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each reset acts as it does alone. In addition, the core side of the ring handshake is
+  cleared two or three ``core_clk`` edges after the later of the two falls, and its
+  acknowledge returns low.
+- An access in flight is executed once or not at all, and its response is lost.
+- Once both are released, the first frame that the ring reset's rule lets through starts its
+  access, which completes as usual.
+
 Minimum length
 ~~~~~~~~~~~~~~
 

@@ -109,6 +109,13 @@ Runs
        must start and complete without error or busy, and the word must be the old or the
        new one
 
+``ptk_ring_reset_tb`` was shown to fail on a copy of the sources outside the repository in
+which the reset branch of ``ptk_ring_handshake`` leaves ``acknowledge`` unchanged. A joint
+reset that falls while the acknowledge is high then leaves it high after the release, the
+ring node starts no further access, and both runs end with ``BENCH FAIL``, seed 1 from an
+offset of 35.7 ns and seed 2 from 29.1 ns. The sweep stops after four failed offsets. On the
+design each run takes about 2 s in the sign-off's build.
+
 At commit 13a25c2 with these benches, ``signoff run signoff/ptk_top.toml --only
 lock,design,bench`` and the same for the lane pass, with ``FIGURE chirp_cycles`` 10754 and
 ``FIGURE latency_cycles`` 91 as before. The eight runs of the top bench took 8.2 s in that
