@@ -228,6 +228,10 @@ bench. The figures of that case are given with the mutants below.
      - commit b69481c, the RTL repairs with their benches
      - 99.9%
      - 99.8%
+   * - top
+     - commit 18a85ff with ``ptk_ring_reset_tb``, whole sign-off run
+     - 99.9%
+     - 99.7%
 
 The figures come from ``signoff run signoff/ptk_top.toml --only coverage`` and
 ``signoff run signoff/ptk_lane.toml --only coverage``. The points that were missed before
@@ -387,6 +391,11 @@ on the top bench in both cases.
      - all three
      - 27 of 30
      - 20 of 20
+   * - top
+     - commit 18a85ff with ``ptk_ring_reset_tb``, whole sign-off run
+     - all four
+     - 27 of 30
+     - 20 of 20
 
 The ordinary figures come from ``make mutants``, which runs ``signoff run
 signoff/ptk_lane.toml --only mutants`` and the same for the top. The sign-off command does
@@ -485,6 +494,20 @@ case of lane 96 not by enough to be seen at the top's ports.
        start of an interval, so within it the last entry is the copy's own update. The copy
        comes round again only after two intervals (84 cycles), when its update has retired
        (latency 76).
+   * - top 15: the retimed reset of the ring handshake's core side stuck inactive
+       (``u_link_sync_reset`` stage 2 stuck at 1)
+     - From a start of zeros the handshake is idle with the acknowledge low. From all ones,
+       as the mutant check starts its runs, the request synchronizer reads high, so the
+       handshake answers once and is idle with the acknowledge low before the first frame.
+       After a later reset it returns to idle by itself, because the ring reset drops the
+       request and the register file answers every access it has taken. Only a start with
+       the acknowledge high and the request synchronizer low hangs the ring. On a copy of
+       the sources with this reset tied inactive, ``ptk_ring_reset_tb`` failed from 1 of 16
+       random starts (``+verilator+rand+reset+2``). This is a weakness of the benches: no
+       counted run starts from a random state, because in such a start the RTL's own
+       assertions (``ptk_dealer``, ``ptk_lane_issue``) stop the run before the reset has
+       acted. Gate-level simulation runs ``ptk_tb`` from random starts, on netlists that
+       carry no assertions.
 
 The sign-off command sets lane 90 aside when its own analysis of the mutant finishes, and
 keeps it as a survivor when that analysis runs out of time on a loaded machine. The reason

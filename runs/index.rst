@@ -62,6 +62,8 @@ The records:
 - ``rtl_repairs.rst``: the repairs of the ring start rule, the write-back's settings race,
   settings accesses cut off by a core reset and reset assertions between edges, the
   reset-assertion check, and the runs of both levels that followed.
+- ``joint_reset_bench.rst``: the bench of the core and ring resets together, the fault it
+  shows, and the whole sign-off of 18a85ff with it.
 - ``signoff_excerpts.rst``: the check lines of the last whole sign-off of both levels.
 
 ``signoff.csv`` is written by the sign-off command (``make signoff SIGNOFF_ARGS=--record``)

@@ -92,3 +92,4 @@ top RTL repairs on the build of 03e8f8f (SIGNOFF FAIL: crossings through folded 
 lane RTL repairs from a clean checkout (SIGNOFF PASS; cell area 478748 um2; die 1763379 um2),0.194,0.000,0.094,none short of tracks,0,478748,b69481c,2026-12-25
 top RTL repairs from a clean checkout (SIGNOFF PASS; die 10268306 um2; no pin within 10% of its slew limit after the shift-mode stage),0.510,0.000,0.115,none short of tracks,0,611338,b69481c,2026-12-25
 flat timing and own checks of the RTL repairs (flat 64 of 64; clock nets lane 0 of 312 and top 0 of 813; scan shift reset run floorplan and top view check pass),0.166,0.000,0.079,,,,b69481c,2026-12-25
+top joint reset bench from a clean checkout (SIGNOFF PASS both levels; layouts and figures as b69481c; top mutants 27 of 30 and 20 of 20 with four benches; own checks pass),0.510,0.000,0.115,none short of tracks,0,611338,18a85ff,2026-12-26
